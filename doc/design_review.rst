@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by
+reviewers who had no part in it. Each row gives a failing case that they
+showed, how the plan was fixed, and the testbench run or flow run that covers
+it. Bench runs are named by their ``+test`` argument, as listed in
+:doc:`verification`.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With one credit every four cycles in a 2,048-page step, the filled list
+       reaches 256 while the drained list still holds descriptors. A forced
+       swap would overwrite them or issue them after later deadlines.
+     - high
+     - Lists swap only when the drained list is empty. A full filled list
+       stops the port's FIFO, the filter and the intake.
+     - ``credits``: throttled step, every page exactly once, per-port order
+       where the specification guarantees it.
+   * - 2
+     - 32 sequences of 64 pages sharing a 32-page prefix give 2,048 references
+       for 1,056 distinct pages. At two references a cycle the lookups alone
+       take 1,024 cycles against a bound of 934.
+     - high
+     - Four references a cycle from the generator and the block table.
+       Unshared pages bypass the bitmap. The bound is stated for shared
+       references of at most 1.2N.
+     - ``workload``: no sharing, 25% duplicates and two prefix mixes, each
+       step within 0.6N + 300.
+   * - 3
+     - A bank-17 entry written in the cycle in which bank 17 issues copies the
+       timer's zero and issues a cycle later to a busy bank.
+     - high
+     - The entry written in that cycle joins the same-bank reload.
+     - Bank spacing assertion on both ports in every run.
+   * - 4
+     - Bitmap bits set before a mid-step core reset, or at power-up, are never
+       cleared, so shared pages of the next step are never issued.
+     - high
+     - A core reset sweeps all eight banks, with ``seq_tready`` low until the
+       sweep ends.
+     - ``dedup``: core reset in mid-step, then shared pages. Gate simulation
+       from all ones.
+   * - 5
+     - A root gate that is closed at reset never clocks the synchronous reset
+       of its region, and BIST started in idle clocks no macro.
+     - high
+     - Every root enable includes the synchronized reset and the BIST busy
+       flag.
+     - ``bist`` in idle with all 14 macros passing. Four-state simulation from
+       unknown state with a minimum-length reset.
+   * - 6
+     - A core reset that reloads the credit counts lets a port issue past a
+       full controller queue.
+     - high
+     - Credit counts reset to zero. Every credit comes from the controller,
+       whose queues are reset with ``core_rst_n``.
+     - ``credits``: controller model that flags overflow, core reset alone
+       with 0 to 8 descriptors outstanding.
+   * - 7
+     - A toggle crossing breaks when one side resets alone, so the core loads
+       defaults in mid-step or misses a change.
+     - high
+     - Four-phase request and acknowledge. Each side ignores the handshake
+       while the other is in reset, and the core asks for a fresh copy after
+       its own reset.
+     - ``resets``: each reset alone after one and after two commits, in
+       mid-traffic, running configuration compared with the readback.
+   * - 8
+     - Back-to-back steps let the next step's first beat in early, so one
+       step's count absorbs the previous one.
+     - medium
+     - ``seq_tready`` stays low from ``seq_tlast`` until the step's last page
+       has left the filter and the sweep has ended.
+     - ``workload``: back-to-back steps, figure from step 2 onward.
+   * - 9
+     - An allocator write that arrives after a step's first beat is read
+       stale, and a share count raised in mid-step fetches a page twice.
+     - medium
+     - The allocator ends each step's writes with ``alloc_tlast``. Lookups wait
+       for it, and later allocator beats wait for the step's last lookup.
+     - ``fence``: delayed boundary entry and a raised share count.
+   * - 10
+     - The drop analysis adds the locked macro power to the kit views' own
+       clock-pin power, about 95 mW for the 14 macros instead of 34 mW.
+     - high
+     - Run-time copies of the macro views without power groups, timing
+       unchanged. Feed points inside each 16 um bump pad.
+     - Sign-off power and IR on the routed database.
+   * - 11
+     - Branches of very different sizes under hand-built subtrees, and the
+       SRAMs on their own early tree, give 84 to 165 ps of skew.
+     - medium
+     - One tree run from the central gate cluster, a matching cell at the head
+       of the free branch, SRAM clock pins moved onto their region's tree
+       afterwards, early branches padded.
+     - Flow through the clock tree, branch insertion at SS and FF, skew with
+       the SRAM pins.
+   * - 12
+     - Input register, counter, enable register, gated edge and output
+       register use all five cycles of the credit loop once a gate has closed.
+     - medium
+     - The registered credit pulse feeds the port's root enable directly.
+     - ``credits``: credits withheld until the gate has been closed for 10
+       cycles, then one credit, on both ports.
+   * - 13
+     - A two-entry stage FIFO gives 1.67 pages a cycle, which alone uses the
+       0.6N term of the drain bound.
+     - medium
+     - 16 entries per port, about 1.94 pages a cycle.
+     - ``workload``: pages a cycle into staging and the drain figure.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The controller leaves reset and sends its credits at once, while the
+       credit register is still held by the reset synchronizer. Credits are
+       lost for good and the port runs short until the next reset.
+     - high
+     - The controller's queues are reset with ``core_rst_n`` and send no
+       credit before the eighth ``core_clk`` edge after its release. A credit
+       from that edge on is counted.
+     - ``resets``: credit at exactly the eighth edge.
+   * - 15
+     - A core reset in mid-step leaves the pairing of allocator writes with
+       steps undefined, and a write taken just before the reset may be lost.
+     - high
+     - A core reset or BIST closes the fence and leaves the table undefined.
+       The allocator resends every live entry and an ``alloc_tlast`` before
+       the next step. This is in the integration notes.
+     - ``resets`` and ``bist``: resend after reset and after BIST.
+   * - 16
+     - After an APB reset alone, the first register write would send default
+       hash and bank timing to a core in mid-step.
+     - high
+     - Only CTRL.COMMIT sends the set, and the core applies it between steps.
+     - ``apb``: two related registers change together, only at a step
+       boundary. ``resets``: APB reset alone in mid-step.
+   * - 17
+     - Ten sequences with a 108-page shared prefix and 80 own pages each stay
+       within the 1.2N condition but need about 950 cycles against 845,
+       because unshared pages wait behind the prefix.
+     - high
+     - A queue of 64 shared references ahead of the two lanes lets unshared
+       pages flow while the prefix drains.
+     - ``workload``: this mix.
+   * - 18
+     - A page that becomes shared between steps, with the old entry left at a
+       share count of 1, bypasses the bitmap and is fetched twice.
+     - medium
+     - The allocator rewrites every entry that names a page when its count
+       rises above 1, before the step's ``alloc_tlast``. This is in the
+       integration notes. The block cannot detect a stale count.
+     - ``dedup``: a page that becomes shared between steps, with the rewrite.
+   * - 19
+     - The asynchronous reset edge reaches synchronous resets and gate
+       enables, so a macro's address register can take the reset while its
+       write enable does not.
+     - high
+     - Two free-running flip-flops without asynchronous clear after each
+       reset synchronizer drive every synchronous reset and gate enable.
+       Their delay is in the minimum reset length.
+     - ``resets``: minimum-length resets in every cycle of a transfer.
+       Crossing check of the reset scheme.

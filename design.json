@@ -11,7 +11,9 @@
     "rtl/kvpf_stream_in.sv",
     "rtl/kvpf_intake.sv",
     "rtl/kvpf_btc.sv",
+    "rtl/kvpf_dedup_queue.sv",
     "rtl/kvpf_dedup.sv",
+    "rtl/kvpf_stage_fifo.sv",
     "rtl/kvpf_stage.sv",
     "rtl/kvpf_issue.sv",
     "rtl/kvpf_apb.sv",
@@ -22,24 +24,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kvpf_tb",
-    "files": ["tb/kvpf_tb.sv"],
+    "files": [
+      "tb/kvpf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/kvpf_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kvpf_func.sdc"]},
-  "goal": {"figure": "step_drain_slack_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kvpf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "step_drain_slack_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

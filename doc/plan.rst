@@ -273,3 +273,39 @@ A reset must cover the release synchronizer (2 edges), the retiming stages
 and the other domain's synchronizer (2 edges) before that domain stops the
 handshake. In ``pclk`` cycles that is 2 + 2 + 1, so the minimum low time is
 five ``pclk`` cycles, 50 ns, which is 50 ``core_clk`` cycles.
+
+Throughput and the drain bound
+------------------------------
+
+A step of N distinct pages must take at most 0.6N + 300 cycles from its first
+accepted beat to its last issue, with credits available and pages spread
+evenly over the banks. Let the step hold R references, S of them shared. Four
+stages work in parallel, and the slowest sets the rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Stage
+     - Rate
+     - Cycles for the step
+   * - Generator and block table
+     - 4 entries a cycle, one sequence per group
+     - R / 4, plus one for each sequence whose count is not a multiple of 4
+   * - Duplicate filter
+     - 2 shared references a cycle, less bank conflicts
+     - about S / 1.8
+   * - Stage and lists
+     - about 1.94 pages a cycle with 16-entry FIFOs
+     - N / 1.94 = 0.52N
+   * - Issue
+     - 1 per port a cycle
+     - N / 2 when the ports share the pages evenly
+
+The constant term covers the pipeline fill from the input register to the
+first issue, the last list swap, the drain of the windows and the last bank
+waits. The sweep of the bitmap after the step runs while the windows drain.
+The bound therefore holds while the shared references stay at or below 1.2N,
+so that S / 2 does not exceed 0.6N. The 64-entry queue ahead of the lanes
+keeps the generator and the stage busy while a long shared prefix drains,
+because the prefix and the unshared pages then overlap.

@@ -5,11 +5,9 @@ package kvpf_pkg;
   localparam int PAGE_W = 16;
   localparam int ID_W = 16;
   localparam int DEADLINE_W = 24;
-  localparam int ENTRY_W = 11;
   localparam int BANK_W = 8;
   localparam int BUSY_W = 6;
   localparam int CREDIT_W = 8;
-  localparam int DESC_W = 64;
   localparam int WORD_W = 72;
   localparam int MACROS = 14;
 
@@ -23,14 +21,8 @@ package kvpf_pkg;
     logic [1:0]  port_enable;
   } cfg_t;
 
-  localparam cfg_t CFG_RESET = '{
-    pool_size: 17'h10000,
-    page_shift: 4'd4,
-    hash_key: 9'd0,
-    hash_fold: 1'b1,
-    bank_busy: 6'd32,
-    port_enable: 2'b11
-  };
+  // Reset values, in the order of cfg_t
+  localparam cfg_t CFG_RESET = {17'h10000, 4'd4, 9'd0, 1'b1, 6'd32, 2'b11};
 
   // Descriptor as issued, low 64 bits of the issue word
   typedef struct packed {

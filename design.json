@@ -50,6 +50,7 @@
   "bench": {
     "top": "kvpf_tb",
     "files": [
+      "tb/kvpf_macro_probe.sv",
       "tb/kvpf_tb.sv"
     ],
     "inc": [],
@@ -58,7 +59,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=half",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_sweep",
+      "+test=credits",
+      "+test=apb",
+      "+test=bist",
+      "+test=dedup",
+      "+test=fence",
+      "+test=order"
     ]
   },
   "spec": "doc/plan.rst",

@@ -492,8 +492,12 @@ while the other is held is allowed in either order.
    * - ``core_rst_n`` alone
      - Empties the windows, lists, FIFOs and timers and drops all work in
        flight. Clears the credit counts, the core counters, the fence and the
-       bitmap. Both ``tready`` outputs and both ``issN_valid`` are low from the
-       third ``core_clk`` edge after ``core_rst_n`` falls. After release the
+       bitmap. The core logic enters reset at the third rising edge of
+       ``core_clk`` after ``core_rst_n`` falls, or the fourth when it falls
+       inside an edge's setup window. Both ``tready`` outputs fall one edge
+       earlier, so that no beat is taken by logic about to be reset, and
+       both ``issN_valid`` are low from the edge at which the logic enters
+       reset. After release the
        core fetches the configuration, clears the bitmap, and then raises
        ``alloc_tready``. ``seq_tready`` follows once an ``alloc_tlast`` beat has
        been applied. The APB registers are untouched.

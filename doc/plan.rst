@@ -133,14 +133,28 @@ macros are never enabled while no page maps to that port.
 Issue
 ~~~~~
 
-Each window entry holds the 72-bit word, with its check byte computed as the
-entry is written, and a copy of its bank's busy count, loaded from the bank
-timer when the entry is written. An issue broadcasts its bank, and every entry
-of that bank, including one written in the same cycle, reloads its count. An
-entry is ready when it is valid and its count is zero. Deadline order is held
-in a priority matrix that is updated as an entry is written, one comparison per
-entry off the pick loop, with ties to the older entry. The pick is a masked
-AND-OR over the matrix and the one-hot select of the output word.
+A descriptor from the stage passes an input register, where its check byte is
+computed and its bank's timer is read, and a staging register, where its
+deadline and bank are compared with every window entry. The staging register
+counts like a window entry while it waits, so its copy of the busy count stays
+exact. A descriptor can be picked from the third edge after the stage hands it
+over.
+
+Each window entry holds the 72-bit word, a valid bit, a copy of its bank's busy
+count and a ready flag, which is set when the count reaches zero. Two
+half-size matrices are written with the entry. The priority matrix holds
+deadline order, with ties to the older entry. The same-bank matrix marks the
+entries that share its bank. The pick is then, in one cycle, a masked AND-OR
+over the priority matrix of the ready entries, the one-hot select of the
+output word, and a masked AND-OR over the same-bank matrix that reloads the
+counts of every entry of the issued bank. No bank comparison sits on that
+loop.
+
+The 256 bank timers load the busy time one edge after the issue, from the
+bank field of the output register, and the timer copies of new entries allow
+for that edge. The timers count only when non-zero, in 16 groups of 16 that
+synthesis gates as groups. A countdown that reloads with the busy time on each
+issue tells when every timer of the port is zero.
 
 The credit count and its input register run on the free-running clock. The
 registered credit pulse also feeds the port's root gate enable directly.

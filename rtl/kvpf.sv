@@ -150,6 +150,8 @@ module kvpf
   logic bist_failed;
   logic [MACROS-1:0] bist_fail_mask;
   logic block_idle;
+  logic rst_early;
+  logic prst_early;
 
   assign scan_out = '0;
 
@@ -157,13 +159,15 @@ module kvpf
   kvpf_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .rst_n_async(core_rst_n),
-    .rst(rst)
+    .rst(rst),
+    .rst_early(rst_early)
   );
 
   kvpf_reset_sync u_apb_reset_sync (
     .clk(pclk),
     .rst_n_async(presetn),
-    .rst(prst)
+    .rst(prst),
+    .rst_early(prst_early)
   );
 
   // Root clock gates
@@ -216,6 +220,7 @@ module kvpf
   kvpf_apb u_apb (
     .pclk(pclk),
     .prst(prst),
+    .prst_early(prst_early),
     .psel(apb_psel),
     .penable(apb_penable),
     .pwrite(apb_pwrite),
@@ -275,12 +280,14 @@ module kvpf
     .bist_fail_mask(bist_fail_mask)
   );
 
-  // Stream inputs
+  // Stream inputs. A step in progress is never held, because BIST and a new
+  // configuration wait for its end; the intake holds back the next step.
   kvpf_stream_in #(
     .WIDTH(128)
   ) u_seq_in (
     .core_clk(core_clk),
     .rst(rst),
+    .rst_early(rst_early),
     .s_tvalid(seq_tvalid),
     .s_tready(seq_tready),
     .s_tdata(seq_tdata),
@@ -291,7 +298,7 @@ module kvpf
     .m_last(seq_last),
     .m_en(front_en),
     .resume(seq_resume),
-    .hold(hold),
+    .hold(1'b0),
     .wake(seq_wake)
   );
 
@@ -300,6 +307,7 @@ module kvpf
   ) u_alloc_in (
     .core_clk(core_clk),
     .rst(rst),
+    .rst_early(rst_early),
     .s_tvalid(alloc_tvalid),
     .s_tready(alloc_tready),
     .s_tdata(alloc_tdata),
@@ -460,7 +468,7 @@ module kvpf
   );
 
   // BIST
-  assign block_idle = between_steps & btc_idle & dedup_idle & stage_empty & (&port_empty) & !alloc_valid;
+  assign block_idle = between_steps & !seq_valid & btc_idle & dedup_idle & stage_empty & (&port_empty) & !alloc_valid;
 
   kvpf_bist u_bist (
     .clk(bist_clk),

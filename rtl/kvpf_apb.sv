@@ -5,6 +5,7 @@ module kvpf_apb
 (
   input  logic                  pclk,
   input  logic                  prst,
+  input  logic                  prst_early,
 
   // APB3 target
   input  logic                  psel,
@@ -177,7 +178,7 @@ module kvpf_apb
       write_valid <= 1'b0;
       write_word <= '0;
     end else if (setup) begin
-      pready <= 1'b1;
+      pready <= !prst_early;
       pslverr <= !listed | (pwrite & read_only);
       prdata <= (pwrite | !listed) ? '0 : read_data;
       write_valid <= pwrite & listed & !read_only;

@@ -3,7 +3,8 @@
 module kvpf_reset_sync (
   input  logic clk,
   input  logic rst_n_async,
-  output logic rst
+  output logic rst,
+  output logic rst_early
 );
 
   logic [1:0] stage_n;
@@ -25,5 +26,9 @@ module kvpf_reset_sync (
   end
 
   assign rst = !hold_n[1];
+
+  // Assert one edge ahead of rst, for handshake outputs that must close
+  // before the logic behind them enters reset
+  assign rst_early = !hold_n[0];
 
 endmodule

@@ -5,6 +5,7 @@ module kvpf_stream_in #(
 ) (
   input  logic             core_clk,
   input  logic             rst,
+  input  logic             rst_early,
   input  logic             s_tvalid,
   output logic             s_tready,
   input  logic [WIDTH-1:0] s_tdata,
@@ -71,7 +72,7 @@ module kvpf_stream_in #(
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
       stopped <= stopped_next;
-      s_tready <= !stopped_next && !hold && !spare_valid_next;
+      s_tready <= !stopped_next && !hold && !spare_valid_next && !rst_early;
     end
   end
 

@@ -10,13 +10,27 @@ module fakeram_256x128 (
 );
 
   logic [128-1:0] mem [0:256-1];
+  int probe_slot;
 
+  // Register with the bench's activity probe
+  initial begin
+    probe_slot = kvpf_macro_probe::attach(kvpf_macro_probe::KIND_TABLE);
+  end
+
+  // Count enabled cycles
+  always @(posedge clk) begin
+    if (ce_in) begin
+      kvpf_macro_probe::count_enable(probe_slot);
+    end
+  end
+
+  // Read and write
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
-      rd_out <= mem[addr_in];
+      rd_out <= mem[addr_in] ^ {128{kvpf_macro_probe::fault[probe_slot]}};
     end
   end
 

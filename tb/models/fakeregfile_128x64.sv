@@ -13,6 +13,19 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] mem [0:127];
+  int probe_slot;
+
+  // Register with the bench's activity probe
+  initial begin
+    probe_slot = kvpf_macro_probe::attach(kvpf_macro_probe::KIND_BITMAP);
+  end
+
+  // Count enabled cycles, with both ports on one clock
+  always @(posedge rclk) begin
+    if (ren_in || wen_in) begin
+      kvpf_macro_probe::count_enable(probe_slot);
+    end
+  end
 
   // Write only the bits whose mask is set
   always_ff @(posedge wclk) begin
@@ -24,7 +37,7 @@ module fakeregfile_128x64 (
   // Read the old word when both ports meet on one row
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      rdata_out <= mem[raddr_in] ^ {64{kvpf_macro_probe::fault[probe_slot]}};
     end
   end
 

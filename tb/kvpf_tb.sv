@@ -1,0 +1,1493 @@
+// KVPF top-level testbench
+
+module kvpf_tb;
+
+  // Case sizes
+  localparam int FIELDS = 24;
+  localparam int MAX_RECORDS = 64;
+  localparam int MAX_ALLOC = 16384;
+  localparam int MAX_SEQ = 1024;
+  localparam int MAX_ISSUE = 32768;
+  localparam int MAX_ERRORS = 40;
+  localparam int MACROS = 14;
+
+  // Record fields, as written by model/gen_cases.py
+  localparam int F_ALLOC_FIRST = 0;
+  localparam int F_ALLOC_COUNT = 1;
+  localparam int F_SEQ_FIRST = 2;
+  localparam int F_SEQ_COUNT = 3;
+  localparam int F_ISSUE_FIRST = 4;
+  localparam int F_ISSUE_COUNT = 5;
+  localparam int F_DUPLICATES = 6;
+  localparam int F_DROPPED = 7;
+  localparam int F_ISSUED0 = 8;
+  localparam int F_ISSUED1 = 9;
+  localparam int F_CONFIG = 10;
+  localparam int F_FLAGS = 15;
+  localparam int F_DECOY = 16;
+  localparam int F_PARAM = 21;
+  localparam int F_RESET_NS = 22;
+
+  // Record flags
+  localparam int FLAG_COMMIT = 1 << 0;
+  localparam int FLAG_ORDER = 1 << 1;
+  localparam int FLAG_MEASURE = 1 << 2;
+  localparam int FLAG_DRAIN = 1 << 3;
+  localparam int FLAG_CORE_RESET = 1 << 4;
+  localparam int FLAG_BIST = 1 << 5;
+  localparam int FLAG_ALLOC_LATE = 1 << 6;
+  localparam int FLAG_COMMIT_EARLY = 1 << 7;
+  localparam int FLAG_DOUBLE_COMMIT = 1 << 8;
+  localparam int FLAG_COUNTERS = 1 << 10;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_POOL_SIZE = 12'h010;
+  localparam logic [11:0] REG_PAGE_SHIFT = 12'h014;
+  localparam logic [11:0] REG_HASH = 12'h018;
+  localparam logic [11:0] REG_BANK_TIME = 12'h01C;
+  localparam logic [11:0] REG_PORT_ENABLE = 12'h020;
+  localparam logic [11:0] REG_STEPS = 12'h040;
+  localparam logic [11:0] REG_ISSUED0 = 12'h044;
+  localparam logic [11:0] REG_ISSUED1 = 12'h048;
+  localparam logic [11:0] REG_DUPLICATES = 12'h04C;
+  localparam logic [11:0] REG_DROPPED = 12'h050;
+  localparam logic [11:0] REG_BIST_FAIL_MASK = 12'h054;
+  localparam logic [31:0] ID_VALUE = 32'h4B565046;
+
+  // Configuration registers in commit order, with their fields and reset values
+  localparam logic [11:0] CONFIG_ADDR [5] = '{REG_POOL_SIZE, REG_PAGE_SHIFT, REG_HASH, REG_BANK_TIME, REG_PORT_ENABLE};
+  localparam logic [31:0] CONFIG_MASK [5] = '{32'h0001FFFF, 32'h0000000F, 32'h000101FF, 32'h0000003F, 32'h00000003};
+  localparam logic [31:0] CONFIG_RESET [5] = '{32'h00010000, 32'h00000004, 32'h00010000, 32'h00000020, 32'h00000003};
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic pclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic presetn = 1'b0;
+  real period_ns = 1.0;
+  real watchdog_us = 400.0;
+
+  // Ports
+  logic         seq_tvalid = 1'b0;
+  logic         seq_tready;
+  logic [127:0] seq_tdata = '0;
+  logic         seq_tlast = 1'b0;
+  logic         alloc_tvalid = 1'b0;
+  logic         alloc_tready;
+  logic [63:0]  alloc_tdata = '0;
+  logic         alloc_tlast = 1'b0;
+  logic         iss0_valid;
+  logic [71:0]  iss0_data;
+  logic         iss1_valid;
+  logic [71:0]  iss1_data;
+  logic [1:0]   iss_credit = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [7:0]   scan_out;
+
+  kvpf dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .seq_tvalid(seq_tvalid),
+    .seq_tready(seq_tready),
+    .seq_tdata(seq_tdata),
+    .seq_tlast(seq_tlast),
+    .alloc_tvalid(alloc_tvalid),
+    .alloc_tready(alloc_tready),
+    .alloc_tdata(alloc_tdata),
+    .alloc_tlast(alloc_tlast),
+    .iss0_valid(iss0_valid),
+    .iss0_data(iss0_data),
+    .iss0_credit(iss_credit[0]),
+    .iss1_valid(iss1_valid),
+    .iss1_data(iss1_data),
+    .iss1_credit(iss_credit[1]),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // Case data
+  string test;
+  logic [FIELDS*32-1:0] record_mem [0:MAX_RECORDS-1];
+  logic [64:0]  alloc_mem [0:MAX_ALLOC-1];
+  logic [128:0] seq_mem [0:MAX_SEQ-1];
+  logic [72:0]  issue_mem [0:MAX_ISSUE-1];
+  int records;
+
+  // Bench state
+  int errors = 0;
+  int late_reset_outputs = 0;
+  longint cycle = 0;
+  int reset_edges = 0;
+  int released_edges = 0;
+  bit core_reset_seen = 1'b0;
+  bit apb_reset_window = 1'b1;
+  bit alloc_tlast_since_reset = 1'b0;
+  int alloc_tlasts = 0;
+  int seq_steps_started = 0;
+  bit seq_tlast_previous = 1'b0;
+  int bank_time_check = 32;
+  logic [31:0] apb_regs [5];
+
+  // Scoreboard
+  int unsigned expect_left [logic [72:0]];
+  int expect_record [logic [72:0]];
+  logic [72:0] order_queue [2][$];
+  bit record_order [MAX_RECORDS];
+  int step_left [MAX_RECORDS];
+  longint step_start [MAX_RECORDS];
+  longint step_end [MAX_RECORDS];
+  bit step_started [MAX_RECORDS];
+  bit step_armed [MAX_RECORDS];
+  int words_left = 0;
+  longint issued_total [2] = '{0, 0};
+  longint last_issue_cycle = 0;
+  longint bank_last [2][256];
+  bit bank_seen [2][256];
+  bit port_forbidden [2] = '{1'b0, 1'b0};
+  bit issue_forbidden = 1'b0;
+  bit probe_collect = 1'b0;
+  logic [72:0] probe_words [$];
+
+  // Expected counters since the last core reset
+  longint expect_steps = 0;
+  longint expect_issued [2] = '{0, 0};
+  longint expect_duplicates = 0;
+  longint expect_dropped = 0;
+
+  // Controller models
+  int ctl_depth [2] = '{32, 32};
+  int ctl_drain_period [2] = '{1, 1};
+  int ctl_drain_phase [2] = '{0, 0};
+  bit ctl_credit_on [2] = '{1'b1, 1'b1};
+  bit ctl_single [2] = '{1'b0, 1'b0};
+  int ctl_owed [2];
+  int ctl_held [2];
+  longint ctl_sent [2];
+  longint ctl_got [2];
+  longint single_edge [2] = '{-1, -1};
+  int single_worst = 0;
+
+  // Stream drivers
+  int alloc_first_queue [$];
+  int alloc_count_queue [$];
+  int alloc_pos = 0;
+  int alloc_end = 0;
+  int seq_first_queue [$];
+  int seq_count_queue [$];
+  int seq_record_queue [$];
+  int seq_pos = 0;
+  int seq_end = 0;
+  int seq_record = 0;
+  bit seq_at_first = 1'b0;
+
+  // Macro identities from BIST
+  int macro_slot [MACROS];
+  bit macros_mapped = 1'b0;
+
+  // Report an error
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors, stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic int field(int record, int index);
+    return int'(record_mem[record][index*32 +: 32]);
+  endfunction
+
+  function automatic int max1(int value);
+    return value < 1 ? 1 : value;
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  // Core-domain bench
+  always @(posedge core_clk) begin
+    cycle++;
+    if (!core_rst_n) begin
+      reset_edges++;
+      released_edges = 0;
+      if (reset_edges >= 4) begin
+        core_reset_seen = 1'b1;
+      end
+    end else begin
+      reset_edges = 0;
+      released_edges++;
+    end
+    check_reset_outputs();
+    monitor_port(0, iss0_valid, iss0_data);
+    monitor_port(1, iss1_valid, iss1_data);
+    check_single_credit();
+    for (int port = 0; port < 2; port++) begin
+      run_controller(port);
+    end
+    run_alloc_driver();
+    run_seq_driver();
+  end
+
+  // Check outputs held low once a core reset has reached the logic. The
+  // bench may see core_rst_n fall on an edge, so it allows one edge more.
+  function automatic void check_reset_outputs();
+    logic late;
+    late = (reset_edges >= 4 && (seq_tready || alloc_tready)) || (reset_edges >= 5 && (iss0_valid || iss1_valid));
+    if (!core_rst_n && late) begin
+      if (late_reset_outputs == 0) begin
+        fail($sformatf("at edge %0d of a core reset: seq_tready %0b, alloc_tready %0b, iss0_valid %0b, iss1_valid %0b",
+                       reset_edges - 1, seq_tready, alloc_tready, iss0_valid, iss1_valid));
+      end
+      late_reset_outputs++;
+    end
+    if (core_reset_seen && core_rst_n && seq_tready && !alloc_tlast_since_reset) begin
+      fail("seq_tready high before an alloc_tlast beat after the core reset");
+    end
+    if (core_reset_seen && core_rst_n && seq_tready && seq_tlast_previous) begin
+      fail("seq_tready high in the cycle after a seq_tlast beat");
+    end
+  endfunction
+
+  // Issue port checks and scoreboard
+  function automatic void monitor_port(int port, logic valid, logic [71:0] data);
+    logic [72:0] key;
+    int record;
+    int bank;
+    if (!core_reset_seen || !valid || (!core_rst_n && reset_edges >= 4)) begin
+      return;
+    end
+    key = {port[0], data};
+    bank = int'(data[23:16]);
+    last_issue_cycle = cycle;
+    issued_total[port]++;
+    if (issue_forbidden) begin
+      fail($sformatf("issue on port %0d in the idle window", port));
+    end
+    if (port_forbidden[port]) begin
+      fail($sformatf("issue on port %0d, which gets no page", port));
+    end
+
+    // Bank spacing
+    if (bank_seen[port][bank] && cycle - bank_last[port][bank] < longint'(max1(bank_time_check))) begin
+      fail($sformatf("port %0d bank %0d issued %0d cycles apart, T is %0d", port, bank, cycle - bank_last[port][bank],
+                     bank_time_check));
+    end
+    bank_seen[port][bank] = 1'b1;
+    bank_last[port][bank] = cycle;
+
+    // Controller queue
+    if (core_rst_n) begin
+      ctl_got[port]++;
+      ctl_held[port]++;
+      if (ctl_got[port] > ctl_sent[port]) begin
+        fail($sformatf("port %0d issued %0d descriptors against %0d credits", port, ctl_got[port], ctl_sent[port]));
+      end
+    end
+
+    // Expected words
+    if (probe_collect) begin
+      probe_words.push_back(key);
+      return;
+    end
+    if (!expect_left.exists(key) || expect_left[key] == 0) begin
+      fail($sformatf("unexpected word %018h on port %0d", data, port));
+      return;
+    end
+    expect_left[key]--;
+    record = expect_record[key];
+    step_left[record]--;
+    words_left--;
+    if (step_left[record] == 0) begin
+      step_end[record] = cycle;
+    end
+
+    // Stream order
+    if (record_order[record]) begin
+      if (order_queue[port].size() > 0 && order_queue[port][0] == key) begin
+        void'(order_queue[port].pop_front());
+      end else begin
+        fail($sformatf("port %0d issued %018h out of stream order", port, data));
+        for (int i = 0; i < order_queue[port].size(); i++) begin
+          if (order_queue[port][i] == key) begin
+            order_queue[port].delete(i);
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Check the issue after a single credit, loaded by edge k + 4
+  function automatic void check_single_credit();
+    for (int port = 0; port < 2; port++) begin
+      if (single_edge[port] >= 0) begin
+        if ((port == 0 ? iss0_valid : iss1_valid) && cycle - 1 > single_edge[port]) begin
+          if (cycle - 1 - single_edge[port] > single_worst) begin
+            single_worst = int'(cycle - 1 - single_edge[port]);
+          end
+          single_edge[port] = -1;
+        end else if (cycle - 1 > single_edge[port] + 4) begin
+          fail($sformatf("port %0d did not issue by edge k+4 after a credit at edge k", port));
+          single_edge[port] = -1;
+        end
+      end
+    end
+  endfunction
+
+  // Controller queue and credit return
+  function automatic void run_controller(int port);
+    if (!core_rst_n) begin
+      ctl_owed[port] = ctl_depth[port];
+      ctl_held[port] = 0;
+      ctl_sent[port] = 0;
+      ctl_got[port] = 0;
+      iss_credit[port] <= 1'b0;
+      return;
+    end
+    if (ctl_drain_period[port] > 0 && ctl_held[port] > 0) begin
+      ctl_drain_phase[port]++;
+      if (ctl_drain_phase[port] >= ctl_drain_period[port]) begin
+        ctl_drain_phase[port] = 0;
+        ctl_held[port]--;
+        ctl_owed[port]++;
+      end
+    end
+
+    // Send no credit before the eighth edge after release
+    if (released_edges >= 7 && ctl_owed[port] > 0 && (ctl_credit_on[port] || ctl_single[port])) begin
+      iss_credit[port] <= 1'b1;
+      ctl_owed[port]--;
+      ctl_sent[port]++;
+      if (ctl_single[port]) begin
+        ctl_single[port] = 1'b0;
+        single_edge[port] = cycle + 1;
+      end
+    end else begin
+      iss_credit[port] <= 1'b0;
+    end
+  endfunction
+
+  // Allocator stream
+  function automatic void run_alloc_driver();
+    if (alloc_tvalid && alloc_tready && alloc_pos < alloc_end) begin
+      if (alloc_tlast) begin
+        alloc_tlast_since_reset = 1'b1;
+        alloc_tlasts++;
+      end
+      alloc_pos++;
+    end
+    if (alloc_pos >= alloc_end && alloc_first_queue.size() > 0) begin
+      alloc_pos = alloc_first_queue.pop_front();
+      alloc_end = alloc_pos + alloc_count_queue.pop_front();
+    end
+    if (alloc_pos < alloc_end) begin
+      alloc_tvalid <= 1'b1;
+      alloc_tdata <= alloc_mem[alloc_pos][63:0];
+      alloc_tlast <= alloc_mem[alloc_pos][64];
+    end else begin
+      alloc_tvalid <= 1'b0;
+    end
+  endfunction
+
+  // Sequence stream
+  function automatic void run_seq_driver();
+    seq_tlast_previous = 1'b0;
+    if (seq_tvalid && seq_tready && seq_pos < seq_end) begin
+      if (seq_at_first) begin
+        if (core_reset_seen && alloc_tlasts <= seq_steps_started) begin
+          fail("a step's first beat was taken before its alloc_tlast beat");
+        end
+        seq_steps_started++;
+        step_start[seq_record] = cycle;
+        step_started[seq_record] = 1'b1;
+        seq_at_first = 1'b0;
+      end
+      if (seq_tlast) begin
+        seq_tlast_previous = 1'b1;
+      end
+      seq_pos++;
+    end
+    if (seq_pos >= seq_end && seq_first_queue.size() > 0) begin
+      seq_pos = seq_first_queue.pop_front();
+      seq_end = seq_pos + seq_count_queue.pop_front();
+      seq_record = seq_record_queue.pop_front();
+      seq_at_first = 1'b1;
+    end
+    if (seq_pos < seq_end) begin
+      seq_tvalid <= 1'b1;
+      seq_tdata <= seq_mem[seq_pos][127:0];
+      seq_tlast <= seq_mem[seq_pos][128];
+    end else begin
+      seq_tvalid <= 1'b0;
+    end
+  endfunction
+
+  // Waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_alloc_ready(int limit);
+    int waited;
+    waited = 0;
+    while (!alloc_tready && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!alloc_tready) begin
+      fail($sformatf("alloc_tready still low %0d cycles after the reset", limit));
+    end
+  endtask
+
+  function automatic bit streams_idle();
+    return alloc_pos >= alloc_end && alloc_first_queue.size() == 0 && seq_pos >= seq_end && seq_first_queue.size() == 0;
+  endfunction
+
+  // Wait until every armed step has issued
+  task automatic drain(int limit = 20000);
+    int waited;
+    waited = 0;
+    while ((words_left > 0 || !streams_idle()) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (words_left > 0 || !streams_idle()) begin
+      fail($sformatf("drain: %0d words not issued after %0d cycles", words_left, limit));
+      report_missing();
+      discard_expectations();
+    end
+    wait_cycles(20);
+  endtask
+
+  function automatic void report_missing();
+    int shown;
+    shown = 0;
+    foreach (expect_left[key]) begin
+      if (expect_left[key] > 0 && shown < 8) begin
+        $display("  missing on port %0d: %018h (record %0d)", key[72], key[71:0], expect_record[key]);
+        shown++;
+      end
+    end
+  endfunction
+
+  // Expectations
+  task automatic arm(int record);
+    int first;
+    int count;
+    logic [72:0] key;
+    first = field(record, F_ISSUE_FIRST);
+    count = field(record, F_ISSUE_COUNT);
+    record_order[record] = (field(record, F_FLAGS) & FLAG_ORDER) != 0;
+    step_left[record] = count;
+    step_started[record] = 1'b0;
+    step_armed[record] = 1'b1;
+    words_left += count;
+    for (int i = first; i < first + count; i++) begin
+      key = issue_mem[i];
+      if (expect_left.exists(key) && expect_left[key] > 0 && expect_record[key] != record) begin
+        $display("BENCH FAIL: case word %018h of record %0d is also in record %0d", key, record, expect_record[key]);
+        $finish;
+      end
+      if (!expect_left.exists(key)) begin
+        expect_left[key] = 0;
+      end
+      expect_left[key]++;
+      expect_record[key] = record;
+      if (record_order[record]) begin
+        order_queue[key[72]].push_back(key);
+      end
+    end
+    if (count == 0) begin
+      step_end[record] = cycle;
+    end
+    add_counters(record);
+  endtask
+
+  function automatic void add_counters(int record);
+    expect_steps++;
+    expect_issued[0] += field(record, F_ISSUED0);
+    expect_issued[1] += field(record, F_ISSUED1);
+    expect_duplicates += field(record, F_DUPLICATES);
+    expect_dropped += field(record, F_DROPPED);
+  endfunction
+
+  function automatic void discard_expectations();
+    expect_left.delete();
+    expect_record.delete();
+    order_queue[0].delete();
+    order_queue[1].delete();
+    for (int record = 0; record < MAX_RECORDS; record++) begin
+      step_left[record] = 0;
+      step_armed[record] = 1'b0;
+    end
+    words_left = 0;
+  endfunction
+
+  // Send a record's beats, allocator first
+  task automatic send_record(int record, int alloc_delay = 0);
+    arm(record);
+    if (alloc_delay == 0) begin
+      push_alloc(record);
+    end
+    seq_first_queue.push_back(field(record, F_SEQ_FIRST));
+    seq_count_queue.push_back(field(record, F_SEQ_COUNT));
+    seq_record_queue.push_back(record);
+    if (alloc_delay > 0) begin
+      wait_cycles(alloc_delay);
+      if (step_started[record]) begin
+        fail("a step started before its delayed allocator beats");
+      end
+      push_alloc(record);
+    end
+  endtask
+
+  function automatic void push_alloc(int record);
+    alloc_first_queue.push_back(field(record, F_ALLOC_FIRST));
+    alloc_count_queue.push_back(field(record, F_ALLOC_COUNT));
+  endfunction
+
+  function automatic void flush_streams();
+    alloc_first_queue.delete();
+    alloc_count_queue.delete();
+    seq_first_queue.delete();
+    seq_count_queue.delete();
+    seq_record_queue.delete();
+    alloc_end = alloc_pos;
+    seq_end = seq_pos;
+  endfunction
+
+  // Core reset, asserted between clock edges
+  task automatic core_reset_begin();
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    alloc_tlast_since_reset = 1'b0;
+    wait (reset_edges >= 3);
+    @(negedge core_clk);
+    discard_expectations();
+    flush_streams();
+    alloc_tlasts = 0;
+    seq_steps_started = 0;
+    expect_steps = 0;
+    expect_issued = '{0, 0};
+    expect_duplicates = 0;
+    expect_dropped = 0;
+    for (int port = 0; port < 2; port++) begin
+      for (int bank = 0; bank < 256; bank++) begin
+        bank_seen[port][bank] = 1'b0;
+      end
+    end
+    bank_time_check = int'(apb_regs[3] & 32'h3F);
+  endtask
+
+  task automatic core_reset_end(real low_ns, realtime started);
+    if ($realtime < started + low_ns) begin
+      #(started + low_ns - $realtime);
+    end
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(real low_ns);
+    realtime started;
+    started = $realtime + period_ns * 0.3;
+    core_reset_begin();
+    core_reset_end(low_ns, started);
+  endtask
+
+  // APB transfers
+  task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error);
+    int waits;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    @(posedge pclk);
+    waits = 0;
+    while (apb_pready !== 1'b1 && waits < 2000) begin
+      @(posedge pclk);
+      waits++;
+    end
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("APB transfer to %03h got no pready", addr));
+    end else if (waits > 0 && !apb_reset_window) begin
+      fail($sformatf("APB transfer to %03h took %0d wait states", addr, waits));
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit error;
+    apb_transfer(1'b1, addr, data, rdata, error);
+    if (error !== expect_error) begin
+      fail($sformatf("APB write to %03h: pslverr %0b, expected %0b", addr, error, expect_error));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_error = 1'b0);
+    bit error;
+    apb_transfer(1'b0, addr, 32'h0, data, error);
+    if (error !== expect_error) begin
+      fail($sformatf("APB read of %03h: pslverr %0b, expected %0b", addr, error, expect_error));
+    end
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFFFFFF);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %03h reads %08h, expected %08h", addr, data, expected));
+    end
+  endtask
+
+  // Wait until the core has taken a commit or BIST request
+  task automatic wait_sent();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 500);
+    if (status[0]) begin
+      fail("STATUS.SEND_BUSY stays high");
+    end
+  endtask
+
+  // Write the configuration registers that differ, then commit
+  task automatic commit_values(logic [31:0] values [5], bit wait_taken = 1'b1);
+    for (int i = 0; i < 5; i++) begin
+      if (apb_regs[i] !== values[i]) begin
+        apb_write(CONFIG_ADDR[i], values[i]);
+        apb_regs[i] = values[i];
+      end
+    end
+    apb_write(REG_CTRL, 32'h1);
+    if (wait_taken) begin
+      wait_sent();
+    end
+  endtask
+
+  function automatic void record_config(int record, int base, output logic [31:0] values [5]);
+    for (int i = 0; i < 5; i++) begin
+      values[i] = field(record, base + i);
+    end
+  endfunction
+
+  task automatic commit_record(int record);
+    logic [31:0] values [5];
+    record_config(record, F_CONFIG, values);
+    commit_values(values);
+    bank_time_check = field(record, F_CONFIG + 3);
+  endtask
+
+  // Counters against the model, read once the copies have caught up
+  task automatic check_counters();
+    wait_cycles(1200);
+    apb_expect(REG_STEPS, 32'(expect_steps));
+    apb_expect(REG_ISSUED0, 32'(expect_issued[0]));
+    apb_expect(REG_ISSUED1, 32'(expect_issued[1]));
+    apb_expect(REG_DUPLICATES, 32'(expect_duplicates));
+    apb_expect(REG_DROPPED, 32'(expect_dropped));
+    $display("counters: %0d steps, %0d and %0d issued, %0d duplicates, %0d dropped", expect_steps, expect_issued[0],
+             expect_issued[1], expect_duplicates, expect_dropped);
+  endtask
+
+  // Run a range of records with the actions that their flags ask for
+  task automatic play(int first, int last);
+    int flags;
+    logic [31:0] values [5];
+    longint released;
+    released = cycle;
+    for (int record = first; record <= last; record++) begin
+      flags = field(record, F_FLAGS);
+      $display("record %0d at cycle %0d: flags %03h, %0d issues", record, cycle, flags, field(record, F_ISSUE_COUNT));
+      if (flags & FLAG_CORE_RESET) begin
+        realtime started;
+        wait_cycles(field(record, F_PARAM) > cycle - released ? field(record, F_PARAM) - int'(cycle - released) : 0);
+        started = $realtime + period_ns * 0.3;
+        core_reset_begin();
+        send_record(record);
+        core_reset_end(real'(field(record, F_RESET_NS)), started);
+        released = cycle;
+        continue;
+      end
+      if (flags & FLAG_COUNTERS) begin
+        drain();
+        check_counters();
+      end
+      if (flags & FLAG_BIST) begin
+        drain();
+        bist_expect(16'h0, 1'b0);
+      end
+      if (flags & (FLAG_DRAIN | FLAG_COMMIT)) begin
+        drain();
+      end
+      if (flags & FLAG_COMMIT) begin
+        commit_record(record);
+      end
+      if (flags & FLAG_COMMIT_EARLY) begin
+        wait (step_started[record - 1]);
+        if (flags & FLAG_DOUBLE_COMMIT) begin
+          record_config(record, F_DECOY, values);
+          commit_values(values, 1'b0);
+          bank_time_check = int'(values[3]) < bank_time_check ? int'(values[3]) : bank_time_check;
+        end
+        commit_record(record);
+        bank_time_check = field(record, F_CONFIG + 3) < field(record - 1, F_CONFIG + 3) ? field(record, F_CONFIG + 3)
+                                                                                       : field(record - 1, F_CONFIG + 3);
+      end
+      send_record(record, (flags & FLAG_ALLOC_LATE) ? field(record, F_PARAM) : 0);
+      released = cycle;
+    end
+  endtask
+
+  // Worst step of the sustained workload
+  task automatic report_steps();
+    int worst;
+    real worst_slack;
+    real slack;
+    bit first_skipped;
+    worst = -1;
+    worst_slack = 1.0e9;
+    first_skipped = 1'b0;
+    for (int record = 1; record <= records; record++) begin
+      if ((field(record, F_FLAGS) & FLAG_MEASURE) && step_armed[record]) begin
+        if (!first_skipped) begin
+          first_skipped = 1'b1;
+          continue;
+        end
+        slack = 0.6 * field(record, F_ISSUE_COUNT) + 300.0 - real'(step_end[record] - step_start[record]);
+        $display("step record %0d: %0d pages in %0d cycles, slack %0.1f", record, field(record, F_ISSUE_COUNT),
+                 step_end[record] - step_start[record], slack);
+        if (slack < 0.0) begin
+          fail($sformatf("step record %0d takes %0d cycles for %0d pages, over 0.6N+300", record,
+                         step_end[record] - step_start[record], field(record, F_ISSUE_COUNT)));
+        end
+        if (slack < worst_slack) begin
+          worst_slack = slack;
+          worst = record;
+        end
+      end
+    end
+    if (worst > 0) begin
+      $display("FIGURE step_pages %0d", field(worst, F_ISSUE_COUNT));
+      $display("FIGURE step_cycles %0d", step_end[worst] - step_start[worst]);
+    end else begin
+      fail("no measured step");
+    end
+  endtask
+
+  // BIST run with the given macro slots made faulty
+  task automatic bist_run(input logic [15:0] faults, output logic [31:0] status, output logic [31:0] mask);
+    int polls;
+    longint started;
+    kvpf_macro_probe::fault = faults;
+    apb_write(REG_CTRL, 32'h2);
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (!status[2] && polls < 500);
+    started = cycle;
+    $display("BIST_BUSY seen at cycle %0d with %0d expected words not yet issued", cycle, words_left);
+    if (!status[2]) begin
+      fail("STATUS.BIST_BUSY never rose");
+    end
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (status[2] && polls < 1000);
+    if (cycle - started > 8000) begin
+      fail($sformatf("BIST_BUSY seen for %0d cycles", cycle - started));
+    end
+    wait_cycles(1200);
+    apb_read(REG_STATUS, status);
+    apb_read(REG_BIST_FAIL_MASK, mask);
+    kvpf_macro_probe::fault = '0;
+    $display("BIST with faults %04h: status %02h, mask %04h, %0d cycles", faults, status, mask, cycle - started);
+    if (!status[3] || status[2]) begin
+      fail($sformatf("BIST status %02h after the run", status));
+    end
+  endtask
+
+  task automatic bist_expect(logic [15:0] faults, bit expect_fail);
+    logic [31:0] status;
+    logic [31:0] mask;
+    bist_run(faults, status, mask);
+    if (status[4] !== expect_fail) begin
+      fail($sformatf("BIST_FAIL is %0b, expected %0b", status[4], expect_fail));
+    end
+    if (!expect_fail && mask[13:0] !== 14'h0) begin
+      fail($sformatf("BIST_FAIL_MASK %04h with no fault", mask));
+    end
+  endtask
+
+  // Identify every macro by its BIST_FAIL_MASK bit with faults coded by slot
+  task automatic map_macros();
+    logic [31:0] status;
+    logic [31:0] mask;
+    logic [15:0] faults;
+    int code [MACROS];
+    bit used [16];
+    int kind;
+    if (kvpf_macro_probe::attached != MACROS) begin
+      fail($sformatf("%0d macro models attached, expected %0d", kvpf_macro_probe::attached, MACROS));
+      return;
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      code[macro] = 0;
+    end
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      faults = '0;
+      for (int slot = 0; slot < MACROS; slot++) begin
+        faults[slot] = ((slot + 1) >> bit_index) & 1;
+      end
+      bist_run(faults, status, mask);
+      if (!status[4]) begin
+        fail("BIST_FAIL low with faulty macros");
+      end
+      if (mask[31:14] !== '0) begin
+        fail($sformatf("BIST_FAIL_MASK %08h has bits above 13", mask));
+      end
+      for (int macro = 0; macro < MACROS; macro++) begin
+        code[macro] += int'(mask[macro]) << bit_index;
+      end
+    end
+    used = '{default: 1'b0};
+    macros_mapped = 1'b1;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      kind = macro < 2 ? kvpf_macro_probe::KIND_TABLE : macro < 10 ? kvpf_macro_probe::KIND_BITMAP : kvpf_macro_probe::KIND_LIST;
+      if (code[macro] < 1 || code[macro] > MACROS || used[code[macro]]) begin
+        fail($sformatf("macro %0d is not identified by BIST (code %0d)", macro, code[macro]));
+        macros_mapped = 1'b0;
+        continue;
+      end
+      used[code[macro]] = 1'b1;
+      macro_slot[macro] = code[macro] - 1;
+      if (kvpf_macro_probe::kind[macro_slot[macro]] != kind) begin
+        fail($sformatf("macro %0d is of the wrong kind", macro));
+      end
+    end
+    $display("macros identified by BIST: %0b", macros_mapped);
+  endtask
+
+  // Start both resets and wait for the core to take beats
+  task automatic start_up();
+    for (int i = 0; i < 5; i++) begin
+      apb_regs[i] = CONFIG_RESET[i];
+    end
+    for (int record = 0; record < MAX_RECORDS; record++) begin
+      record_order[record] = 1'b0;
+      step_left[record] = 0;
+      step_started[record] = 1'b0;
+      step_armed[record] = 1'b0;
+    end
+    for (int port = 0; port < 2; port++) begin
+      for (int bank = 0; bank < 256; bank++) begin
+        bank_seen[port][bank] = 1'b0;
+      end
+    end
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    #(100.0);
+    presetn = 1'b1;
+    #(7.3);
+    core_rst_n = 1'b1;
+    repeat (6) @(posedge pclk);
+    apb_reset_window = 1'b0;
+    wait_alloc_ready(3000);
+  endtask
+
+  // Probe a step whose outcome may follow one of several records
+  task automatic probe(int record, int allowed [$], output int matched);
+    int waited;
+    probe_words.delete();
+    probe_collect = 1'b1;
+    push_alloc(record);
+    seq_first_queue.push_back(field(record, F_SEQ_FIRST));
+    seq_count_queue.push_back(field(record, F_SEQ_COUNT));
+    seq_record_queue.push_back(record);
+    waited = 0;
+    while (!streams_idle() && waited < 5000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_cycles(100);
+    while (cycle - last_issue_cycle < 300) begin
+      @(negedge core_clk);
+    end
+    probe_collect = 1'b0;
+    matched = -1;
+    foreach (allowed[i]) begin
+      if (same_words(allowed[i])) begin
+        matched = allowed[i];
+      end
+    end
+    if (matched < 0) begin
+      fail($sformatf("probe step issued %0d words that match no allowed configuration", probe_words.size()));
+    end else begin
+      add_counters(matched);
+    end
+  endtask
+
+  function automatic bit same_words(int record);
+    int unsigned left [logic [72:0]];
+    int first;
+    int count;
+    first = field(record, F_ISSUE_FIRST);
+    count = field(record, F_ISSUE_COUNT);
+    if (probe_words.size() != count) begin
+      return 1'b0;
+    end
+    for (int i = first; i < first + count; i++) begin
+      if (!left.exists(issue_mem[i])) begin
+        left[issue_mem[i]] = 0;
+      end
+      left[issue_mem[i]]++;
+    end
+    foreach (probe_words[i]) begin
+      if (!left.exists(probe_words[i]) || left[probe_words[i]] == 0) begin
+        return 1'b0;
+      end
+      left[probe_words[i]]--;
+    end
+    return 1'b1;
+  endfunction
+
+  // Sustained workload over the sharing profiles
+  task automatic test_workload();
+    ctl_depth = '{64, 64};
+    start_up();
+    play(1, records);
+    drain(40000);
+    check_counters();
+    report_steps();
+  endtask
+
+  // Idle window after a commit
+  task automatic test_idle();
+    longint enables;
+    longint issues;
+    realtime from_ns;
+    logic [31:0] values [5];
+    start_up();
+    record_config(1, F_CONFIG, values);
+    commit_values(values);
+    bank_time_check = field(1, F_CONFIG + 3);
+    wait_cycles(300);
+    enables = kvpf_macro_probe::total_enables();
+    from_ns = $realtime;
+    issue_forbidden = 1'b1;
+    wait_cycles(4000);
+    issue_forbidden = 1'b0;
+    if (kvpf_macro_probe::total_enables() != enables) begin
+      fail($sformatf("%0d macro enables in the idle window", kvpf_macro_probe::total_enables() - enables));
+    end
+    $display("FIGURE idle_from_ns %0d", longint'(from_ns));
+    $display("FIGURE idle_to_ns %0d", longint'($realtime));
+    enables = kvpf_macro_probe::total_enables();
+    play(1, 1);
+    drain();
+    if (kvpf_macro_probe::total_enables() == enables) begin
+      fail("a step after the idle window enabled no macro");
+    end
+    check_counters();
+  endtask
+
+  // Port 1 idle from a core reset on
+  task automatic test_half();
+    longint enables [MACROS];
+    start_up();
+    map_macros();
+    core_reset_pulse(100.0);
+    for (int macro = 0; macro < MACROS; macro++) begin
+      enables[macro] = macros_mapped ? kvpf_macro_probe::enables[macro_slot[macro]] : 0;
+    end
+    port_forbidden[1] = 1'b1;
+    wait_alloc_ready(3000);
+    play(1, records);
+    drain(20000);
+    check_counters();
+    if (!macros_mapped) begin
+      fail("port 1 list macros cannot be checked without the BIST identification");
+    end else begin
+      for (int macro = 0; macro < MACROS; macro++) begin
+        $display("macro %0d: %0d enables", macro, kvpf_macro_probe::enables[macro_slot[macro]] - enables[macro]);
+      end
+      for (int macro = 12; macro < 14; macro++) begin
+        if (kvpf_macro_probe::enables[macro_slot[macro]] != enables[macro]) begin
+          fail($sformatf("port 1 list macro %0d enabled in the half-load run", macro));
+        end
+      end
+      if (kvpf_macro_probe::enables[macro_slot[0]] == enables[0]) begin
+        fail("block-table macro 0 never enabled, so the probe counts nothing");
+      end
+    end
+  endtask
+
+  // Core reset alone in mid-traffic, with counter reads while it is held
+  task automatic test_reset_core();
+    start_up();
+    play(1, 1);
+    fork
+      play(2, 2);
+      watch_core_reset();
+    join
+    play(3, records);
+    drain();
+    check_counters();
+  endtask
+
+  task automatic watch_core_reset();
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    logic [31:0] status;
+    realtime fell;
+    wait (!core_rst_n);
+    fell = $realtime;
+    status = '0;
+    while (!status[1] && !core_rst_n) begin
+      apb_read(REG_STATUS, status);
+    end
+    $display("STATUS.CORE_RESET seen %0.1f ns after core_rst_n fell", $realtime - fell);
+    if (!status[1]) begin
+      fail("STATUS.CORE_RESET never high during a core reset");
+    end
+    apb_read(REG_ISSUED0, first_read);
+    repeat (20) @(posedge pclk);
+    apb_read(REG_ISSUED0, second_read);
+    if (first_read !== second_read) begin
+      fail("ISSUED0 changes during a core reset");
+    end
+  endtask
+
+  // APB reset alone, in traffic and across a commit
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    logic [31:0] values [5];
+    int matched;
+    int allowed [$];
+    start_up();
+    play(1, 1);
+    wait_cycles(150);
+
+    // Reset the registers after a write without commit
+    record_config(4, F_CONFIG, values);
+    for (int i = 0; i < 5; i++) begin
+      apb_write(CONFIG_ADDR[i], values[i]);
+    end
+    apb_reset_pulse(50.0);
+    for (int i = 0; i < 5; i++) begin
+      apb_expect(CONFIG_ADDR[i], CONFIG_RESET[i], CONFIG_MASK[i]);
+    end
+    play(2, 2);
+    drain();
+
+    // Commit, then reset the registers at once
+    for (int i = 0; i < 5; i++) begin
+      apb_write(CONFIG_ADDR[i], values[i]);
+      apb_regs[i] = values[i];
+    end
+    apb_write(REG_CTRL, 32'h1);
+    apb_reset_pulse(50.0);
+    apb_expect(REG_STATUS, 32'h0, 32'h1);
+    bank_time_check = field(3, F_CONFIG + 3) < field(4, F_CONFIG + 3) ? field(3, F_CONFIG + 3) : field(4, F_CONFIG + 3);
+    allowed = '{3, 4};
+    probe(3, allowed, matched);
+    $display("commit before the APB reset was %s", matched == 4 ? "taken" : "cancelled");
+    play(5, records);
+    drain();
+    check_counters();
+  endtask
+
+  // APB reset pulse, then a transfer in the first cycle after it ends
+  task automatic apb_reset_pulse(real low_ns);
+    logic [31:0] data;
+    #(1.3);
+    presetn = 1'b0;
+    apb_reset_window = 1'b1;
+    #(low_ns);
+    presetn = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      apb_regs[i] = CONFIG_RESET[i];
+    end
+    apb_read(REG_ID, data);
+    if (data !== ID_VALUE) begin
+      fail($sformatf("ID reads %08h right after the APB reset", data));
+    end
+    apb_reset_window = 1'b0;
+  endtask
+
+  // Minimum-length resets swept over a configuration transfer
+  task automatic test_reset_sweep();
+    logic [31:0] old_values [5];
+    logic [31:0] new_values [5];
+    int matched;
+    int allowed [$];
+    int iteration;
+    int cancelled;
+    int taken;
+    real offset;
+    cancelled = 0;
+    taken = 0;
+    start_up();
+    play(1, 1);
+    drain();
+    record_config(2, F_CONFIG, old_values);
+    record_config(3, F_CONFIG, new_values);
+    iteration = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (offset = 0.0; offset < 60.0; offset += 1.5) begin
+        iteration++;
+        for (int i = 0; i < 5; i++) begin
+          apb_write(CONFIG_ADDR[i], new_values[i]);
+          apb_regs[i] = new_values[i];
+        end
+        apb_write(REG_CTRL, 32'h1);
+        sweep_resets(kind, offset, iteration);
+        wait_alloc_ready(3000);
+        bank_time_check = int'(old_values[3]) < int'(new_values[3]) ? int'(old_values[3]) : int'(new_values[3]);
+        if (kind == 0) begin
+          allowed = '{3};
+        end else if (kind == 1) begin
+          allowed = '{2, 3};
+        end else begin
+          allowed = '{4};
+        end
+        probe(2, allowed, matched);
+        cancelled += (kind == 1 && matched == 2) ? 1 : 0;
+        taken += (kind == 1 && matched == 3) ? 1 : 0;
+        if (matched < 0) begin
+          $display("  reset kind %0d at %0.1f ns after the commit", kind, offset);
+        end
+        commit_values(old_values);
+        bank_time_check = int'(old_values[3]);
+      end
+    end
+    $display("%0d reset sweep iterations, APB resets alone: %0d commits cancelled, %0d taken", iteration, cancelled, taken);
+  endtask
+
+  // Core, APB or both resets, 50 ns each, started offset ns after the commit's access phase
+  task automatic sweep_resets(int kind, real offset, int iteration);
+    real gap;
+    #(offset);
+    gap = (iteration % 8) * 1.1;
+    if (kind == 1) begin
+      presetn = 1'b0;
+      apb_reset_window = 1'b1;
+      #(50.0);
+      presetn = 1'b1;
+      for (int i = 0; i < 5; i++) begin
+        apb_regs[i] = CONFIG_RESET[i];
+      end
+    end else begin
+      fork
+        begin
+          core_reset_pulse(50.0);
+        end
+        begin
+          if (kind == 2) begin
+            #(period_ns * 0.3);
+            if (iteration % 2) begin
+              #(gap);
+            end
+            presetn = 1'b0;
+            apb_reset_window = 1'b1;
+            #(50.0 + (iteration % 2 ? 0.0 : gap));
+            presetn = 1'b1;
+            for (int i = 0; i < 5; i++) begin
+              apb_regs[i] = CONFIG_RESET[i];
+            end
+          end
+        end
+      join
+    end
+    repeat (8) @(posedge pclk);
+    apb_reset_window = 1'b0;
+  endtask
+
+  // Throttled and withheld credits, and a core reset with descriptors outstanding
+  task automatic test_credits();
+    int record;
+    longint issued_before [2];
+    ctl_depth = '{8, 8};
+    start_up();
+
+    // One credit every four cycles
+    ctl_drain_period = '{4, 4};
+    play(1, 1);
+    drain(20000);
+
+    // Withheld credits, then one at a time
+    ctl_drain_period = '{1, 1};
+    ctl_credit_on = '{1'b0, 1'b0};
+    send_record(2);
+    wait_cycles(300);
+    for (int i = 0; i < 8; i++) begin
+      ctl_single[i % 2] = 1'b1;
+      wait_cycles(12);
+      if (single_edge[i % 2] >= 0) begin
+        fail("single credit still pending");
+      end
+      wait_cycles(40);
+    end
+    ctl_credit_on = '{1'b1, 1'b1};
+    drain();
+    $display("single credit to issue: %0d edges at most", single_worst);
+
+    // Core reset with 0 to 8 descriptors outstanding
+    ctl_drain_period = '{0, 0};
+    record = 3;
+    for (int outstanding = 0; outstanding <= 8; outstanding++) begin
+      drain();
+      if (outstanding > 0) begin
+        send_record(record);
+        record++;
+        drain();
+      end
+      wait_cycles(30);
+      if (ctl_held[0] != outstanding || ctl_held[1] != outstanding) begin
+        fail($sformatf("controller holds %0d and %0d, expected %0d", ctl_held[0], ctl_held[1], outstanding));
+      end
+      core_reset_pulse(50.0 + 20.0 * outstanding);
+      issued_before = issued_total;
+      send_record(record);
+      wait_cycles(600);
+      for (int port = 0; port < 2; port++) begin
+        if (issued_total[port] - issued_before[port] != 8) begin
+          fail($sformatf("port %0d issued %0d after the reset with 8 credits", port, issued_total[port] - issued_before[port]));
+        end
+      end
+      ctl_drain_period = '{1, 1};
+      drain();
+      wait_cycles(40);
+      ctl_drain_period = '{0, 0};
+      record++;
+    end
+    ctl_drain_period = '{1, 1};
+  endtask
+
+  // Registers, pslverr, commits and counters
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [31:0] counters [5];
+    logic [11:0] bad [6];
+    logic [11:0] counter_addr [5];
+    start_up();
+    wait_cycles(2000);
+
+    // Reset values
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_CTRL, 32'h0);
+    apb_expect(REG_STATUS, 32'h0, 32'h1F);
+    for (int i = 0; i < 5; i++) begin
+      apb_expect(CONFIG_ADDR[i], CONFIG_RESET[i], CONFIG_MASK[i]);
+    end
+    counter_addr = '{REG_STEPS, REG_ISSUED0, REG_ISSUED1, REG_DUPLICATES, REG_DROPPED};
+    for (int i = 0; i < 5; i++) begin
+      apb_expect(counter_addr[i], 32'h0);
+    end
+    apb_expect(REG_BIST_FAIL_MASK, 32'h0, 32'h3FFF);
+
+    // Read and write every configuration register
+    for (int i = 0; i < 5; i++) begin
+      apb_write(CONFIG_ADDR[i], 32'hFFFFFFFF);
+      apb_expect(CONFIG_ADDR[i], CONFIG_MASK[i], CONFIG_MASK[i]);
+      apb_write(CONFIG_ADDR[i], 32'h0);
+      apb_expect(CONFIG_ADDR[i], 32'h0, CONFIG_MASK[i]);
+      apb_write(CONFIG_ADDR[i], 32'h5A5A5A5A);
+      apb_expect(CONFIG_ADDR[i], 32'h5A5A5A5A, CONFIG_MASK[i]);
+    end
+
+    // Address bits 1:0 are ignored
+    apb_expect(REG_ID | 12'h3, ID_VALUE);
+    apb_write(REG_PAGE_SHIFT | 12'h1, 32'h7);
+    apb_expect(REG_PAGE_SHIFT, 32'h7, CONFIG_MASK[1]);
+    for (int i = 0; i < 5; i++) begin
+      apb_write(CONFIG_ADDR[i], CONFIG_RESET[i]);
+    end
+
+    // Errors on read-only registers and unlisted addresses
+    apb_write(REG_ID, 32'h0, 1'b1);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_write(REG_STATUS, 32'hFFFFFFFF, 1'b1);
+    apb_write(REG_BIST_FAIL_MASK, 32'hFFFFFFFF, 1'b1);
+    for (int i = 0; i < 5; i++) begin
+      apb_write(counter_addr[i], 32'h12345678, 1'b1);
+      apb_expect(counter_addr[i], 32'h0);
+    end
+    bad = '{12'h00C, 12'h024, 12'h03C, 12'h058, 12'h100, 12'hFFC};
+    for (int i = 0; i < 6; i++) begin
+      apb_write(bad[i], 32'hFFFFFFFF, 1'b1);
+      apb_read(bad[i], data, 1'b1);
+      if (data !== 32'h0) begin
+        fail($sformatf("unlisted address %03h reads %08h", bad[i], data));
+      end
+    end
+    for (int i = 0; i < 5; i++) begin
+      apb_expect(CONFIG_ADDR[i], CONFIG_RESET[i], CONFIG_MASK[i]);
+    end
+
+    // Commits during traffic apply between steps, and the last commit wins
+    play(1, records);
+    drain();
+    check_counters();
+
+    // Counter reads while the core is held in reset
+    for (int i = 0; i < 5; i++) begin
+      apb_read(counter_addr[i], counters[i]);
+    end
+    fork
+      core_reset_pulse(2000.0);
+      begin
+        wait (!core_rst_n);
+        repeat (20) @(posedge pclk);
+        for (int i = 0; i < 5; i++) begin
+          apb_expect(counter_addr[i], counters[i]);
+        end
+        apb_expect(REG_STATUS, 32'h2, 32'h2);
+      end
+    join
+    wait_cycles(1500);
+    for (int i = 0; i < 5; i++) begin
+      apb_expect(counter_addr[i], 32'h0);
+    end
+    apb_expect(REG_STATUS, 32'h0, 32'h2);
+  endtask
+
+  // BIST in idle and during a step, each followed by the table sent again
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] mask;
+    start_up();
+    play(1, 1);
+    drain();
+    bist_expect(16'h0, 1'b0);
+    send_record(2);
+    drain();
+
+    // Ask for BIST while a step runs: it starts after the step has issued
+    send_record(3);
+    wait (step_started[3]);
+    $display("BIST requested at cycle %0d, %0d words of the running step not yet issued", cycle, step_left[3]);
+    bist_run(16'h0, status, mask);
+    if (step_left[3] != 0) begin
+      fail($sformatf("%0d words of the step before BIST were not issued", step_left[3]));
+    end
+    if (status[4] || mask[13:0] !== 14'h0) begin
+      fail($sformatf("BIST fails with no fault: status %02h, mask %04h", status, mask));
+    end
+    send_record(4);
+    drain();
+
+    // Identify the macros with coded faults
+    map_macros();
+    send_record(5);
+    drain();
+    check_counters();
+  endtask
+
+  // Generic run of every record
+  task automatic test_records();
+    start_up();
+    play(1, records);
+    drain();
+    check_counters();
+  endtask
+
+  // Watchdog
+  initial begin
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.0f us in test %s", watchdog_us, test);
+    $finish;
+  end
+
+  // Run the test named by +test
+  initial begin
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    $readmemh({"tests/cases/", test, "_steps.hex"}, record_mem);
+    $readmemh({"tests/cases/", test, "_alloc.hex"}, alloc_mem);
+    $readmemh({"tests/cases/", test, "_seq.hex"}, seq_mem);
+    $readmemh({"tests/cases/", test, "_issue.hex"}, issue_mem);
+    records = field(0, 0);
+    if (records < 1 || records >= MAX_RECORDS) begin
+      $display("BENCH FAIL: no records read for test %s", test);
+      $finish;
+    end
+    $display("test %s: %0d records, core_clk %0.3f ns", test, records, period_ns);
+    case (test)
+      "workload": test_workload();
+      "idle": test_idle();
+      "half": test_half();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_sweep": test_reset_sweep();
+      "credits": test_credits();
+      "apb": test_apb();
+      "bist": test_bist();
+      default: test_records();
+    endcase
+    if (words_left > 0) begin
+      fail($sformatf("%0d expected words never issued", words_left));
+      report_missing();
+    end
+    if (late_reset_outputs > 0) begin
+      $display("outputs high after the third edge of a core reset in %0d cycles", late_reset_outputs);
+    end
+    $display("issued %0d on port 0 and %0d on port 1 in %0d cycles", issued_total[0], issued_total[1], cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

@@ -3,7 +3,7 @@
 module kvpf
   import kvpf_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 24
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

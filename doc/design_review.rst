@@ -26,8 +26,8 @@ Plan review
      - high
      - Lists swap only when the drained list is empty. A full filled list
        stops the port's FIFO, the filter and the intake.
-     - ``credits``: throttled step, every page exactly once, per-port order
-       where the specification guarantees it.
+     - ``credits``: throttled 2,048-page step with ``T`` = 0, every page
+       exactly once, stream order per port.
    * - 2
      - 32 sequences of 64 pages sharing a 32-page prefix give 2,048 references
        for 1,056 distinct pages. At two references a cycle the lookups alone
@@ -36,38 +36,39 @@ Plan review
      - Four references a cycle from the generator and the block table.
        Unshared pages bypass the bitmap. The bound is stated for shared
        references of at most 1.2N.
-     - ``workload``: no sharing, 25% duplicates and two prefix mixes, each
-       step within 0.6N + 300.
+     - ``workload``: no sharing, 25% duplicates and two prefix mixes, each step
+       after the first within 0.6N + 300.
    * - 3
      - A bank-17 entry written in the cycle in which bank 17 issues copies the
        timer's zero and issues a cycle later to a busy bank.
      - high
      - The entry written in that cycle joins the same-bank reload.
-     - Bank spacing assertion on both ports in every run.
+     - Bank spacing check on both ports in every run with ``T`` above 0. No
+       directed case yet.
    * - 4
      - Bitmap bits set before a mid-step core reset, or at power-up, are never
        cleared, so shared pages of the next step are never issued.
      - high
      - A core reset sweeps all eight banks, with ``seq_tready`` low until the
        sweep ends.
-     - ``dedup``: core reset in mid-step, then shared pages. Gate simulation
-       from all ones.
+     - Not yet covered. ``dedup`` resets during allocator beats, before the
+       step starts. Gate simulation from all ones not yet run.
    * - 5
      - A root gate that is closed at reset never clocks the synchronous reset
        of its region, and BIST started in idle clocks no macro.
      - high
      - Every root enable includes the synchronized reset and the BIST busy
        flag.
-     - ``bist`` in idle with all 14 macros passing. Four-state simulation from
-       unknown state with a minimum-length reset.
+     - ``bist``: BIST in idle, mask 0, every macro identified. The four-state
+       simulation is not written yet.
    * - 6
      - A core reset that reloads the credit counts lets a port issue past a
        full controller queue.
      - high
      - Credit counts reset to zero. Every credit comes from the controller,
        whose queues are reset with ``core_rst_n``.
-     - ``credits``: controller model that flags overflow, core reset alone
-       with 0 to 8 descriptors outstanding.
+     - ``credits``: controller model that flags overflow, core reset alone with
+       0 to 8 descriptors outstanding, then exactly 8 issues per port.
    * - 7
      - A toggle crossing breaks when one side resets alone, so the core loads
        defaults in mid-step or misses a change.
@@ -75,8 +76,10 @@ Plan review
      - Four-phase request and acknowledge. Each side ignores the handshake
        while the other is in reset, and the core asks for a fresh copy after
        its own reset.
-     - ``resets``: each reset alone after one and after two commits, in
-       mid-traffic, running configuration compared with the readback.
+     - ``reset_core``, ``reset_apb``, ``reset_sweep``: each reset alone after
+       one and after several commits, during allocator traffic or in
+       idle. The next step's words show the running configuration. Not
+       yet in mid-step.
    * - 8
      - Back-to-back steps let the next step's first beat in early, so one
        step's count absorbs the previous one.
@@ -112,14 +115,15 @@ Plan review
        register use all five cycles of the credit loop once a gate has closed.
      - medium
      - The registered credit pulse feeds the port's root enable directly.
-     - ``credits``: credits withheld until the gate has been closed for 10
-       cycles, then one credit, on both ports.
+     - ``credits``: 300 cycles without credit, then single credits about 100
+       cycles apart, four per port, issue by edge k + 4.
    * - 13
      - A two-entry stage FIFO gives 1.67 pages a cycle, which alone uses the
        0.6N term of the drain bound.
      - medium
      - 16 entries per port, about 1.94 pages a cycle.
-     - ``workload``: pages a cycle into staging and the drain figure.
+     - ``workload``: drain figure only. Pages a cycle into staging are not
+       measured by the bench.
 
 Second review
 -------------
@@ -141,7 +145,9 @@ Second review
      - The controller's queues are reset with ``core_rst_n`` and send no
        credit before the eighth ``core_clk`` edge after its release. A credit
        from that edge on is counted.
-     - ``resets``: credit at exactly the eighth edge.
+     - Every run: the controller model sends its first credit at exactly the
+       eighth edge. ``credits``: exactly 8 issues per port after each
+       core reset.
    * - 15
      - A core reset in mid-step leaves the pairing of allocator writes with
        steps undefined, and a write taken just before the reset may be lost.
@@ -149,14 +155,16 @@ Second review
      - A core reset or BIST closes the fence and leaves the table undefined.
        The allocator resends every live entry and an ``alloc_tlast`` before
        the next step. This is in the integration notes.
-     - ``resets`` and ``bist``: resend after reset and after BIST.
+     - ``reset_core`` and ``dedup``: table sent again after a core reset during
+       allocator beats. ``bist``: after every BIST run.
    * - 16
      - After an APB reset alone, the first register write would send default
        hash and bank timing to a core in mid-step.
      - high
      - Only CTRL.COMMIT sends the set, and the core applies it between steps.
-     - ``apb``: two related registers change together, only at a step
-       boundary. ``resets``: APB reset alone in mid-step.
+     - ``apb``: a commit of several registers during a step applies from the
+       next step. ``reset_apb``: APB reset alone during allocator
+       traffic, not yet in mid-step.
    * - 17
      - Ten sequences with a 108-page shared prefix and 80 own pages each stay
        within the 1.2N condition but need about 950 cycles against 845,
@@ -181,5 +189,6 @@ Second review
      - Two free-running flip-flops without asynchronous clear after each
        reset synchronizer drive every synchronous reset and gate enable.
        Their delay is in the minimum reset length.
-     - ``resets``: minimum-length resets in every cycle of a transfer.
-       Crossing check of the reset scheme.
+     - ``reset_sweep``: 50 ns resets, alone and together, at 1.5 ns steps
+       across a configuration transfer, in idle. Crossing check not yet
+       run.

@@ -1,0 +1,484 @@
+KVPF verification
+=================
+
+KVPF is verified at its ports by one self-checking testbench, ``kvpf_tb``,
+against a reference model written from :doc:`interface`. The model gives the
+exact words that every step must issue, the counters, and the outcome of each
+configuration change. The testbench drives the same beats into the RTL, plays
+the memory controller on both issue ports, and compares everything that leaves
+the block. It never reaches inside the design. The sign-off command builds it
+with Verilator and runs it twelve times, each run selected by ``+test=NAME``.
+
+Reference model and cases
+-------------------------
+
+``model/kvpf_model.py`` models the block one step at a time, as it is seen at
+the ports. It holds the block-table fence, the page set of each sequence, the
+removal of duplicates by share count, the pool and port checks, the hash, the
+descriptor with its check byte, and the five counters. It has no notion of
+time. A step that reads an entry that the allocator has not written since a
+core reset or BIST, or that has no applied ``alloc_tlast`` beat, raises an
+error, so a case can never depend on undefined table contents.
+
+``model/gen_cases.py`` builds one case for each run, with a fixed seed, and
+writes it to ``tests/cases`` as four hex files: the records, the allocator
+beats, the sequence beats, and the expected issue words with their port. Each
+record is one step. It gives the ranges of its beats and words, the expected
+counter increments, the configuration that the step runs on, and flags that
+tell the testbench what to do before the step (commit, drain, core reset,
+BIST, late allocator beats, counter check) and whether to check stream order
+or measure the drain time. When an outcome may follow either of two
+configurations, the case holds one record for each and the testbench accepts
+either. After a change to the model or the generator you regenerate the cases
+with ``make cases`` and commit them with the change.
+
+``tests/test_model.py`` holds the model to worked examples: page counts at a
+page boundary, the wrap at the end of the table, the hash with and without
+fold, the descriptor fields and check bytes, duplicates and stale share
+counts, pool and port drops, the fence rules and the counters.
+
+Testbench
+---------
+
+The testbench is ``tb/kvpf_tb.sv``, with the macro probe in
+``tb/kvpf_macro_probe.sv`` and the macro models in ``tb/models``.
+
+Stream drivers
+~~~~~~~~~~~~~~
+
+The sequence and allocator drivers send the beats of the queued records in
+order, one beat a cycle. They hold ``tvalid`` high for as long as they have a
+beat, and they keep offering beats while the core is in reset, so every beat
+waits only on ``tready``. A record's allocator beats are queued ahead of its
+sequence beats. A record flagged for a late allocator has its sequence beats
+queued first and its allocator beats a set number of cycles later. APB
+transfers take the minimum two cycles, and a wait state outside an APB reset
+fails the run.
+
+Controller model
+~~~~~~~~~~~~~~~~
+
+Each port has a controller model with a queue of a set depth (32 entries, 64 in
+``workload`` and 8 in ``credits``). The queue takes one entry for each issue
+and frees one every P cycles, where P is 1 unless a run throttles it. Every
+freed entry owes one credit. While ``core_rst_n`` is low the queue is empty and
+owes its full depth. The model drives the first credit high at the eighth
+``core_clk`` edge after ``core_rst_n`` rises and then one credit a cycle while
+it owes any. A run can withhold credits or send a single one.
+
+Scoreboard
+~~~~~~~~~~
+
+When a record is queued, its expected words are entered in the scoreboard,
+keyed by port and all 72 bits, so the check byte is compared too. Every issue
+must match an entered word that has not yet been seen. A drain waits until all
+entered words have been issued and fails after a limit. The generator makes
+sure that no word repeats across the steps of a case, so a word issued twice
+is always an error. A core reset drops all work in flight, so the testbench
+then discards every expectation and every beat not yet sent, and expects the
+record queued with the reset in full. The counters are compared with the
+model's sums 1,200 cycles after the last issue, once their APB copies have
+caught up.
+
+Checks
+~~~~~~
+
+The testbench has no concurrent assertions. Its checks are written as
+procedural code in the ``core_clk`` process and the run tasks, and every failed
+check prints ``ERROR`` with the time and cycle. A run stops after 40 errors,
+and a watchdog ends it after 400 us of simulated time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - What fails it
+   * - Scoreboard
+     - An issued word that no queued step expects, or a word that a step
+       expects and that is not issued by the end of a drain.
+   * - Stream order
+     - For steps flagged for it, a port that issues its words in another
+       order than the model's stream order.
+   * - Bank spacing
+     - Two issues of one port to one bank ``{pc, bank}`` closer than
+       ``max(T, 1)`` cycles, in every run on both ports. Around a commit the
+       smaller of the old and new ``T`` is used.
+   * - Controller queue
+     - A port that issues more descriptors than its controller model has sent
+       credits since the last core reset.
+   * - Single credit
+     - A single credit at edge ``k``, sent to a port that has no other credit
+       and a waiting descriptor, without ``issN_valid`` high by edge
+       ``k + 4``.
+   * - Reset outputs
+     - ``seq_tready`` or ``alloc_tready`` high at the fourth edge of a core
+       reset, or ``issN_valid`` high at the fifth. These are the latest edges
+       that the interface allows when the reset falls inside an edge's setup
+       window.
+   * - Stream fence
+     - ``seq_tready`` high after a core reset before an ``alloc_tlast`` beat
+       has been taken, high in the cycle after a ``seq_tlast`` beat, or a
+       step's first beat taken before its own ``alloc_tlast`` beat.
+   * - Counters
+     - STEPS, ISSUED0, ISSUED1, DUPLICATES or DROPPED differing from the
+       model's sums since the last core reset.
+   * - Registers
+     - A read value, ``apb_pslverr`` or ``apb_pready`` that differs from the
+       interface.
+   * - Drain bound
+     - A measured step of N pages that takes more than 0.6N + 300 cycles from
+       its first accepted beat to its last issue.
+   * - Macro activity
+     - A macro enable or an issue in the idle window, an enable of a port 1
+       list macro in the half-load run, or an issue on a port that gets no
+       page.
+   * - BIST
+     - BIST_BUSY high for more than 8,000 cycles, BIST_DONE low after a run,
+       or BIST_FAIL and BIST_FAIL_MASK that do not match the faults injected.
+
+Macro activity probe
+~~~~~~~~~~~~~~~~~~~~
+
+The three macro models register with the package ``kvpf_macro_probe`` at time
+zero. Each gets a slot and a kind (block table, bitmap or list) and counts the
+cycles in which its chip enable is high, or for the register file a read or
+write enable. The probe can also invert the read data of chosen slots, which
+makes BIST fail on those macros.
+
+Because the testbench does not reach inside the design, it cannot tell from
+a slot which macro of the plan's numbering it is. It finds out with BIST. It
+runs BIST four times, and in run ``b`` it makes faulty every slot ``s`` whose
+number ``s + 1`` has bit ``b`` set. The four BIST_FAIL_MASK readings then give
+each mask bit the number of its slot. The testbench fails when a code is
+missing, out of range or used twice, or when the slot's kind does not match
+the macro number (0 and 1 block table, 2 to 9 bitmap, 10 to 13 lists).
+
+Running the bench
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Command
+     - What it does
+   * - ``make bench``
+     - Runs ``signoff run signoff/kvpf.toml --only lock,design,bench``. The
+       design check reads ``design.json`` and holds the bench to its rules
+       (at most twelve runs, no access inside the design, no files written).
+       The bench check builds the bench with Verilator, runs each ``+test``
+       from the project root with ``+period_ns=1`` added, and passes a run
+       whose last line is ``BENCH PASS``. The twelve runs must take under 40
+       seconds together.
+   * - ``make tb-run``
+     - Builds the bench locally with Verilator into ``build/tb`` and runs the
+       tests in ``TB_TESTS`` (all twelve by default), ``TB_JOBS`` at a time,
+       printing each verdict. Each log is ``build/tb/NAME.log``. The build
+       takes several minutes.
+   * - ``make test``
+     - Runs the model tests with pytest.
+   * - ``make cases``
+     - Writes ``tests/cases`` again from the model.
+
+To repeat one run, call ``build/tb/obj/Vkvpf_tb +test=credits`` from the
+project root, because the cases are read from ``tests/cases`` by a relative
+path. ``TB_PERIOD_NS`` sets the ``core_clk`` period. ``pclk`` is always 10 ns.
+
+The ``workload`` run prints ``FIGURE step_pages`` and ``FIGURE step_cycles``
+for its step with the least slack, which sign-off turns into
+``bench_step_pages`` and ``bench_step_cycles`` for the locked goal
+``step_drain_slack_cycles``. The ``idle`` run prints ``FIGURE idle_from_ns``
+and ``FIGURE idle_to_ns`` for its idle window.
+
+Runs
+----
+
+Every run starts with both resets low, releases ``presetn`` at 100 ns and
+``core_rst_n`` at 107.3 ns, and waits for ``alloc_tready``. The checks of the
+table above apply to every run. The table lists what each run adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Run
+     - What it does
+     - What it checks
+   * - ``workload``
+     - Twelve steps back to back at the reset configuration (``T`` = 32),
+       controller queues of 64. Steps 1 to 3 have 16 sequences of 127 unshared
+       pages, and 6 and then 5 more sequences open a boundary page in steps 2
+       and 3. Steps 4 to 6 have 16 sequences of 128 entries in which 512 pages
+       are each named by two entries. Steps 7 to 9 have 10 sequences of a
+       108-page shared prefix and 80 own pages. Steps 10 to 12 have 32
+       sequences of a 32-page shared prefix and 32 own pages.
+     - Every word once, counters, and each step from step 2 on within
+       0.6N + 300 cycles.
+   * - ``idle``
+     - Commits a configuration (``T`` = 20), waits 300 cycles, then holds the
+       streams idle for 4,000 cycles. Then runs one step of 32 pages.
+     - No macro enable and no issue in the idle window. The step after it
+       enables a macro and issues every word.
+   * - ``half``
+     - Identifies the macros by BIST, applies a 100 ns core reset, then runs
+       three steps of 2,032 to 2,048 pages that all map to port 0 with
+       PORT_ENABLE = 1 and ``T`` = 24.
+     - No issue on port 1, no enable of list macros 12 and 13, at least one
+       enable of block-table macro 0, counters.
+   * - ``reset_core``
+     - Commits a configuration with POOL_SIZE = 0xF000 and queues a step of
+       1,024 table writes and 1,024 pages. 300 cycles later a 1,000 ns core
+       reset alone falls while that step's allocator beats are still being
+       sent. A new table of 600 entries and a step of 600 pages are queued
+       during the reset, followed by a step that reuses the table.
+     - STATUS.CORE_RESET reads 1 during the reset and ISSUED0 holds still.
+       The two steps after the reset run on the committed configuration,
+       which the core fetches from the APB registers, and the counters
+       restart from zero.
+   * - ``reset_apb``
+     - Commits a running configuration and starts a step. During its
+       allocator beats, writes a different set into the five registers
+       without a commit and applies a 50 ns APB reset alone. After the step,
+       writes the set again, commits it and applies an APB reset at once.
+       Ends with a commit of the reset values.
+     - The first transfer after each APB reset completes. The registers read
+       their reset values. The next step runs on the running set. The step
+       after the commit runs on either set, and STATUS.SEND_BUSY reads 0.
+   * - ``reset_sweep``
+     - 120 minimum-length (50 ns) resets with the block idle: core alone, APB
+       alone and both, each started 0 to 58.5 ns after the access phase of a
+       CTRL.COMMIT in steps of 1.5 ns. With both, the APB reset is moved by
+       up to 7.7 ns at the start or the end. After each reset a probe step of
+       up to 8 pages runs.
+     - ``alloc_tready`` rises within 3,000 cycles. The probe step runs on the
+       new set after a core reset alone, on the old or the new set after an
+       APB reset alone, and on the reset values after both.
+   * - ``credits``
+     - Controller queues of 8 and ``T`` = 0. A step of 2,048 pages with one
+       credit every four cycles on each port. Then a 64-page step with
+       credits withheld, so each port stops once its stored credits are used,
+       followed 300 cycles later by eight single credits, alternating ports 52
+       cycles apart. Then nine core resets alone with 0 to 8 descriptors held
+       in each controller queue, each followed by a step of 16 pages a port.
+     - Stream order on each port in the throttled step. An issue by edge
+       ``k + 4`` after each single credit. Exactly 8 issues on each port after
+       each reset.
+   * - ``apb``
+     - Checks reset values, writes all ones, zeros and 0x5A5A5A5A to each
+       configuration register, writes with address bits 1:0 set, and accesses
+       read-only and unlisted addresses. Then four steps: the second commit is
+       made once the first step has started, and the fourth follows a commit
+       of a decoy set that is not waited for and a second commit. Ends with a
+       2,000 ns core reset.
+     - Read values under each field mask, ``apb_pslverr``, read data 0 on an
+       error. Each step runs wholly on the set committed before it, and the
+       last of two quick commits wins. Counters read during the core reset
+       hold their last values, STATUS.CORE_RESET is 1, and all counters read
+       0 after it.
+   * - ``bist``
+     - A step of 912 pages with 16-page shared prefixes, BIST in idle, the
+       table sent again, BIST requested once a step has started, the macro
+       identification with four faulty BIST runs, and the table sent again
+       after each BIST.
+     - BIST passes with mask 0 and ends within 8,000 cycles. The step running
+       at the request is issued completely. Every macro is identified and of
+       the right kind. Steps after BIST issue every word.
+   * - ``dedup``
+     - One page in four consecutive entries, 8 pages in one bitmap bank, 8
+       pages in one bitmap row, repeats 1 to 12 entries apart, an unshared
+       page named twice with share 1, and a page named with share 1, 2 and
+       2, all in three sequences that repeat each other's shared pages. The
+       same step twice. A page that becomes shared between steps, with every
+       entry that names it rewritten. A step of 64 shared pages named by
+       1,024 entries, with a 50 ns core reset alone 40 cycles after it is
+       queued, while its allocator beats are still being sent. Then the same
+       step after the reset.
+     - Every word once, including the page issued twice for its stale share
+       count, and the duplicate count of each step. The 64 pages after the
+       reset issue once each.
+   * - ``fence``
+     - A step of 1,008 pages. A step whose 16 boundary entries are rewritten
+       with new pages by allocator beats sent 60 cycles after its sequence
+       beats. A step sent while the next step's beats, which raise one page to
+       share 2 and point a second entry at it, wait behind it. Two writes to
+       one entry and an ``alloc_tlast`` beat that carries a write.
+     - The step waits for its late allocator beats. Each step reads the table
+       exactly as its own beats left it: the new pages once, the retired pages
+       never, the raised page once, the later of two writes.
+   * - ``order``
+     - Four configurations with ``T`` = 0 (default, no fold with key 0x1A5,
+       POOL_SIZE = 0x9000, PORT_ENABLE = 2 with PAGE_SHIFT = 3), two steps of
+       8 sequences of 64 unshared pages each. Two of the configurations give
+       every sequence the same deadline.
+     - Stream order on each port, drops in DROPPED.
+
+Results
+-------
+
+These results come from ``signoff run signoff/kvpf.toml --only
+lock,design,bench`` on commit 4bb4380, with ``WINDOW_DEPTH`` = 32 and
+``core_clk`` at 1.0 ns. All twelve runs passed. The bench check took 98.6 s
+with the build, and the runs took 5.4 s of simulation together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 12 16 49
+
+   * - Run
+     - Result
+     - Cycles
+     - Issued (port 0, 1)
+     - Printed by the run
+   * - ``workload``
+     - pass
+     - 23,699
+     - 8,532, 8,081
+     - 7,428 duplicates, worst step 908 pages in 696 cycles
+   * - ``idle``
+     - pass
+     - 6,469
+     - 18, 14
+     - Idle window from 808 ns to 4,808 ns
+   * - ``half``
+     - pass
+     - 27,209
+     - 6,128, 0
+     - Macros 0 and 1 have 2,816 enables, 2 to 9 have 132, 10 to 13 have 0
+   * - ``reset_core``
+     - pass
+     - 4,899
+     - 578, 534
+     - STATUS.CORE_RESET seen 50.4 ns after ``core_rst_n`` fell
+   * - ``reset_apb``
+     - pass
+     - 5,319
+     - 733, 787
+     - The commit before the APB reset was taken
+   * - ``reset_sweep``
+     - pass
+     - 120,519
+     - 230, 154
+     - 120 resets. Of 40 APB resets alone, 0 cancelled the commit
+   * - ``credits``
+     - pass
+     - 16,676
+     - 1,256, 1,216
+     - A single credit led to an issue 2 edges later at most
+   * - ``apb``
+     - pass
+     - 15,049
+     - 1,469, 1,559
+     - 300 pages dropped
+   * - ``bist``
+     - pass
+     - 34,369
+     - 2,230, 2,330
+     - BIST took 3,830 cycles in idle and 4,370 when asked during a step
+   * - ``dedup``
+     - pass
+     - 7,259
+     - 586, 537
+     - 482 duplicates before the reset, 960 after it
+   * - ``fence``
+     - pass
+     - 6,169
+     - 2,561, 2,541
+     - 2 duplicates
+   * - ``order``
+     - pass
+     - 8,049
+     - 1,352, 1,824
+     - 920 pages dropped
+
+The ``workload`` run measured these steps. The first step is not measured,
+because nothing precedes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12
+
+   * - Sharing profile
+     - Steps
+     - N
+     - Cycles
+     - 0.6N + 300
+     - Slack
+   * - No sharing
+     - 2, 3
+     - 2,038, 2,043
+     - 1,105, 1,107
+     - 1,522.8, 1,525.8
+     - 417.8, 418.8
+   * - 25% duplicates
+     - 4 to 6
+     - 1,536
+     - 838
+     - 1,221.6
+     - 383.6
+   * - 108-page prefix
+     - 7 to 9
+     - 908
+     - 696
+     - 844.8
+     - 148.8
+   * - 32-page prefix
+     - 10 to 12
+     - 1,056
+     - 605
+     - 933.6
+     - 328.6
+
+Note that the ``half`` run counted no enable of any list macro, including
+macros 10 and 11 of port 0, although 6,128 descriptors left port 0. Its check
+of the port 1 macros therefore cannot fail, and the list macro counts must be
+explained before that run is taken as evidence for the half-load target.
+
+What is not checked
+-------------------
+
+The following are not checked by the testbench, or only weakly.
+
+- The earliest-deadline pick is checked only as stream order, and only in
+  steps with ``T`` = 0 and no shared page (``credits`` and ``order``), where
+  every bank is always free. In every case the deadlines rise or stay equal
+  in stream order. With busy banks the testbench checks completeness and
+  spacing, not the order of issue.
+- The bank spacing check catches an issue that comes too early, not one that
+  is held longer than needed. No directed case writes an entry in the cycle
+  in which its bank issues.
+- Every core reset in mid-traffic (``reset_core``, ``dedup``) falls while the
+  allocator beats of a step are still being sent, before its first sequence
+  beat is taken, so nothing is in the windows, lists or bitmap. The resets of
+  ``credits`` and ``reset_sweep`` come with the block idle. A core reset with
+  descriptors in flight, or with bitmap bits set in mid-step, is not tested.
+- The APB reset of ``reset_apb`` also falls during allocator beats, not in
+  mid-step.
+- A commit cancelled by an APB reset is allowed but was never reached (0 of
+  41 APB resets after a commit).
+- The reset sweep covers only the configuration transfer, in idle, at offsets
+  1.5 ns apart, so it reaches every ``pclk`` cycle of the transfer but not
+  every ``core_clk`` cycle. It starts from a clean state, not a random one.
+- The credit loop is measured only with ``T`` = 0. The testbench cannot see
+  whether a port's clock gate has closed before a credit, and relies on the
+  300 cycles and 100 cycles of quiet before the single credits.
+- The counters are compared 1,200 cycles after the traffic ends. Their lag of
+  less than 1 us is assumed, not measured, and no counter wraps.
+- BIST_BUSY also reads 1 while a request waits, so the testbench does not
+  check that BIST starts only after the running step has been issued. It
+  checks only that the step was issued completely and correctly. BIST faults
+  are whole-word inversions of every read of a macro.
+- The probe counted no functional enable of any list macro (see Results),
+  so the checks on list macros in ``half`` and ``idle`` cannot fail as it
+  stands.
+- The ``idle`` window follows reset and one commit, not a step.
+- The drain bound is measured only at 1.0 ns, with credits always available,
+  and no run reports the pages a cycle into staging or the stall cycles.
+- Scan is not exercised. ``scan_en`` and ``scan_in`` are tied low and
+  ``scan_out`` is not read.
+- The simulation is two-state, and memories and flip-flops start at zero, so
+  an unknown control output after reset and stale bitmap contents at power-up
+  are not seen. The four-state simulation and sign-off's gate simulation from
+  all ones cover these, and neither is part of these results.
+- The drivers never leave a gap in ``tvalid``. No page set wraps past entry
+  2,047, and no sequence references more than 1,024 entries.

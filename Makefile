@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all test bench mutants coverage signoff-early signoff floorplan-check clean
+.PHONY: all ci test bench mutants coverage early clean
 
 all: place
 
@@ -23,6 +23,17 @@ mutants:
 
 coverage:
 	signoff run signoff/kvpf.toml --only coverage
+
+# Constraints and taps on the placed database
+early: $(BUILD)/kvpf/4_place.odb
+	signoff run signoff/kvpf.toml --early $(BUILD)/kvpf/4_place.odb
+
+# What CI runs on every landing
+ci: test
+	signoff run signoff/kvpf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bench
+	$(MAKE) place
+	$(MAKE) check_floorplan
+	$(MAKE) early
 
 clean:
 	rm -rf $(BUILD)/kvpf $(BUILD)/tb

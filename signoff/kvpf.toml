@@ -1,10 +1,44 @@
 include = "signoff/kvpf.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/kvpf/synth/kvpf.v"
 odb = "build/kvpf/final/kvpf.odb"
 gds = "build/kvpf/final/kvpf.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kvpf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kvpf_shift.sdc"]
+
+# Scan ports are tied in functional mode, so they take the sequencer's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# The tester drives and samples every port at 100 MHz in shift mode
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the pclk and core_clk parts of chain 0"
 
 [[macro]]
 name = "fakeram_256x128"

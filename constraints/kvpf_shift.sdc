@@ -1,0 +1,64 @@
+# KVPF scan shift mode
+source /opt/signoff/sdc.tcl
+
+# Clocks from the tester, both at 100 MHz and in phase
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 8 [get_clocks pclk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the macros twice as much, because they have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
+
+# Hold scan shift on in shift mode
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets from the mean clock arrival at the registers
+proc set_port_budget {prefix outside budget} {
+  set inputs [get_ports -quiet -filter "direction == input" $prefix]
+  set outputs [get_ports -quiet -filter "direction == output" $prefix]
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $budget $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $budget $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
+}
+
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival pclk]
+
+# Scan ports
+set_port_budget scan_in* $core_outside 4000
+set_port_budget scan_out* $core_outside 4000
+
+# Functional ports, which the tester holds or samples at the shift rate
+set_port_budget seq_* $core_outside 4000
+set_port_budget alloc_* $core_outside 4000
+set_port_budget iss0_* $core_outside 4000
+set_port_budget iss1_* $core_outside 4000
+set_port_budget apb_* $apb_outside 4000
+
+# Asynchronous resets
+# The tester holds the resets released during shift, but they stay
+# asynchronous inputs, so the wire to the synchronizers' first stages is
+# bounded as in functional mode.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
+# No hold relation exists to an asynchronous pin.
+set_false_path -hold -from [get_ports {core_rst_n presetn}]

@@ -1,0 +1,50 @@
+# KVPF flow settings
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = kvpf
+export DESIGN_NICKNAME = kvpf
+export PLATFORM = asap7
+
+# Synthesis
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/kvpf_func.sdc
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# RVT gives the flip-flops, clock buffers and most gates, because leakage at
+# the slow corner counts in the idle power target. LVT serves the paths that
+# need it. SLVT is left out.
+export ASAP7_USE_VT = RVT LVT
+
+# Leaf clock gates, inferred from register enables of at least this many bits
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_BITS = 4
+
+# Macros, as the kit draws them
+export MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT = 1.6
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 2.16
+export CHANNEL_MIN = 14
+export TAP_DISTANCE = 25
+export IO_LAYER_H = M4
+export IO_LAYER_V = M5
+export MAX_SIGNAL_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export MAX_FANOUT = 20
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+export SCAN_CHAINS = 8

@@ -1,0 +1,112 @@
+# KVPF physical flow through placement
+
+FLOW_HOME ?= /opt/orfs/flow
+KVPF_BUILD ?= build/kvpf
+FLOW_SCRATCH ?= build/flow_scratch
+NUM_CORES := 8
+SHELL := /bin/bash
+
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+ORFS_WORK := $(abspath $(FLOW_SCRATCH))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/kvpf/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/kvpf/base
+ORFS_OBJECTS := $(ORFS_WORK)/objects/asap7/kvpf/base
+STAMPS := $(KVPF_BUILD)/stamps
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+STAGE_ENV := FLOW_HOME=$(FLOW_HOME) KVPF_BUILD=$(abspath $(KVPF_BUILD)) PROJECT_DIR=$(CURDIR) ORFS_VARS=$(abspath $(KVPF_BUILD))/synth/orfs_vars.tcl
+OPENROAD_RUN := openroad -exit -no_init -threads $(NUM_CORES)
+
+# Rewrite a stamp only when the hash of its inputs changes, so that a stage
+# is redone for new content and never for a new date alone. Each stage
+# depends on its stamp only, and on the stage before it as an order.
+define hash_stamp
+@mkdir -p $(dir $@)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+# Run one own stage, with its log and its time and memory
+define run_stage
+@mkdir -p $(KVPF_BUILD)/logs
+@echo "flow: $(1) started"
+$(STAGE_ENV) /usr/bin/time -f "flow: $(1) took %e s, peak memory %M kB" $(OPENROAD_RUN) flow/$(1).tcl 2>&1 | tee $(KVPF_BUILD)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
+endef
+
+.PHONY: synth floorplan pdn place place_repair layout_image check_floorplan flow_clean FORCE
+FORCE:
+
+synth: $(KVPF_BUILD)/synth/kvpf.v
+floorplan: $(KVPF_BUILD)/2_floorplan.odb
+pdn: $(KVPF_BUILD)/3_pdn.odb
+place: $(KVPF_BUILD)/4_place.odb
+place_repair: $(KVPF_BUILD)/5_place_repair.odb
+
+# Synthesis by the stock flow with its own script. Only the settings above
+# the floorplan's in the configuration count for it.
+SYNTH_SETTINGS = $(shell sed -n '1,/^# Floorplan/p' flow/config.mk | sha256sum | cut -c1-16)
+$(STAMPS)/synth.hash: FORCE
+	$(call hash_stamp,$(RTL_FILES) flow/synth.tcl constraints/kvpf_func.sdc,$(DONT_USE) $(SYNTH_SETTINGS))
+
+$(KVPF_BUILD)/synth/kvpf.v: $(STAMPS)/synth.hash
+	@echo "flow: synthesis"
+	$(ORFS_MAKE) clean_synth
+	/usr/bin/time -f "flow: synth took %e s, peak memory %M kB" $(ORFS_MAKE) synth
+	$(ORFS_MAKE) vars
+	mkdir -p $(dir $@)
+	cp $(ORFS_OBJECTS)/vars.tcl $(KVPF_BUILD)/synth/orfs_vars.tcl
+	cp $(ORFS_REPORTS)/synth_stat.txt $(ORFS_REPORTS)/synth_clock_gates.txt $(KVPF_BUILD)/synth/
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	@grep -m1 "cells$$" $(KVPF_BUILD)/synth/synth_stat.txt | sed 's/^ */flow: synthesized cells /'
+
+# Floorplan, macros, pins, taps and scan flip-flops
+$(STAMPS)/floorplan.hash: FORCE | $(KVPF_BUILD)/synth/kvpf.v
+	$(call hash_stamp,$(KVPF_BUILD)/synth/kvpf.v flow/config.mk flow/views.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl constraints/kvpf_func.sdc,)
+
+$(KVPF_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call run_stage,floorplan)
+
+# Power grid and bump feed points
+$(STAMPS)/pdn.hash: FORCE | $(KVPF_BUILD)/2_floorplan.odb
+	$(call hash_stamp,$(KVPF_BUILD)/2_floorplan.odb flow/config.mk flow/pdn.tcl flow/bumps.tcl,)
+
+$(KVPF_BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
+	$(call run_stage,pdn)
+
+# Global placement and scan stitching
+$(STAMPS)/place.hash: FORCE | $(KVPF_BUILD)/3_pdn.odb
+	$(call hash_stamp,$(KVPF_BUILD)/3_pdn.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl constraints/kvpf_func.sdc,)
+
+$(KVPF_BUILD)/4_place.odb: $(STAMPS)/place.hash
+	$(call run_stage,place)
+
+# Timing repair at the slow and fast corners
+$(STAMPS)/place_repair.hash: FORCE | $(KVPF_BUILD)/4_place.odb
+	$(call hash_stamp,$(KVPF_BUILD)/4_place.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/place_repair.tcl constraints/kvpf_func.sdc,)
+
+$(KVPF_BUILD)/5_place_repair.odb: $(STAMPS)/place_repair.hash
+	$(call run_stage,place_repair)
+
+# Small picture of the placed layout
+STAGE_LEF_LIST = $(shell sed -n 's/^set env(\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\)) "\(.*\)"/\2/p' $(KVPF_BUILD)/synth/orfs_vars.tcl | sed 's|$$::env(FLOW_HOME)|$(FLOW_HOME)|g')
+STAGE_TECH_LEF = $(foreach lef,$(STAGE_LEF_LIST),$(if $(findstring _tech_,$(lef)),$(lef)))
+STAGE_LEFS = $(STAGE_TECH_LEF) $(filter-out $(STAGE_TECH_LEF),$(STAGE_LEF_LIST))
+layout_image: $(KVPF_BUILD)/kvpf_layout.png
+
+$(KVPF_BUILD)/kvpf_layout.png: $(KVPF_BUILD)/5_place_repair.odb
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd layout=$(KVPF_BUILD)/5_place_repair.def \
+	  -rd lefs="$(STAGE_LEFS)" -rd image=$@
+
+# Floorplan and scan targets on the placed design
+check_floorplan: $(KVPF_BUILD)/4_place.odb
+	openroad -python -exit scripts/check_floorplan.py $(KVPF_BUILD)/4_place.odb
+
+flow_clean:
+	rm -rf $(KVPF_BUILD) $(ORFS_WORK)

@@ -1,0 +1,16 @@
+# Constraints for the flow's own stages
+read_sdc $::env(PROJECT_DIR)/constraints/kvpf_func.sdc
+
+# Leave scan_en free, so that the shift paths get hold repair
+unset_case_analysis [get_ports scan_en]
+
+# Time no path from scan_en itself. The tester holds it for several shift
+# cycles around each capture, and both sign-off modes hold it constant.
+set_false_path -from [get_ports scan_en]
+
+# Bound the fanout, so that repair builds trees for wide nets such as the
+# bitmap macros' shared write data, in place of long buffer chains
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+
+source $::env(SET_RC_TCL)
+set_wire_rc -clock -layer M5

@@ -323,3 +323,73 @@ The bound therefore holds while the shared references stay at or below 1.2N,
 so that S / 2 does not exceed 0.6N. The 64-entry queue ahead of the lanes
 keeps the generator and the stage busy while a long shared prefix drains,
 because the prefix and the unshared pages then overlap.
+
+Window depth and size
+---------------------
+
+The first synthesis at ``WINDOW_DEPTH`` = 32 gave 98,249 cells, of which about
+7,700 were buffers, with the stock flow, leaf clock gates and RVT and LVT
+cells. One issue port alone came to 25,952 cells, so the two windows and their
+timers hold over half of the block, as planned. The total is about twice the
+planned 50,000 instances, because every ASAP7 flip-flop has only an inverted
+output and most window and timer bits need a flip-flop, an inverter and a
+small mux or gate. The accepted depths are 24 to 48, and 24 comes nearest the
+plan, so ``WINDOW_DEPTH`` is 24. The synthesis at 24 gave 85,358 cells. The
+drain bound is unchanged at that depth, because the windows stay far larger
+than the bank conflicts need (the worst workload step takes 696 cycles for
+908 pages against 845).
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6 to 1 with the long edges north and south,
+sized for 54% starting utilization of standard cells and macros over the core,
+from the synthesized netlist. The script computes the size from the netlist
+and rounds the core to whole rows and sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value at ``WINDOW_DEPTH`` = 24
+   * - Standard cells after synthesis
+     - 11,535 um\ :sup:`2`
+   * - Macros (2 x 256x128, 8 x 128x64, 4 x 256x64)
+     - 7,865 um\ :sup:`2`
+   * - Core
+     - 241.056 x 149.040 um, 54.0% utilization
+   * - Die, with a 2.16 um margin
+     - 245.376 x 153.360 um
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - North corners
+     - The two block-table macros against the north edge and their side
+       edge, pins facing inward. The west one is mirrored. They stand 0.24 um
+       below the north edge, less than a row, because the macro's 84 um is
+       not a whole number of rows.
+   * - North middle
+     - Intake, block-table and filter logic under the ``seq_`` pins (west of
+       center) and the ``alloc_`` pins (east of center).
+   * - Center
+     - The eight bitmap macros in four pairs. Each pair's pins face a shared
+       channel of 10.8 um, and the pairs stand 8.64 um apart.
+   * - South middle
+     - Each port's two list macros stacked on the south edge, pins facing that
+       port's window logic, with a 40 um corridor between the stacks for the
+       stage unit.
+   * - South west, south east
+     - Port 0 and port 1 windows and timers, under the ``iss0_`` and ``iss1_``
+       pins.
+   * - West edge
+     - ``apb_``, clock, reset and ``scan_`` pins below the north-west macro.
+
+Macros keep the kit's pin edge (M4 on their left side), so they are mirrored
+and never rotated. Every macro has a 2.16 um halo, and rows narrower than
+14 um beside a macro are removed, so that no row lacks a tap. Channels between
+macros carry soft placement blockages. Signals route on M2 to M7.

@@ -94,15 +94,11 @@ $(STAMPS)/place_repair.hash: FORCE | $(KVPF_BUILD)/4_place.odb
 $(KVPF_BUILD)/5_place_repair.odb: $(STAMPS)/place_repair.hash
 	$(call run_stage,place_repair)
 
-# Small picture of the placed layout
-STAGE_LEF_LIST = $(shell sed -n 's/^set env(\(TECH_LEF\|SC_LEF\|ADDITIONAL_LEFS\)) "\(.*\)"/\2/p' $(KVPF_BUILD)/synth/orfs_vars.tcl | sed 's|$$::env(FLOW_HOME)|$(FLOW_HOME)|g')
-STAGE_TECH_LEF = $(foreach lef,$(STAGE_LEF_LIST),$(if $(findstring _tech_,$(lef)),$(lef)))
-STAGE_LEFS = $(STAGE_TECH_LEF) $(filter-out $(STAGE_TECH_LEF),$(STAGE_LEF_LIST))
+# Small picture of the placed layout, cells coloured by unit
 layout_image: $(KVPF_BUILD)/kvpf_layout.png
 
-$(KVPF_BUILD)/kvpf_layout.png: $(KVPF_BUILD)/5_place_repair.odb
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd layout=$(KVPF_BUILD)/5_place_repair.def \
-	  -rd lefs="$(STAGE_LEFS)" -rd image=$@
+$(KVPF_BUILD)/kvpf_layout.png: $(KVPF_BUILD)/5_place_repair.odb flow/layout_image.py
+	openroad -python -exit flow/layout_image.py $< $@
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(KVPF_BUILD)/4_place.odb

@@ -208,9 +208,15 @@ module kvpf_btc
   assign forward = fetch_valid & fetch_write & store_now & (fetch_index[10:2] == store_index[10:2]);
 
   // Replace one entry of the fetched word
+  // Write the lane by constant slices. A variable part-select here becomes a
+  // negative-offset select in the Yosys netlist, which Verilator misreads.
   always_comb begin
     store_word = store_index[2] ? word_odd : word_even;
-    store_word[32*store_index[1:0] +: 32] = store_entry;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (store_index[1:0] == 2'(lane)) begin
+        store_word[32*lane +: 32] = store_entry;
+      end
+    end
   end
 
   // Macro access

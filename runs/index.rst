@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) in the functional mode, with scan flip-flops, clock
+gates, 5% derates (10% on the macros), the specification's uncertainty and
+estimated parasitics. Before the clock tree the clocks are ideal, so hold is
+an estimate. Overflow and DRC need a routed database and were not measured
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 16 9 9 9 9 8 14
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um\ :sup:`2`), no taps
+   * - :doc:`synth_depth32`
+     - 3482dcc
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,094
+   * - :doc:`place_depth32`
+     - 3482dcc
+     - placement with repair
+     - -1.6
+     - -8.8
+     - +15.1
+     - not run
+     - not run
+     - not recorded
+   * - :doc:`place_depth24`
+     - 8c7f953
+     - placement with repair
+     - -2.5
+     - -51.6
+     - +15.3
+     - not run
+     - not run
+     - 13,197
+
+The layout picture of the latest placed run is ``kvpf_layout.png``, with the
+cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
+purple, block table red, intake yellow, other logic grey, macros black.

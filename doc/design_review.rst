@@ -43,16 +43,19 @@ Plan review
        timer's zero and issues a cycle later to a busy bank.
      - high
      - The entry written in that cycle joins the same-bank reload.
-     - Bank spacing check on both ports in every run with ``T`` above 0. No
-       directed case yet.
+     - ``fence``: pages on two banks per port with ``T`` = 8, bank spacing
+       checked on every issue, and the run fails unless most issues
+       reach their bank ``T`` or ``T`` + 1 cycles after the last. The
+       same-cycle write itself is made likely, not observed.
    * - 4
      - Bitmap bits set before a mid-step core reset, or at power-up, are never
        cleared, so shared pages of the next step are never issued.
      - high
      - A core reset sweeps all eight banks, with ``seq_tready`` low until the
        sweep ends.
-     - Not yet covered. ``dedup`` resets during allocator beats, before the
-       step starts. Gate simulation from all ones not yet run.
+     - ``reset_core`` and ``dedup``: a 50 ns core reset in mid-step with shared
+       pages set, then the resent step issues every shared page exactly
+       once. Gate simulation from all ones not yet run.
    * - 5
      - A root gate that is closed at reset never clocks the synchronous reset
        of its region, and BIST started in idle clocks no macro.
@@ -77,9 +80,9 @@ Plan review
        while the other is in reset, and the core asks for a fresh copy after
        its own reset.
      - ``reset_core``, ``reset_apb``, ``reset_sweep``: each reset alone after
-       one and after several commits, during allocator traffic or in
-       idle. The next step's words show the running configuration. Not
-       yet in mid-step.
+       one and after several commits, in mid-step, during allocator
+       traffic and in idle. The next step's words show the running
+       configuration.
    * - 8
      - Back-to-back steps let the next step's first beat in early, so one
        step's count absorbs the previous one.
@@ -163,8 +166,9 @@ Second review
      - high
      - Only CTRL.COMMIT sends the set, and the core applies it between steps.
      - ``apb``: a commit of several registers during a step applies from the
-       next step. ``reset_apb``: APB reset alone during allocator
-       traffic, not yet in mid-step.
+       next step. ``reset_apb``: APB reset alone in mid-step, then a
+       write without a commit leaves the core unchanged and a commit
+       applies from the next step.
    * - 17
      - Ten sequences with a 108-page shared prefix and 80 own pages each stay
        within the 1.2N condition but need about 950 cycles against 845,

@@ -24,6 +24,8 @@ COMMIT_EARLY = 1 << 7
 DOUBLE_COMMIT = 1 << 8
 SPECIAL = 1 << 9
 COUNTERS = 1 << 10
+MID_STEP = 1 << 11
+TIGHT_BANKS = 1 << 12
 
 
 class Case:
@@ -80,7 +82,6 @@ class Case:
     def alternative(self, writes, sequences, cfg):
         """A record of the same step run on another configuration, for outcomes that may take either."""
         model = copy.deepcopy(self.model)
-        self.step_number -= 1
         return self.add(writes, sequences, cfg, flags=SPECIAL, model=model)
 
     def core_reset(self):
@@ -241,18 +242,33 @@ def half():
     bases = [i * 128 for i in range(16)]
     table = {base + k: table_entry(next(pool), 1) for base in bases for k in range(127)}
     layout = Layout(bases, [127] * 16, [15] * 16)
-    steps_of(case, layout, table, 3, cfg=cfg, new_page=lambda: next(pool))
+
+    # Three steps with credits always available, and one with throttled credits that fills the lists
+    steps_of(case, layout, table, 4, cfg=cfg, new_page=lambda: next(pool))
     return case
 
 
-# Core reset alone in mid-traffic
+# Core reset alone in mid-step and in mid-traffic
 def reset_core():
     case = Case("reset_core", 4)
     cfg = Config(hash_key=0x1C7, bank_time=8, pool_size=0xF000)
-    pool = iter(distinct_pages(case.random, 4000))
-    table = {k: table_entry(next(pool), 1) for k in range(1024)}
+    pool = iter(distinct_pages(case.random, 6000))
+
+    # Two sequences that share a 64-page prefix, cut by a core reset once pages have issued
+    prefix = [next(pool) for _ in range(64)]
+    table = {}
+    for i in range(2):
+        for k in range(512):
+            table[i * 512 + k] = table_entry(prefix[k], 2) if k < 64 else table_entry(next(pool), 1)
     layout = Layout([0, 512], [512, 512], [0, 0])
     case.add(list(table.items()), layout.sequences(case.deadline_base()), cfg)
+    case.core_reset()
+    case.add(list(table.items()), layout.sequences(case.deadline_base()), flags=CORE_RESET | MID_STEP, param=100)
+    case.add([], layout.sequences(case.deadline_base()))
+
+    # A long reset while a step's allocator beats are being sent
+    table = {k: table_entry(next(pool), 1) for k in range(1024)}
+    case.add(list(table.items()), layout.sequences(case.deadline_base()), flags=DRAIN)
     case.core_reset()
     table = {k: table_entry(next(pool), 1) for k in range(600)}
     layout = Layout([0, 300], [300, 300], [0, 0])
@@ -261,27 +277,43 @@ def reset_core():
     return case
 
 
-# APB reset alone
+# APB reset alone in mid-step, and commits that it cancels or not
 def reset_apb():
     case = Case("reset_apb", 5)
     running = Config(hash_key=0x0E1, bank_time=6, page_shift=3)
     written = Config(hash_key=0x13A, hash_fold=0, bank_time=10, page_shift=2, pool_size=0xC000)
+    taken = Config(hash_key=0x07B, bank_time=5, page_shift=3)
+    cancelled = replace(taken, hash_key=0x155)
+    late = Config(hash_key=0x0C3, bank_time=9, page_shift=2, pool_size=0xC000)
     pool = iter(distinct_pages(case.random, 3000))
     table = {k: table_entry(next(pool), 1) for k in range(1024)}
-    layout = Layout([0, 512], [512, 512], [0, 0])
     long_step = [Sequence(i + 1, 511 << 3, i * 512, 0) for i in range(2)]
     base = case.deadline_base()
     case.add(list(table.items()), [replace(s, deadline=base + i) for i, s in enumerate(long_step)], running)
 
-    # Next step still on the running set
+    # Next step still on the running set after a register write without commit
     base = case.deadline_base()
     case.add([], [Sequence(1, 200 << 3, 0, base), Sequence(2, 200 << 3, 512, base + 1)])
 
-    # Commit of the written set, taken or cancelled by the reset
+    # Commit of the written set
+    base = case.deadline_base()
+    case.add([], [Sequence(3, 150 << 2, 0, base), Sequence(4, 150 << 2, 512, base + 1)], written)
+    base = case.deadline_base()
+    case.add([], [Sequence(5, 400 << 2, 0, base), Sequence(6, 400 << 2, 512, base + 1)])
+
+    # Two quick commits, the second cancelled by the APB reset
     probe_table = [(k, table[k]) for k in range(64)]
     probe = [Sequence(7, 63 << 2, 0, case.deadline_base())]
-    case.alternative(probe_table, probe, running)
-    case.alternative(probe_table, probe, written)
+    case.alternative(probe_table, probe, taken)
+    case.alternative(probe_table, probe, cancelled)
+    case.model.commit(taken)
+    case.model.alloc(alloc_beat(0, 0, write=False), True)
+    case.model.step(probe)
+
+    # Commit of the late set, taken or cancelled by the reset
+    probe = [Sequence(8, 63 << 2, 0, case.deadline_base())]
+    case.alternative(probe_table, probe, taken)
+    case.alternative(probe_table, probe, late)
     case.model.alloc(alloc_beat(0, 0, write=False), True)
     case.model.step(probe)
 
@@ -425,13 +457,14 @@ def dedup():
     single = Layout([768], [3], [0])
     case.add(writes, single.sequences(case.deadline_base()))
 
-    # A step of shared pages cut by a core reset, then the same shared pages
+    # A step of shared pages cut by a core reset once pages have issued, then the same shared pages
     shared = [next(pool) for _ in range(64)]
     table = {k: table_entry(shared[k % 64], 16) for k in range(1024)}
     big = Layout([i * 64 for i in range(16)], [64] * 16, [0] * 16)
-    case.add(list(table.items()), big.sequences(case.deadline_base()), flags=COUNTERS)
+    running = Config(hash_key=0x0A5, bank_time=12)
+    case.add(list(table.items()), big.sequences(case.deadline_base()), running, flags=COUNTERS)
     case.core_reset()
-    case.add(list(table.items()), big.sequences(case.deadline_base()), flags=CORE_RESET, param=40)
+    case.add(list(table.items()), big.sequences(case.deadline_base()), flags=CORE_RESET | MID_STEP, param=20)
     return case
 
 
@@ -454,6 +487,16 @@ def fence():
     # Two writes to one entry before one tlast, and a tlast beat that carries a write
     writes = [(200, table_entry(next(pool), 1)), (200, table_entry(next(pool), 1)), (201, table_entry(next(pool), 1))]
     case.add(writes, layout.sequences(case.deadline_base()), tlast_alone=False)
+
+    # Many descriptors to two banks a port with T = 8, so that entries enter the window while their bank issues
+    tight = Config(hash_key=0, hash_fold=0, bank_time=8)
+    lows = [0x011, 0x0A4, 0x067, 0x1F2]
+    pages = [low | (k << 9) for k in range(1, 97) for low in lows]
+    table = {1024 + j: table_entry(page, 1) for j, page in enumerate(pages)}
+    layout = Layout([1024 + 96 * i for i in range(4)], [96] * 4, [0] * 4)
+    case.add(list(table.items()), layout.sequences(case.deadline_base()), tight, flags=TIGHT_BANKS)
+    layout = Layout([1024, 1048], [24, 24], [0, 0])
+    case.add([], layout.sequences(case.deadline_base()), flags=TIGHT_BANKS | DRAIN)
     return case
 
 

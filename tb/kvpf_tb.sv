@@ -39,6 +39,8 @@ module kvpf_tb;
   localparam int FLAG_COMMIT_EARLY = 1 << 7;
   localparam int FLAG_DOUBLE_COMMIT = 1 << 8;
   localparam int FLAG_COUNTERS = 1 << 10;
+  localparam int FLAG_MID_STEP = 1 << 11;
+  localparam int FLAG_TIGHT_BANKS = 1 << 12;
 
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -147,6 +149,7 @@ module kvpf_tb;
   int seq_steps_started = 0;
   bit seq_tlast_previous = 1'b0;
   int bank_time_check = 32;
+  int gap_percent = 0;
   logic [31:0] apb_regs [5];
 
   // Scoreboard
@@ -164,6 +167,7 @@ module kvpf_tb;
   longint last_issue_cycle = 0;
   longint bank_last [2][256];
   bit bank_seen [2][256];
+  longint tight_reissues = 0;
   bit port_forbidden [2] = '{1'b0, 1'b0};
   bit issue_forbidden = 1'b0;
   bit probe_collect = 1'b0;
@@ -308,6 +312,9 @@ module kvpf_tb;
       fail($sformatf("port %0d bank %0d issued %0d cycles apart, T is %0d", port, bank, cycle - bank_last[port][bank],
                      bank_time_check));
     end
+    if (bank_seen[port][bank] && cycle - bank_last[port][bank] <= longint'(max1(bank_time_check) + 1)) begin
+      tight_reissues++;
+    end
     bank_seen[port][bank] = 1'b1;
     bank_last[port][bank] = cycle;
 
@@ -405,18 +412,23 @@ module kvpf_tb;
 
   // Allocator stream
   function automatic void run_alloc_driver();
+    bit waiting;
+    waiting = alloc_tvalid;
     if (alloc_tvalid && alloc_tready && alloc_pos < alloc_end) begin
       if (alloc_tlast) begin
         alloc_tlast_since_reset = 1'b1;
         alloc_tlasts++;
       end
       alloc_pos++;
+      waiting = 1'b0;
     end
     if (alloc_pos >= alloc_end && alloc_first_queue.size() > 0) begin
       alloc_pos = alloc_first_queue.pop_front();
       alloc_end = alloc_pos + alloc_count_queue.pop_front();
     end
-    if (alloc_pos < alloc_end) begin
+    if (alloc_pos < alloc_end && !waiting && random_gap()) begin
+      alloc_tvalid <= 1'b0;
+    end else if (alloc_pos < alloc_end) begin
       alloc_tvalid <= 1'b1;
       alloc_tdata <= alloc_mem[alloc_pos][63:0];
       alloc_tlast <= alloc_mem[alloc_pos][64];
@@ -425,10 +437,18 @@ module kvpf_tb;
     end
   endfunction
 
+  // Leave a beat out of this cycle, only between beats, so tvalid never falls before its transfer
+  function automatic bit random_gap();
+    return gap_percent > 0 && $urandom_range(99) < gap_percent;
+  endfunction
+
   // Sequence stream
   function automatic void run_seq_driver();
+    bit waiting;
+    waiting = seq_tvalid;
     seq_tlast_previous = 1'b0;
     if (seq_tvalid && seq_tready && seq_pos < seq_end) begin
+      waiting = 1'b0;
       if (seq_at_first) begin
         if (core_reset_seen && alloc_tlasts <= seq_steps_started) begin
           fail("a step's first beat was taken before its alloc_tlast beat");
@@ -449,7 +469,9 @@ module kvpf_tb;
       seq_record = seq_record_queue.pop_front();
       seq_at_first = 1'b1;
     end
-    if (seq_pos < seq_end) begin
+    if (seq_pos < seq_end && !waiting && random_gap()) begin
+      seq_tvalid <= 1'b0;
+    end else if (seq_pos < seq_end) begin
       seq_tvalid <= 1'b1;
       seq_tdata <= seq_mem[seq_pos][127:0];
       seq_tlast <= seq_mem[seq_pos][128];
@@ -741,15 +763,26 @@ module kvpf_tb;
     int flags;
     logic [31:0] values [5];
     longint released;
+    longint tight;
     released = cycle;
     for (int record = first; record <= last; record++) begin
       flags = field(record, F_FLAGS);
       $display("record %0d at cycle %0d: flags %03h, %0d issues", record, cycle, flags, field(record, F_ISSUE_COUNT));
       if (flags & FLAG_CORE_RESET) begin
         realtime started;
-        wait_cycles(field(record, F_PARAM) > cycle - released ? field(record, F_PARAM) - int'(cycle - released) : 0);
+        if (flags & FLAG_MID_STEP) begin
+          wait_issued(record - 1, field(record, F_PARAM));
+          check_mid_step(record - 1, "core");
+        end else begin
+          wait_cycles(field(record, F_PARAM) > cycle - released ? field(record, F_PARAM) - int'(cycle - released) : 0);
+        end
         started = $realtime + period_ns * 0.3;
         core_reset_begin();
+
+        // Throttle the controller after a mid-step reset, so that a port that kept old credits overruns its queue
+        if (flags & FLAG_MID_STEP) begin
+          ctl_drain_period = '{3, 3};
+        end
         send_record(record);
         core_reset_end(real'(field(record, F_RESET_NS)), started);
         released = cycle;
@@ -780,10 +813,44 @@ module kvpf_tb;
         bank_time_check = field(record, F_CONFIG + 3) < field(record - 1, F_CONFIG + 3) ? field(record, F_CONFIG + 3)
                                                                                        : field(record - 1, F_CONFIG + 3);
       end
+      if (flags & FLAG_TIGHT_BANKS) begin
+        tight = tight_reissues;
+        send_record(record);
+        drain();
+        $display("record %0d: %0d issues to a bank %0d or %0d cycles after its last one", record, tight_reissues - tight,
+                 max1(bank_time_check), max1(bank_time_check) + 1);
+        if (tight_reissues - tight < field(record, F_ISSUE_COUNT) / 2) begin
+          fail($sformatf("record %0d kept its banks busy for only %0d issues", record, tight_reissues - tight));
+        end
+        released = cycle;
+        continue;
+      end
       send_record(record, (flags & FLAG_ALLOC_LATE) ? field(record, F_PARAM) : 0);
       released = cycle;
     end
   endtask
+
+  // Wait until a step has issued a number of its words
+  task automatic wait_issued(int record, int count);
+    int waited;
+    waited = 0;
+    while (!(step_started[record] && field(record, F_ISSUE_COUNT) - step_left[record] >= count) && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail($sformatf("record %0d never issued %0d words", record, count));
+    end
+  endtask
+
+  // Check that a reset falls while the step is still in flight
+  function automatic void check_mid_step(int record, string name);
+    $display("%s reset at cycle %0d: record %0d has issued %0d of %0d words, %0d sequence beats left", name, cycle, record,
+             field(record, F_ISSUE_COUNT) - step_left[record], field(record, F_ISSUE_COUNT), seq_end - seq_pos);
+    if (!step_started[record] || step_left[record] == 0) begin
+      fail($sformatf("the %s reset did not fall in mid-step of record %0d", name, record));
+    end
+  endfunction
 
   // Worst step of the sustained workload
   task automatic report_steps();
@@ -1042,6 +1109,7 @@ module kvpf_tb;
   // Port 1 idle from a core reset on
   task automatic test_half();
     longint enables [MACROS];
+    longint throttled [MACROS];
     start_up();
     map_macros();
     core_reset_pulse(100.0);
@@ -1050,14 +1118,27 @@ module kvpf_tb;
     end
     port_forbidden[1] = 1'b1;
     wait_alloc_ready(3000);
-    play(1, records);
+    play(1, records - 1);
     drain(20000);
+    for (int macro = 0; macro < MACROS; macro++) begin
+      throttled[macro] = macros_mapped ? kvpf_macro_probe::enables[macro_slot[macro]] : 0;
+    end
+
+    // Throttle port 0 so that its window and output stall and the lists fill
+    ctl_drain_period = '{4, 4};
+    play(records, records);
+    drain(20000);
+    ctl_drain_period = '{1, 1};
     check_counters();
     if (!macros_mapped) begin
       fail("port 1 list macros cannot be checked without the BIST identification");
     end else begin
       for (int macro = 0; macro < MACROS; macro++) begin
-        $display("macro %0d: %0d enables", macro, kvpf_macro_probe::enables[macro_slot[macro]] - enables[macro]);
+        $display("macro %0d: %0d enables, %0d in the throttled step", macro, kvpf_macro_probe::enables[macro_slot[macro]] - enables[macro],
+                 kvpf_macro_probe::enables[macro_slot[macro]] - throttled[macro]);
+      end
+      if (kvpf_macro_probe::enables[macro_slot[10]] == throttled[10] && kvpf_macro_probe::enables[macro_slot[11]] == throttled[11]) begin
+        fail("port 0 list macros never enabled in the throttled step, so the probe counts no list access");
       end
       for (int macro = 12; macro < 14; macro++) begin
         if (kvpf_macro_probe::enables[macro_slot[macro]] != enables[macro]) begin
@@ -1073,12 +1154,20 @@ module kvpf_tb;
   // Core reset alone in mid-traffic, with counter reads while it is held
   task automatic test_reset_core();
     start_up();
-    play(1, 1);
+
+    // Minimum-length reset in mid-step, then the table and the step again
+    play(1, 3);
+    drain();
+    check_counters();
+    ctl_drain_period = '{1, 1};
+
+    // Long reset during allocator beats, with counter reads while it is held
+    play(4, 4);
     fork
-      play(2, 2);
+      play(5, 5);
       watch_core_reset();
     join
-    play(3, records);
+    play(6, records);
     drain();
     check_counters();
   endtask
@@ -1106,29 +1195,54 @@ module kvpf_tb;
     end
   endtask
 
-  // APB reset alone, in traffic and across a commit
+  // APB reset alone in mid-step and across commits
   task automatic test_reset_apb();
-    logic [31:0] data;
     logic [31:0] values [5];
     int matched;
     int allowed [$];
+    gap_percent = 20;
     start_up();
-    play(1, 1);
-    wait_cycles(150);
 
-    // Reset the registers after a write without commit
-    record_config(4, F_CONFIG, values);
-    for (int i = 0; i < 5; i++) begin
-      apb_write(CONFIG_ADDR[i], values[i]);
-    end
+    // Reset the registers while a step runs on a committed set
+    play(1, 1);
+    wait_issued(1, 100);
+    check_mid_step(1, "APB");
     apb_reset_pulse(50.0);
     for (int i = 0; i < 5; i++) begin
       apb_expect(CONFIG_ADDR[i], CONFIG_RESET[i], CONFIG_MASK[i]);
     end
+
+    // Write another set without commit: the next step keeps the running set
+    record_config(3, F_CONFIG, values);
+    for (int i = 0; i < 5; i++) begin
+      apb_write(CONFIG_ADDR[i], values[i]);
+      apb_regs[i] = values[i];
+    end
     play(2, 2);
     drain();
 
+    // Commit it: the set applies from the next step
+    play(3, 4);
+
+    // Two quick commits while a step runs, the second cancelled by the APB reset before it is sent
+    wait_issued(4, 50);
+    record_config(5, F_CONFIG, values);
+    commit_values(values, 1'b0);
+    apb_fast_writes('{REG_HASH, REG_CTRL}, '{field(6, F_CONFIG + 2), 32'h1});
+    check_mid_step(4, "APB");
+    apb_reset_pulse(50.0);
+    apb_expect(REG_STATUS, 32'h0, 32'h1);
+    bank_time_check = field(4, F_CONFIG + 3) < field(5, F_CONFIG + 3) ? field(4, F_CONFIG + 3) : field(5, F_CONFIG + 3);
+    drain();
+    allowed = '{5, 6};
+    probe(5, allowed, matched);
+    if (matched == 6) begin
+      fail("the commit cancelled by the APB reset was applied");
+    end
+    bank_time_check = field(5, F_CONFIG + 3);
+
     // Commit, then reset the registers at once
+    record_config(8, F_CONFIG, values);
     for (int i = 0; i < 5; i++) begin
       apb_write(CONFIG_ADDR[i], values[i]);
       apb_regs[i] = values[i];
@@ -1136,13 +1250,32 @@ module kvpf_tb;
     apb_write(REG_CTRL, 32'h1);
     apb_reset_pulse(50.0);
     apb_expect(REG_STATUS, 32'h0, 32'h1);
-    bank_time_check = field(3, F_CONFIG + 3) < field(4, F_CONFIG + 3) ? field(3, F_CONFIG + 3) : field(4, F_CONFIG + 3);
-    allowed = '{3, 4};
-    probe(3, allowed, matched);
-    $display("commit before the APB reset was %s", matched == 4 ? "taken" : "cancelled");
-    play(5, records);
+    bank_time_check = field(7, F_CONFIG + 3) < field(8, F_CONFIG + 3) ? field(7, F_CONFIG + 3) : field(8, F_CONFIG + 3);
+    allowed = '{7, 8};
+    probe(7, allowed, matched);
+    $display("commit before the APB reset was %s", matched == 8 ? "taken" : "cancelled");
+    play(9, records);
     drain();
     check_counters();
+  endtask
+
+  // Writes in consecutive transfers with no idle cycle between them
+  task automatic apb_fast_writes(logic [11:0] addrs [2], logic [31:0] data [2]);
+    for (int i = 0; i < 2; i++) begin
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= 1'b1;
+      apb_paddr <= addrs[i];
+      apb_pwdata <= data[i];
+      @(posedge pclk);
+      apb_penable <= 1'b1;
+      @(posedge pclk);
+      if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+        fail($sformatf("back-to-back write to %03h: pready %0b, pslverr %0b", addrs[i], apb_pready, apb_pslverr));
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
   endtask
 
   // APB reset pulse, then a transfer in the first cycle after it ends
@@ -1432,8 +1565,9 @@ module kvpf_tb;
     check_counters();
   endtask
 
-  // Generic run of every record
+  // Generic run of every record, with gaps in both streams
   task automatic test_records();
+    gap_percent = 25;
     start_up();
     play(1, records);
     drain();

@@ -9,6 +9,7 @@ all: place
 
 include tb/sim.mk
 include flow/flow.mk
+include tests/xsim/xsim.mk
 
 # Model tests
 test:

@@ -1,0 +1,6 @@
+# Four-state reset simulation
+
+.PHONY: xprop
+
+xprop:
+	scripts/xprop_sim.sh

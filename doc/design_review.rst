@@ -62,8 +62,9 @@ Plan review
      - high
      - Every root enable includes the synchronized reset and the BIST busy
        flag.
-     - ``bist``: BIST in idle, mask 0, every macro identified. The four-state
-       simulation is not written yet.
+     - ``bist``: BIST in idle, mask 0, every macro identified. The
+       four-state simulation (``make xprop``) is written but does not yet
+       build on the RTL.
    * - 6
      - A core reset that reloads the credit counts lets a port issue past a
        full controller queue.

@@ -223,28 +223,32 @@ table above apply to every run. The table lists what each run adds.
    * - ``half``
      - Identifies the macros by BIST, applies a 100 ns core reset, then runs
        three steps of 2,032 to 2,048 pages that all map to port 0 with
-       PORT_ENABLE = 1 and ``T`` = 24.
+       PORT_ENABLE = 1 and ``T`` = 24, then a fourth with port 0's credits
+       throttled so that its lists fill.
      - No issue on port 1, no enable of list macros 12 and 13, at least one
-       enable of block-table macro 0, counters.
+       enable of list macro 10 or 11 in the throttled step, counters.
    * - ``reset_core``
-     - Commits a configuration with POOL_SIZE = 0xF000 and queues a step of
-       1,024 table writes and 1,024 pages. 300 cycles later a 1,000 ns core
-       reset alone falls while that step's allocator beats are still being
-       sent. A new table of 600 entries and a step of 600 pages are queued
-       during the reset, followed by a step that reuses the table.
+     - Commits POOL_SIZE = 0xF000, KEY = 0x1C7 and ``T`` = 8, then runs two
+       sequences of 512 pages sharing a 64-page prefix. A 50 ns core reset
+       alone falls once 100 of the step's 900 words have issued. The table
+       and the step are sent again with one credit every 3 cycles, then a
+       step that reuses the table. A second part keeps a 1,000 ns core reset
+       during allocator beats, with counter reads.
      - STATUS.CORE_RESET reads 1 during the reset and ISSUED0 holds still.
        The two steps after the reset run on the committed configuration,
        which the core fetches from the APB registers, and the counters
        restart from zero.
    * - ``reset_apb``
-     - Commits a running configuration and starts a step. During its
-       allocator beats, writes a different set into the five registers
-       without a commit and applies a 50 ns APB reset alone. After the step,
-       writes the set again, commits it and applies an APB reset at once.
+     - Commits a running configuration and starts a step. A 50 ns APB reset
+       alone falls once 100 of its 1,024 words have issued. A second set is
+       then written without a commit, then committed. During a later step a
+       commit of set A is followed at once by a commit of set B, and the APB
+       reset falls while B still waits behind A. Random gaps in ``tvalid``.
        Ends with a commit of the reset values.
      - The first transfer after each APB reset completes. The registers read
-       their reset values. The next step runs on the running set. The step
-       after the commit runs on either set, and STATUS.SEND_BUSY reads 0.
+       their reset values. The step in flight and the next step run on the
+       old set, the step after the commit on the new one. After the cancelled
+       commit the core runs on set A, never on B.
    * - ``reset_sweep``
      - 120 minimum-length (50 ns) resets with the block idle: core alone, APB
        alone and both, each started 0 to 58.5 ns after the access phase of a
@@ -291,9 +295,9 @@ table above apply to every run. The table lists what each run adds.
        2, all in three sequences that repeat each other's shared pages. The
        same step twice. A page that becomes shared between steps, with every
        entry that names it rewritten. A step of 64 shared pages named by
-       1,024 entries, with a 50 ns core reset alone 40 cycles after it is
-       queued, while its allocator beats are still being sent. Then the same
-       step after the reset.
+       1,024 entries, on a committed set with ``T`` = 12, with a 50 ns core
+       reset alone once 20 of its 64 words have issued. Then the same step
+       after the reset, throttled, with random gaps in ``tvalid``.
      - Every word once, including the page issued twice for its stale share
        count, and the duplicate count of each step. The 64 pages after the
        reset issue once each.
@@ -302,24 +306,33 @@ table above apply to every run. The table lists what each run adds.
        with new pages by allocator beats sent 60 cycles after its sequence
        beats. A step sent while the next step's beats, which raise one page to
        share 2 and point a second entry at it, wait behind it. Two writes to
-       one entry and an ``alloc_tlast`` beat that carries a write.
+       one entry and an ``alloc_tlast`` beat that carries a write. Two steps
+       with ``T`` = 8 whose pages fall on two banks a port, 384 and 48 pages,
+       with random gaps in ``tvalid``.
      - The step waits for its late allocator beats. Each step reads the table
        exactly as its own beats left it: the new pages once, the retired pages
-       never, the raised page once, the later of two writes.
+       never, the raised page once, the later of two writes. In the two-bank
+       steps the bank spacing holds and at least half of the issues reach
+       their bank ``T`` or ``T`` + 1 cycles after the last, so the spacing
+       check is known to be exercised.
    * - ``order``
      - Four configurations with ``T`` = 0 (default, no fold with key 0x1A5,
        POOL_SIZE = 0x9000, PORT_ENABLE = 2 with PAGE_SHIFT = 3), two steps of
        8 sequences of 64 unshared pages each. Two of the configurations give
-       every sequence the same deadline.
+       every sequence the same deadline. Random gaps in ``tvalid``.
      - Stream order on each port, drops in DROPPED.
 
 Results
 -------
 
-These results come from ``signoff run signoff/kvpf.toml --only
-lock,design,bench`` on commit 4bb4380, with ``WINDOW_DEPTH`` = 32 and
+The bench changed after these results, which come from ``signoff run
+signoff/kvpf.toml --only lock,design,bench`` on commit 4bb4380, with
+``WINDOW_DEPTH`` = 32 and
 ``core_clk`` at 1.0 ns. All twelve runs passed. The bench check took 98.6 s
-with the build, and the runs took 5.4 s of simulation together.
+with the build, and the runs took 5.4 s of simulation together. The bench of
+commit 93acaf2, at ``WINDOW_DEPTH`` = 24, passes all twelve runs in 113 s
+with the build and about 4.3 s of simulation. Its worst workload step is the
+same, 908 pages in 696 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -429,10 +442,29 @@ because nothing precedes it.
      - 933.6
      - 328.6
 
-Note that the ``half`` run counted no enable of any list macro, including
-macros 10 and 11 of port 0, although 6,128 descriptors left port 0. Its check
-of the port 1 macros therefore cannot fail, and the list macro counts must be
-explained before that run is taken as evidence for the half-load target.
+Four-state reset simulation
+---------------------------
+
+``make xprop`` runs ``scripts/xprop_sim.sh``, which builds the RTL with
+Icarus Verilog and the bench ``tests/xsim/kvpf_xprop_tb.sv``, with plain macro
+models from ``tests/xsim``. Every register and memory starts unknown, the
+inputs are idle, and both resets are held low for the minimum 50 ns. From the
+fifth ``core_clk`` edge and the fourth ``pclk`` edge after a reset falls, the
+bench checks at every falling edge of ``core_clk`` that ``seq_tready``,
+``alloc_tready``, both ``issN_valid``, ``apb_pready``, ``apb_pslverr`` and
+``scan_out`` are known, that no issue appears, and that the stream outputs
+and ``apb_pready`` stay low in reset. It then resets the core alone, the APB
+side alone and both, each from a state where the output, gate-enable and
+synchronizer flip-flops are forced unknown, and reads ID and an unlisted
+address after each. The script ends with a line of passed and failed checks
+and exits non-zero on any failure.
+
+The script does not yet build on the RTL, because Icarus 13 rejects a
+packed-array parameter in ``kvpf_secded`` and a variable index followed by a
+select in four other units, and it then reports one failed check. On a copy
+of the RTL with rewrites of those constructs all 27 checks pass. With
+``XPROP_ARGS=+reset_ns=0`` on that copy the resets are never asserted, and the
+script reports 8 failed checks of 27, which shows that the checks can fail.
 
 What is not checked
 -------------------
@@ -444,18 +476,6 @@ The following are not checked by the testbench, or only weakly.
   every bank is always free. In every case the deadlines rise or stay equal
   in stream order. With busy banks the testbench checks completeness and
   spacing, not the order of issue.
-- The bank spacing check catches an issue that comes too early, not one that
-  is held longer than needed. No directed case writes an entry in the cycle
-  in which its bank issues.
-- Every core reset in mid-traffic (``reset_core``, ``dedup``) falls while the
-  allocator beats of a step are still being sent, before its first sequence
-  beat is taken, so nothing is in the windows, lists or bitmap. The resets of
-  ``credits`` and ``reset_sweep`` come with the block idle. A core reset with
-  descriptors in flight, or with bitmap bits set in mid-step, is not tested.
-- The APB reset of ``reset_apb`` also falls during allocator beats, not in
-  mid-step.
-- A commit cancelled by an APB reset is allowed but was never reached (0 of
-  41 APB resets after a commit).
 - The reset sweep covers only the configuration transfer, in idle, at offsets
   1.5 ns apart, so it reaches every ``pclk`` cycle of the transfer but not
   every ``core_clk`` cycle. It starts from a clean state, not a random one.
@@ -468,9 +488,6 @@ The following are not checked by the testbench, or only weakly.
   check that BIST starts only after the running step has been issued. It
   checks only that the step was issued completely and correctly. BIST faults
   are whole-word inversions of every read of a macro.
-- The probe counted no functional enable of any list macro (see Results),
-  so the checks on list macros in ``half`` and ``idle`` cannot fail as it
-  stands.
 - The ``idle`` window follows reset and one commit, not a step.
 - The drain bound is measured only at 1.0 ns, with credits always available,
   and no run reports the pages a cycle into staging or the stall cycles.
@@ -478,7 +495,19 @@ The following are not checked by the testbench, or only weakly.
   ``scan_out`` is not read.
 - The simulation is two-state, and memories and flip-flops start at zero, so
   an unknown control output after reset and stale bitmap contents at power-up
-  are not seen. The four-state simulation and sign-off's gate simulation from
-  all ones cover these, and neither is part of these results.
-- The drivers never leave a gap in ``tvalid``. No page set wraps past entry
-  2,047, and no sequence references more than 1,024 entries.
+  are not seen here. The four-state simulation covers the first after a
+  reset with idle inputs, once it builds on the RTL. Sign-off's gate
+  simulation from all ones, which covers the second, has not been run.
+- The bank spacing check catches an issue that comes too early, not one that
+  is held longer than needed, and no check bounds the latency from a beat to
+  its issue. Timers that never count down therefore only delay issues and
+  are not caught. The entry written in the cycle in which its bank issues is
+  made likely in ``fence``, not observed.
+- Macro chip enables are counted only in the idle and half-load checks. An
+  enable in a cycle without an access during traffic is not caught.
+- Each mid-step reset falls at one point of one step. There is no sweep of
+  mid-step resets over cycles or random start states.
+- The cancelled commit depends on handshake timing that the bench cannot
+  observe.
+- The ``workload`` drivers never leave a gap in ``tvalid``. No page set wraps
+  past entry 2,047, and no sequence references more than 1,024 entries.

@@ -267,6 +267,10 @@ entries.
   ``issN_valid`` high at edge ``k + 4`` at the latest. The controller's queue
   allows five. This holds also when the port has been idle and its clock
   gate has closed.
+- When a port's window is empty, it has credit and the first page of a step
+  that maps to it is unshared and has a free bank, the port issues its first
+  descriptor of the step within 24 cycles of the step's first accepted
+  sequence beat.
 
 Step rules
 ----------

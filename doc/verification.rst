@@ -498,13 +498,18 @@ The following are not checked by the testbench, or only weakly.
   are not seen here. The four-state simulation covers the first after a
   reset with idle inputs, once it builds on the RTL. Sign-off's gate
   simulation from all ones, which covers the second, has not been run.
-- The bank spacing check catches an issue that comes too early, not one that
-  is held longer than needed, and no check bounds the latency from a beat to
-  its issue. Timers that never count down therefore only delay issues and
-  are not caught. The entry written in the cycle in which its bank issues is
+- Issue latency is bounded only in the directed steps of ``idle`` (first
+  descriptor within 24 cycles of the step's first beat, every page to a free
+  bank within 24 cycles plus one a page plus 6). Bank timers that never count
+  down are caught only where a new entry meets a bank issued to within the
+  last 63 cycles. The entry written in the cycle in which its bank issues is
   made likely in ``fence``, not observed.
-- Macro chip enables are counted only in the idle and half-load checks. An
-  enable in a cycle without an access during traffic is not caught.
+- Macro chip enables are held to budgets per run (block table: one a lookup
+  group plus two a write; bitmap: two a shared reference plus 128 a swept
+  bank; lists: two a descriptor). The bitmap budget allows one enable a
+  cycle while the core is in reset, because the filter holds its sweep state
+  in reset and writes row 0 of every bank on each edge. The specification
+  does not state this, so it is listed as open.
 - Each mid-step reset falls at one point of one step. There is no sweep of
   mid-step resets over cycles or random start states.
 - The cancelled commit depends on handshake timing that the bench cannot

@@ -27,6 +27,7 @@ module kvpf_tb;
   localparam int F_DECOY = 16;
   localparam int F_PARAM = 21;
   localparam int F_RESET_NS = 22;
+  localparam int F_HELD = 23;
 
   // Record flags
   localparam int FLAG_COMMIT = 1 << 0;
@@ -41,6 +42,19 @@ module kvpf_tb;
   localparam int FLAG_COUNTERS = 1 << 10;
   localparam int FLAG_MID_STEP = 1 << 11;
   localparam int FLAG_TIGHT_BANKS = 1 << 12;
+  localparam int FLAG_LATENCY = 1 << 13;
+  localparam int FLAG_LATENCY_FIRST = 1 << 14;
+
+  // Issue latency L of the specification, and the slack of the bound on a step's pages
+  localparam int ISSUE_LATENCY = 24;
+  localparam int PAGE_SLACK = 6;
+
+  // Macro enables per bitmap bank sweep
+  localparam int SWEEP_ROWS = 128;
+
+  // Core edges between the reset input and the core logic, for the bitmap
+  // sweep that holds its first row while the core is in reset
+  localparam int RESET_SYNC_EDGES = 4;
 
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
@@ -134,6 +148,7 @@ module kvpf_tb;
   logic [64:0]  alloc_mem [0:MAX_ALLOC-1];
   logic [128:0] seq_mem [0:MAX_SEQ-1];
   logic [72:0]  issue_mem [0:MAX_ISSUE-1];
+  logic [MACROS*32-1:0] budget_mem [0:MAX_RECORDS-1];
   int records;
 
   // Bench state
@@ -141,6 +156,7 @@ module kvpf_tb;
   int late_reset_outputs = 0;
   longint cycle = 0;
   int reset_edges = 0;
+  longint reset_held_edges = 0;
   int released_edges = 0;
   bit core_reset_seen = 1'b0;
   bit apb_reset_window = 1'b1;
@@ -209,6 +225,15 @@ module kvpf_tb;
   int macro_slot [MACROS];
   bit macros_mapped = 1'b0;
 
+  // Macro enable budgets by macro number, and enables in BIST windows by probe slot
+  longint macro_budget [MACROS];
+  longint bist_enables [kvpf_macro_probe::SLOTS];
+
+  // Issue latency per latency record and port
+  int first_issue [MAX_RECORDS][2];
+  int issued_in_time [MAX_RECORDS][2];
+  int last_issue [MAX_RECORDS][2];
+
   // Report an error
   function automatic void fail(string message);
     errors++;
@@ -249,6 +274,7 @@ module kvpf_tb;
     cycle++;
     if (!core_rst_n) begin
       reset_edges++;
+      reset_held_edges++;
       released_edges = 0;
       if (reset_edges >= 4) begin
         core_reset_seen = 1'b1;
@@ -343,6 +369,9 @@ module kvpf_tb;
     if (step_left[record] == 0) begin
       step_end[record] = cycle;
     end
+    if (field(record, F_FLAGS) & FLAG_LATENCY) begin
+      count_latency(record, port);
+    end
 
     // Stream order
     if (record_order[record]) begin
@@ -357,6 +386,19 @@ module kvpf_tb;
           end
         end
       end
+    end
+  endfunction
+
+  // Cycles from the step's first sequence beat to each issue of a latency record
+  function automatic void count_latency(int record, int port);
+    int offset;
+    offset = int'(cycle - step_start[record]);
+    if (first_issue[record][port] < 0) begin
+      first_issue[record][port] = offset;
+    end
+    last_issue[record][port] = offset;
+    if (offset <= ISSUE_LATENCY + field(record, F_PARAM) + PAGE_SLACK) begin
+      issued_in_time[record][port]++;
     end
   endfunction
 
@@ -583,7 +625,10 @@ module kvpf_tb;
 
   // Send a record's beats, allocator first
   task automatic send_record(int record, int alloc_delay = 0);
+    int allowed [$];
     arm(record);
+    allowed = '{record};
+    add_budget(allowed);
     if (alloc_delay == 0) begin
       push_alloc(record);
     end
@@ -598,6 +643,27 @@ module kvpf_tb;
       push_alloc(record);
     end
   endtask
+
+  // Add a step's enable budget, the largest over the records that it may follow
+  function automatic void add_budget(int allowed [$]);
+    longint most;
+    longint value;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      most = 0;
+      foreach (allowed[i]) begin
+        value = longint'(budget_mem[allowed[i]][macro*32 +: 32]);
+        most = value > most ? value : most;
+      end
+      macro_budget[macro] += most;
+    end
+  endfunction
+
+  // Add the sweep of every bitmap bank that follows a core reset
+  function automatic void add_reset_sweep();
+    for (int macro = 2; macro < 10; macro++) begin
+      macro_budget[macro] += SWEEP_ROWS + RESET_SYNC_EDGES;
+    end
+  endfunction
 
   function automatic void push_alloc(int record);
     alloc_first_queue.push_back(field(record, F_ALLOC_FIRST));
@@ -619,6 +685,7 @@ module kvpf_tb;
     #(period_ns * 0.3);
     core_rst_n = 1'b0;
     alloc_tlast_since_reset = 1'b0;
+    add_reset_sweep();
     wait (reset_edges >= 3);
     @(negedge core_clk);
     discard_expectations();
@@ -802,6 +869,10 @@ module kvpf_tb;
       if (flags & FLAG_COMMIT) begin
         commit_record(record);
       end
+      if (flags & FLAG_LATENCY_FIRST) begin
+        drain();
+        wait_cycles(100);
+      end
       if (flags & FLAG_COMMIT_EARLY) begin
         wait (step_started[record - 1]);
         if (flags & FLAG_DOUBLE_COMMIT) begin
@@ -892,6 +963,10 @@ module kvpf_tb;
   task automatic bist_run(input logic [15:0] faults, output logic [31:0] status, output logic [31:0] mask);
     int polls;
     longint started;
+    longint enables_before [kvpf_macro_probe::SLOTS];
+    for (int slot = 0; slot < kvpf_macro_probe::SLOTS; slot++) begin
+      enables_before[slot] = kvpf_macro_probe::enables[slot];
+    end
     kvpf_macro_probe::fault = faults;
     apb_write(REG_CTRL, 32'h2);
     polls = 0;
@@ -916,6 +991,9 @@ module kvpf_tb;
     apb_read(REG_STATUS, status);
     apb_read(REG_BIST_FAIL_MASK, mask);
     kvpf_macro_probe::fault = '0;
+    for (int slot = 0; slot < kvpf_macro_probe::SLOTS; slot++) begin
+      bist_enables[slot] += kvpf_macro_probe::enables[slot] - enables_before[slot];
+    end
     $display("BIST with faults %04h: status %02h, mask %04h, %0d cycles", faults, status, mask, cycle - started);
     if (!status[3] || status[2]) begin
       fail($sformatf("BIST status %02h after the run", status));
@@ -999,6 +1077,18 @@ module kvpf_tb;
         bank_seen[port][bank] = 1'b0;
       end
     end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      macro_budget[macro] = 0;
+    end
+    for (int slot = 0; slot < kvpf_macro_probe::SLOTS; slot++) begin
+      bist_enables[slot] = 0;
+    end
+    for (int record = 0; record < MAX_RECORDS; record++) begin
+      first_issue[record] = '{-1, -1};
+      issued_in_time[record] = '{0, 0};
+      last_issue[record] = '{0, 0};
+    end
+    add_reset_sweep();
     core_rst_n = 1'b0;
     presetn = 1'b0;
     #(100.0);
@@ -1015,6 +1105,7 @@ module kvpf_tb;
     int waited;
     probe_words.delete();
     probe_collect = 1'b1;
+    add_budget(allowed);
     push_alloc(record);
     seq_first_queue.push_back(field(record, F_SEQ_FIRST));
     seq_count_queue.push_back(field(record, F_SEQ_COUNT));
@@ -1103,6 +1194,8 @@ module kvpf_tb;
     if (kvpf_macro_probe::total_enables() == enables) begin
       fail("a step after the idle window enabled no macro");
     end
+    play(2, records);
+    drain();
     check_counters();
   endtask
 
@@ -1574,6 +1667,89 @@ module kvpf_tb;
     check_counters();
   endtask
 
+  // Issue latency of the latency records: a port's first descriptor within L
+  // of the step's first beat when its window was empty, and every page to a
+  // free bank within L plus the pages that the record counts
+  function automatic void check_latency();
+    int expected;
+    int flags;
+    int limit;
+    for (int record = 1; record <= records; record++) begin
+      flags = field(record, F_FLAGS);
+      if (!(flags & FLAG_LATENCY)) begin
+        continue;
+      end
+      limit = ISSUE_LATENCY + field(record, F_PARAM) + PAGE_SLACK;
+      for (int port = 0; port < 2; port++) begin
+        expected = field(record, port == 0 ? F_ISSUED0 : F_ISSUED1) - field(record, F_HELD);
+        $display("latency record %0d port %0d: first issue after %0d cycles, %0d of %0d pages within %0d, last after %0d",
+                 record, port, first_issue[record][port], issued_in_time[record][port], expected, limit,
+                 last_issue[record][port]);
+        if (!step_armed[record] || first_issue[record][port] < 0) begin
+          fail($sformatf("latency record %0d issued nothing on port %0d", record, port));
+          continue;
+        end
+        if ((flags & FLAG_LATENCY_FIRST) && first_issue[record][port] > ISSUE_LATENCY) begin
+          fail($sformatf("record %0d port %0d: first descriptor %0d cycles after the step's first beat, L is %0d", record,
+                         port, first_issue[record][port], ISSUE_LATENCY));
+        end
+        if (issued_in_time[record][port] < expected) begin
+          fail($sformatf("record %0d port %0d: %0d of %0d pages to free banks issued within %0d cycles", record, port,
+                         issued_in_time[record][port], expected, limit));
+        end
+      end
+    end
+  endfunction
+
+  // Chip enables outside BIST against the budgets of the steps sent: each
+  // block-table and bitmap macro alone and the lists of a port together, or
+  // each kind as a whole without the BIST identification. A bitmap bank may
+  // also take one enable per core edge in reset.
+  function automatic int budget_group(int macro);
+    if (!macros_mapped) begin
+      return macro < 2 ? 0 : macro < 10 ? 2 : 10;
+    end
+    return macro < 10 ? macro : macro < 12 ? 10 : 12;
+  endfunction
+
+  function automatic void check_macro_enables();
+    longint used [MACROS];
+    longint allowed [MACROS];
+    int slot;
+    int group;
+    if (kvpf_macro_probe::attached != MACROS) begin
+      fail($sformatf("%0d macro models attached, expected %0d", kvpf_macro_probe::attached, MACROS));
+      return;
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      used[macro] = 0;
+      allowed[macro] = 0;
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      allowed[budget_group(macro)] += macro_budget[macro];
+      if (macro >= 2 && macro < 10) begin
+        allowed[budget_group(macro)] += reset_held_edges;
+      end
+      if (macros_mapped) begin
+        slot = macro_slot[macro];
+        group = budget_group(macro);
+      end else begin
+        slot = macro;
+        group = kvpf_macro_probe::kind[slot] == kvpf_macro_probe::KIND_TABLE ? 0
+              : kvpf_macro_probe::kind[slot] == kvpf_macro_probe::KIND_BITMAP ? 2 : 10;
+      end
+      used[group] += kvpf_macro_probe::enables[slot] - bist_enables[slot];
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (budget_group(macro) == macro) begin
+        $display("macro group from %0d: %0d enables outside BIST, budget %0d", macro, used[macro], allowed[macro]);
+        if (used[macro] > allowed[macro]) begin
+          fail($sformatf("macro group from %0d: %0d enables, over the budget of %0d", macro, used[macro], allowed[macro]));
+        end
+      end
+    end
+  endfunction
+
   // Watchdog
   initial begin
     #(watchdog_us * 1000.0);
@@ -1590,6 +1766,7 @@ module kvpf_tb;
     $readmemh({"tests/cases/", test, "_alloc.hex"}, alloc_mem);
     $readmemh({"tests/cases/", test, "_seq.hex"}, seq_mem);
     $readmemh({"tests/cases/", test, "_issue.hex"}, issue_mem);
+    $readmemh({"tests/cases/", test, "_budget.hex"}, budget_mem);
     records = field(0, 0);
     if (records < 1 || records >= MAX_RECORDS) begin
       $display("BENCH FAIL: no records read for test %s", test);
@@ -1612,6 +1789,8 @@ module kvpf_tb;
       fail($sformatf("%0d expected words never issued", words_left));
       report_missing();
     end
+    check_latency();
+    check_macro_enables();
     if (late_reset_outputs > 0) begin
       $display("outputs high after the third edge of a core reset in %0d cycles", late_reset_outputs);
     end

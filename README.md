@@ -35,8 +35,8 @@ Figures are from the run and commit named in each row. Runs are described in
 | Static IR drop at 1.25 x the workload's power | <= 3% per rail | not run | |
 | Placed instances | about 50,000 (estimate) | 93,405 with taps and macros | place_depth24, 8c7f953 |
 | Starting utilization | 54% | 54.0% | place_depth24, 8c7f953 |
-| Bench and coverage | pass | pass, 12 of 12 runs | signoff runs mut2, 146d025, and ci_bench2, 435e3ac |
-| Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 20 of 20 in one draw; 23 of 30 in the draw of another checkout, open | signoff runs mut2, 146d025, and ci_bench, 146d025 |
+| Bench and coverage | pass | bench 12 of 12 runs (final_bench, 0476bfc); coverage pass (mut2, 146d025) | signoff |
+| Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 20 of 20 in one draw; 23 of 30 in the draw of another checkout, open | signoff runs mut2 and ci_bench, 146d025 |
 | No unknown control output after reset | none | not run on the RTL: Icarus 13 rejects five constructs; 27 of 27 checks pass on a rewritten copy | xprop, 435e3ac |
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about

@@ -48,3 +48,22 @@ export MAX_FANOUT = 20
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
 export SCAN_CHAINS = 8
+
+# Clock tree. Clock wires are estimated on M5 (flow_constraints.tcl).
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_R
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 50
+# A root gate branch far above the median loses delay buffers of about
+# this step ahead of its gate. Then each early group of registers on one
+# clock net, and each SRAM clock pin, gets one buffer a round until its mean
+# slow-corner latency is within the tolerance of the percentile's target.
+export CTS_PAD_STEP_PS = 35
+export CTS_PAD_CELL = BUFx2_ASAP7_75t_R
+export CTS_PAD_TOLERANCE_PS = 15
+export CTS_PAD_PERCENTILE = 0.95
+export CTS_PAD_MAX_BUFFERS = 8
+
+# Routing. M2 and M3 keep more room for the cells' pin access.
+export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15
+export DETAILED_ROUTE_END_ITERATION = 64

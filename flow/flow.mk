@@ -21,7 +21,7 @@ ORFS_MAKE := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_C
   DONT_USE_CELLS="$(DONT_USE)"
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-STAGE_ENV := FLOW_HOME=$(FLOW_HOME) KVPF_BUILD=$(abspath $(KVPF_BUILD)) PROJECT_DIR=$(CURDIR) ORFS_VARS=$(abspath $(KVPF_BUILD))/synth/orfs_vars.tcl
+STAGE_ENV = FINAL_SOURCE=$(FINAL_SOURCE) FLOW_HOME=$(FLOW_HOME) KVPF_BUILD=$(abspath $(KVPF_BUILD)) PROJECT_DIR=$(CURDIR) ORFS_VARS=$(abspath $(KVPF_BUILD))/orfs_vars.tcl
 OPENROAD_RUN := openroad -exit -no_init -threads $(NUM_CORES)
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage
@@ -40,7 +40,7 @@ define run_stage
 $(STAGE_ENV) /usr/bin/time -f "flow: $(1) took %e s, peak memory %M kB" $(OPENROAD_RUN) flow/$(1).tcl 2>&1 | tee $(KVPF_BUILD)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 endef
 
-.PHONY: synth floorplan pdn place place_repair layout_image check_floorplan flow_clean FORCE
+.PHONY: synth floorplan pdn place place_repair cts cts_repair grt route finish layout_image check_floorplan flow_clean FORCE
 FORCE:
 
 synth: $(KVPF_BUILD)/synth/kvpf.v
@@ -48,10 +48,17 @@ floorplan: $(KVPF_BUILD)/2_floorplan.odb
 pdn: $(KVPF_BUILD)/3_pdn.odb
 place: $(KVPF_BUILD)/4_place.odb
 place_repair: $(KVPF_BUILD)/5_place_repair.odb
+cts: $(KVPF_BUILD)/6_cts.odb
+cts_repair: $(KVPF_BUILD)/7_cts_repair.odb
+grt: $(KVPF_BUILD)/8_grt.odb
+route: $(KVPF_BUILD)/9_route.odb
+finish: $(KVPF_BUILD)/final/kvpf.odb
 
 # Synthesis by the stock flow with its own script. Only the settings above
 # the floorplan's in the configuration count for it.
 SYNTH_SETTINGS = $(shell sed -n '1,/^# Floorplan/p' flow/config.mk | sha256sum | cut -c1-16)
+# The settings up to placement, for the stages that read no later ones
+PLACE_SETTINGS = $(shell sed -n '1,/^# Clock tree/p' flow/config.mk | sha256sum | cut -c1-16)
 $(STAMPS)/synth.hash: FORCE
 	$(call hash_stamp,$(RTL_FILES) flow/synth.tcl constraints/kvpf_func.sdc,$(DONT_USE) $(SYNTH_SETTINGS))
 
@@ -59,40 +66,85 @@ $(KVPF_BUILD)/synth/kvpf.v: $(STAMPS)/synth.hash
 	@echo "flow: synthesis"
 	$(ORFS_MAKE) clean_synth
 	/usr/bin/time -f "flow: synth took %e s, peak memory %M kB" $(ORFS_MAKE) synth
-	$(ORFS_MAKE) vars
 	mkdir -p $(dir $@)
-	cp $(ORFS_OBJECTS)/vars.tcl $(KVPF_BUILD)/synth/orfs_vars.tcl
 	cp $(ORFS_REPORTS)/synth_stat.txt $(ORFS_REPORTS)/synth_clock_gates.txt $(KVPF_BUILD)/synth/
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	@grep -m1 "cells$$" $(KVPF_BUILD)/synth/synth_stat.txt | sed 's/^ */flow: synthesized cells /'
 
+# The flow's settings as Tcl, for the own stages
+$(STAMPS)/vars.hash: FORCE
+	$(call hash_stamp,flow/config.mk,$(DONT_USE))
+
+$(KVPF_BUILD)/orfs_vars.tcl: $(STAMPS)/vars.hash
+	rm -f $(ORFS_OBJECTS)/vars.tcl $(ORFS_OBJECTS)/vars.sh
+	$(ORFS_MAKE) vars
+	cp $(ORFS_OBJECTS)/vars.tcl $@
+
 # Floorplan, macros, pins, taps and scan flip-flops
-$(STAMPS)/floorplan.hash: FORCE | $(KVPF_BUILD)/synth/kvpf.v
-	$(call hash_stamp,$(KVPF_BUILD)/synth/kvpf.v flow/config.mk flow/views.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl constraints/kvpf_func.sdc,)
+$(STAMPS)/floorplan.hash: FORCE | $(KVPF_BUILD)/synth/kvpf.v $(KVPF_BUILD)/orfs_vars.tcl
+	$(call hash_stamp,$(KVPF_BUILD)/synth/kvpf.v flow/views.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl constraints/kvpf_func.sdc,$(PLACE_SETTINGS))
 
 $(KVPF_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call run_stage,floorplan)
 
 # Power grid and bump feed points
 $(STAMPS)/pdn.hash: FORCE | $(KVPF_BUILD)/2_floorplan.odb
-	$(call hash_stamp,$(KVPF_BUILD)/2_floorplan.odb flow/config.mk flow/pdn.tcl flow/bumps.tcl,)
+	$(call hash_stamp,$(KVPF_BUILD)/2_floorplan.odb flow/pdn.tcl flow/bumps.tcl,$(PLACE_SETTINGS))
 
 $(KVPF_BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
 	$(call run_stage,pdn)
+	@tail -n +4 signoff/kvpf.bumps.toml | cmp - $(KVPF_BUILD)/power_sources.toml || \
+	  { echo "flow: the bump feed points differ from signoff/kvpf.bumps.toml; copy $(KVPF_BUILD)/power_sources.toml below its three comment lines if the grid change is meant"; exit 1; }
 
 # Global placement and scan stitching
 $(STAMPS)/place.hash: FORCE | $(KVPF_BUILD)/3_pdn.odb
-	$(call hash_stamp,$(KVPF_BUILD)/3_pdn.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl constraints/kvpf_func.sdc,)
+	$(call hash_stamp,$(KVPF_BUILD)/3_pdn.odb flow/views.tcl flow/flow_constraints.tcl flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl constraints/kvpf_func.sdc,$(PLACE_SETTINGS))
 
 $(KVPF_BUILD)/4_place.odb: $(STAMPS)/place.hash
 	$(call run_stage,place)
 
 # Timing repair at the slow and fast corners
 $(STAMPS)/place_repair.hash: FORCE | $(KVPF_BUILD)/4_place.odb
-	$(call hash_stamp,$(KVPF_BUILD)/4_place.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/place_repair.tcl constraints/kvpf_func.sdc,)
+	$(call hash_stamp,$(KVPF_BUILD)/4_place.odb flow/views.tcl flow/flow_constraints.tcl flow/place_repair.tcl constraints/kvpf_func.sdc,$(PLACE_SETTINGS))
 
 $(KVPF_BUILD)/5_place_repair.odb: $(STAMPS)/place_repair.hash
 	$(call run_stage,place_repair)
+
+# Clock tree with the root gate cluster, SRAM clock pins moved onto the tree
+$(STAMPS)/cts.hash: FORCE | $(KVPF_BUILD)/5_place_repair.odb
+	$(call hash_stamp,$(KVPF_BUILD)/5_place_repair.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/cts.tcl constraints/kvpf_func.sdc,)
+
+$(KVPF_BUILD)/6_cts.odb: $(STAMPS)/cts.hash
+	$(call run_stage,cts)
+
+# Early branches padded, then timing repair with propagated clocks
+$(STAMPS)/cts_repair.hash: FORCE | $(KVPF_BUILD)/6_cts.odb
+	$(call hash_stamp,$(KVPF_BUILD)/6_cts.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/cts_repair.tcl constraints/kvpf_func.sdc,)
+
+$(KVPF_BUILD)/7_cts_repair.odb: $(STAMPS)/cts_repair.hash
+	$(call run_stage,cts_repair)
+
+# Global routing and repair on its parasitics
+$(STAMPS)/grt.hash: FORCE | $(KVPF_BUILD)/7_cts_repair.odb
+	$(call hash_stamp,$(KVPF_BUILD)/7_cts_repair.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/grt.tcl constraints/kvpf_func.sdc,)
+
+$(KVPF_BUILD)/8_grt.odb: $(STAMPS)/grt.hash
+	$(call run_stage,grt)
+
+# Fill and detailed routing
+$(STAMPS)/route.hash: FORCE | $(KVPF_BUILD)/8_grt.odb
+	$(call hash_stamp,$(KVPF_BUILD)/8_grt.odb flow/config.mk flow/views.tcl flow/route.tcl,)
+
+$(KVPF_BUILD)/9_route.odb: $(STAMPS)/route.hash
+	$(call run_stage,route)
+
+# Final database, DEF and netlist
+FINAL_SOURCE ?= 9_route.odb
+$(STAMPS)/finish.hash: FORCE | $(KVPF_BUILD)/$(FINAL_SOURCE)
+	$(call hash_stamp,$(KVPF_BUILD)/$(FINAL_SOURCE) flow/views.tcl flow/finish.tcl,$(FINAL_SOURCE))
+
+$(KVPF_BUILD)/final/kvpf.odb: $(STAMPS)/finish.hash
+	$(call run_stage,finish)
 
 # Small picture of the placed layout, cells coloured by unit
 layout_image: $(KVPF_BUILD)/kvpf_layout.png

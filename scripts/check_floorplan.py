@@ -29,7 +29,7 @@ def flow_settings():
 
 def orfs_lefs(build):
     variables = {}
-    for line in (build / "synth" / "orfs_vars.tcl").read_text().splitlines():
+    for line in (build / "orfs_vars.tcl").read_text().splitlines():
         found = re.match(r'set env\((\w+)\) "(.*)"$', line)
         if found:
             variables[found[1]] = found[2].replace("$::env(FLOW_HOME)", "/opt/orfs/flow")

@@ -1,4 +1,4 @@
-include = "signoff/kvpf.limits.toml"
+include = ["signoff/kvpf.limits.toml", "signoff/kvpf.bumps.toml"]
 design = "design.json"
 patience = 4
 

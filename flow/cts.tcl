@@ -1,0 +1,123 @@
+# KVPF clock tree: the root gate cluster at the die center, one tree run for
+# every branch of core_clk, the pclk tree on its own, and the SRAM clock pins
+# moved onto their region's register tree afterwards
+source $::env(PROJECT_DIR)/flow/views.tcl
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+read_db $::env(KVPF_BUILD)/5_place_repair.odb
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT_DIR)/flow/flow_constraints.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(KVPF_BUILD)/reports
+file mkdir $reports
+
+# The root point: the die center, which lies in the corridor between the
+# list macro stacks, just south of the bitmap row
+set die [$block getDieArea]
+set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
+
+set gates [root_gates]
+if {[dict size $gates] != 4} {
+  error "cts: expected four root clock gates, found [dict keys $gates]"
+}
+
+# The cluster: the four gates side by side on the row through the center.
+# The tree builder drives them and the free-running branch from one tree,
+# which does not recognize a buffer placed ahead of the free-running loads
+# as a root of its own (it skips a net that already has a buffer).
+set row_height [expr {round(0.27 * $dbu)}]
+set site [expr {round(0.054 * $dbu)}]
+set core [$block getCoreArea]
+set row_y [expr {[$core yMin] + int(($center_y - [$core yMin]) / $row_height) * $row_height}]
+set cluster [list [dict get $gates front] [dict get $gates port0] [dict get $gates port1] [dict get $gates bist]]
+set width 0
+foreach inst $cluster {
+  incr width [[$inst getMaster] getWidth]
+}
+set x [expr {[$core xMin] + int(($center_x - $width / 2 - [$core xMin]) / $site) * $site}]
+foreach inst $cluster {
+  $inst setOrient R0
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  puts [format "cts: %s at (%.3f, %.3f)" [$inst getName] [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]]
+  incr x [[$inst getMaster] getWidth]
+}
+detailed_placement
+foreach inst $cluster {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the SRAM clock pins off before the tree, so that the builder gives
+# them no separate macro tree, and remember each one's net
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [macro_clock_iterms $inst] {
+      dict set macro_clocks [list [$inst getName] [[$iterm getMTerm] getName]] [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [dict size $macro_clocks] macro clock pins taken off"
+
+# One tree run for all clocks: core_clk from the port through the cluster,
+# and pclk on its own. Clock wires are estimated on M5.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets
+
+# Hang each SRAM clock pin on the leaf net of its region's tree whose
+# driver is nearest to the pin
+dict for {key net_name} $macro_clocks {
+  lassign $key name pin
+  set iterm [[$block findInst $name] findITerm $pin]
+  lassign [iterm_location $iterm] px py
+  set best "NULL"
+  set best_distance 0
+  foreach leaf [tree_leaf_nets [$block findNet $net_name]] {
+    set driver "NULL"
+    foreach candidate [$leaf getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [iterm_location $driver] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    set best [$block findNet $net_name]
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver" $name $pin [$best getName] [expr {double($best_distance) / $dbu}]]
+}
+
+detailed_placement
+check_placement
+
+# Propagated clocks from here on
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/flow_constraints.tcl
+estimate_parasitics -placement
+
+# Insertion delay of each branch at both corners
+set out [open $reports/cts_branches.txt w]
+puts $out "Insertion delay of each core_clk branch after the tree, estimated parasitics"
+report_branches [core_branches] $out tree
+close $out
+report_clock_skew
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+write_db $::env(KVPF_BUILD)/6_cts.odb

@@ -1,0 +1,59 @@
+# KVPF global routing with timing repair on its parasitics
+source $::env(PROJECT_DIR)/flow/views.tcl
+read_db $::env(KVPF_BUILD)/7_cts_repair.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/flow_constraints.tcl
+
+set reports $::env(KVPF_BUILD)/reports
+file mkdir $reports
+
+# Signals on M2 to M7, clocks on M4 to M7. M2 and M3 carry the cells' pin
+# access, so they keep more room.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -verbose
+
+# Repair on global-route parasitics, then route the moved nets again
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt
+check_placement -verbose
+
+# The kit's technology LEF has no antenna rules, so this finds nothing to
+# repair; it runs so that a rule added later is seen
+check_antennas -report_file $reports/grt_antennas.log
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay min -corner fast -format end -group_path_count 1
+report_design_area
+report_clock_skew
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 > $reports/grt_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -endpoint_path_count 1 \
+  -digits 1 > $reports/grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_drv.rpt
+
+write_guides $::env(KVPF_BUILD)/8_grt.guide
+write_db $::env(KVPF_BUILD)/8_grt.odb

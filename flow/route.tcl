@@ -1,0 +1,26 @@
+# KVPF detailed routing
+source $::env(PROJECT_DIR)/flow/views.tcl
+read_db $::env(KVPF_BUILD)/8_grt.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+set reports $::env(KVPF_BUILD)/reports
+file mkdir $reports
+
+# Fill the rows before routing, decaps first where they fit, so that the
+# router sees them and no fill lands next to a finished wire
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The guides from global routing are in the database
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -drc_report_iter_step 5 -verbose 1
+
+check_antennas -report_file $reports/route_antennas.log
+if {![design_is_routed]} {
+  error "route: the design has unrouted nets"
+}
+report_design_area
+write_db $::env(KVPF_BUILD)/9_route.odb

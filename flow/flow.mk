@@ -58,7 +58,7 @@ finish: $(KVPF_BUILD)/final/kvpf.odb
 # the floorplan's in the configuration count for it.
 SYNTH_SETTINGS = $(shell sed -n '1,/^# Floorplan/p' flow/config.mk | sha256sum | cut -c1-16)
 # The settings up to placement, for the stages that read no later ones
-PLACE_SETTINGS = $(shell sed -n '1,/^# Clock tree/p' flow/config.mk | sha256sum | cut -c1-16)
+PLACE_SETTINGS = $(shell sed '/^# Clock tree/,$$d' flow/config.mk | sha256sum | cut -c1-16)
 $(STAMPS)/synth.hash: FORCE
 	$(call hash_stamp,$(RTL_FILES) flow/synth.tcl constraints/kvpf_func.sdc,$(DONT_USE) $(SYNTH_SETTINGS))
 

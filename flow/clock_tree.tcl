@@ -42,7 +42,7 @@ proc tree_leaf_nets {net} {
     }
     set inst [$iterm getInst]
     if {[is_tree_cell $inst]} {
-      if {[string match "BUF*" [[$inst getMaster] getName]]} {
+      if {[string match "BUF*" [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
         lappend leaves {*}[tree_leaf_nets [output_net $inst]]
       }
     } elseif {![[$inst getMaster] isBlock]} {

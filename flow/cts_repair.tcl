@@ -32,7 +32,11 @@ proc sink_groups {} {
       if {[[$inst getMaster] isBlock]} {
         dict set groups $name [list [$net getName] [list $name]]
       } elseif {[is_tree_cell $inst]} {
-        lappend pending [output_net $inst]
+        # The tree builder's dummy loads have no output net
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
       } else {
         lappend registers $name
       }

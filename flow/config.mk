@@ -54,14 +54,18 @@ export CTS_ROOT_BUF = BUFx12_ASAP7_75t_R
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 50
-# A root gate branch far above the median loses delay buffers of about
-# this step ahead of its gate. Then each early group of registers on one
-# clock net, and each SRAM clock pin, gets one buffer a round until its mean
-# slow-corner latency is within the tolerance of the percentile's target.
+# Each SRAM gets a buffer of its own beside its clock pins, on the nearest
+# leaf of its region's register tree. A root gate branch more than the
+# tolerance above the median loses delay buffers of about the step ahead of
+# its gate. Then each group of registers on one clock net, and each SRAM,
+# whose mean slow-corner latency lies more than the window below the
+# registers' late edge (the percentile) gets one buffer a round.
+export CTS_MACRO_BUF = BUFx4_ASAP7_75t_R
+export CTS_PAD_TOLERANCE_PS = 15
 export CTS_PAD_STEP_PS = 35
 export CTS_PAD_CELL = BUFx2_ASAP7_75t_R
-export CTS_PAD_TOLERANCE_PS = 15
-export CTS_PAD_PERCENTILE = 0.95
+export CTS_PAD_PERCENTILE = 0.999
+export CTS_PAD_WINDOW_PS = 55
 export CTS_PAD_MAX_BUFFERS = 8
 
 # Routing. M2 and M3 keep more room for the cells' pin access.

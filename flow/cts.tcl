@@ -69,12 +69,20 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
 
-# Hang each SRAM clock pin on the leaf net of its region's tree whose
-# driver is nearest to the pin
+# Hang each SRAM's clock pins on the leaf net of its region's register tree
+# whose driver is nearest, through a buffer of its own beside the pins, so
+# that the long wire to the SRAM carries one buffer input
+set macro_pins {}
 dict for {key net_name} $macro_clocks {
   lassign $key name pin
-  set iterm [[$block findInst $name] findITerm $pin]
-  lassign [iterm_location $iterm] px py
+  dict lappend macro_pins $name [list $pin $net_name]
+}
+set index 0
+dict for {name pins} $macro_pins {
+  set inst [$block findInst $name]
+  set net_name [lindex $pins 0 1]
+  set first [$inst findITerm [lindex $pins 0 0]]
+  lassign [iterm_location $first] px py
   set best "NULL"
   set best_distance 0
   foreach leaf [tree_leaf_nets [$block findNet $net_name]] {
@@ -97,8 +105,17 @@ dict for {key net_name} $macro_clocks {
   if {$best eq "NULL"} {
     set best [$block findNet $net_name]
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" $name $pin [$best getName] [expr {double($best_distance) / $dbu}]]
+  set loads {}
+  foreach entry $pins {
+    set pin [lindex $entry 0]
+    [$inst findITerm $pin] connect $best
+    lappend loads [get_pins "$name/$pin"]
+  }
+  insert_buffer -buffer_cell $::env(CTS_MACRO_BUF) -net [$best getName] -load_pins $loads \
+    -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+    -buffer_name clock_macro_$index -net_name clock_macro_$index
+  puts [format "cts: %s on %s, %.1f um from its driver" $name [$best getName] [expr {double($best_distance) / $dbu}]]
+  incr index
 }
 
 detailed_placement

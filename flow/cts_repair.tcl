@@ -100,17 +100,21 @@ proc trim_late_branches {tolerance step} {
 }
 
 # Pad each sink group whose mean slow-corner latency lies more than the
-# tolerance below the target, one buffer a round at the group's net
-proc pad_early_groups {tolerance rounds} {
+# window below the late edge of the registers, one buffer a round at the
+# group's net. The late edge is a high percentile of the registers'
+# latency, taken once before padding.
+proc pad_early_groups {window rounds} {
+  set registers {}
+  dict for {name corners} [sink_latency] {
+    if {![string match "*/clk" $name] && ![string match "*/?clk" $name]} {
+      lappend registers [dict get $corners slow]
+    }
+  }
+  set late [percentile $registers $::env(CTS_PAD_PERCENTILE)]
+  set threshold [expr {$late - $window}]
+  puts [format "cts_repair: late edge %.1f ps, groups below %.1f ps are padded" $late $threshold]
   for {set round 0} {$round < $rounds} {incr round} {
     set latency [sink_latency]
-    set registers {}
-    dict for {name corners} $latency {
-      if {![string match "*/clk" $name] && ![string match "*/?clk" $name]} {
-        lappend registers [dict get $corners slow]
-      }
-    }
-    set target [percentile $registers $::env(CTS_PAD_PERCENTILE)]
     set padded 0
     dict for {key group} [sink_groups] {
       lassign $group net_name pins
@@ -122,7 +126,7 @@ proc pad_early_groups {tolerance rounds} {
           incr count
         }
       }
-      if {$count == 0 || $target - $sum / $count <= $tolerance} {
+      if {$count == 0 || $sum / $count >= $threshold} {
         continue
       }
       set loads {}
@@ -133,7 +137,7 @@ proc pad_early_groups {tolerance rounds} {
         -buffer_name clock_pad_${round}_$padded -net_name clock_pad_${round}_$padded
       incr padded
     }
-    puts [format "cts_repair: round %d, target %.1f ps, %d groups padded" $round $target $padded]
+    puts [format "cts_repair: round %d, %d groups padded" $round $padded]
     if {$padded == 0} {
       break
     }
@@ -148,7 +152,7 @@ report_branches $branches $out before
 trim_late_branches $tolerance $::env(CTS_PAD_STEP_PS)
 estimate_parasitics -placement
 report_branches $branches $out trimmed
-pad_early_groups $tolerance $::env(CTS_PAD_MAX_BUFFERS)
+pad_early_groups $::env(CTS_PAD_WINDOW_PS) $::env(CTS_PAD_MAX_BUFFERS)
 report_branches [core_branches] $out padded
 close $out
 report_clock_skew

@@ -10,6 +10,8 @@ all: place
 include tb/sim.mk
 include flow/flow.mk
 include tests/xsim/xsim.mk
+include tests/scan/scan.mk
+include scripts/targets.mk
 
 # Model tests
 test:

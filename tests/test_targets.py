@@ -1,0 +1,132 @@
+"""Target scripts on good and bad inputs"""
+
+import json
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+PROJECT = Path(__file__).resolve().parents[1]
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+PLATFORM = FLOW_HOME / "platforms" / "asap7"
+
+
+# Power reports as the sign-off command writes them
+def write_report(folder, run, power_mw=None, macro_mw=None):
+    folder.mkdir(parents=True, exist_ok=True)
+    figures = {}
+    status = "error"
+    if power_mw is not None:
+        figures = {"power_mw": power_mw, "macro_power_mw": macro_mw, "workload_ns": 4000.0}
+        status = "pass"
+    items = [{"name": "total", "status": status, "text": f"{power_mw} mW on the run {run}, mode func, corner SS"}]
+    report = {"verdict": "PARTIAL", "figures": figures,
+              "checks": {"power": {"status": status, "items": items, "figures": figures, "notes": []}}}
+    (folder / "report.json").write_text(json.dumps(report))
+
+
+def power_targets(out):
+    command = [sys.executable, str(PROJECT / "scripts" / "power_targets.py"), "--reports-only", "--out", str(out)]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+@pytest.fixture
+def reports(tmp_path):
+    write_report(tmp_path / "workload", "test=workload", 100.0, 40.0)
+    write_report(tmp_path / "idle", "test=idle", 46.0, 40.0)
+    write_report(tmp_path / "half", "test=half", 70.0, 40.0)
+    return tmp_path
+
+
+def test_power_passes_within_the_limits(reports):
+    result = power_targets(reports)
+    print(result.stdout)
+    assert result.returncode == 0
+    assert "ok    idle_power_pct 10.00" in result.stdout
+    assert "ok    half_load_power_pct 50.00" in result.stdout
+
+
+def test_power_fails_over_the_idle_limit(reports):
+    write_report(reports / "idle", "test=idle", 50.0, 40.0)
+    result = power_targets(reports)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "FAIL  idle_power_pct 16.67" in result.stdout
+
+
+def test_power_fails_without_a_report(reports):
+    shutil.rmtree(reports / "half")
+    result = power_targets(reports)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "half: no report" in result.stdout
+
+
+def test_power_fails_without_a_power_figure(reports):
+    write_report(reports / "workload", "test=workload")
+    result = power_targets(reports)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "workload: the power check gave no figure" in result.stdout
+
+
+def test_power_fails_on_the_report_of_another_run(reports):
+    write_report(reports / "idle", "test=workload", 46.0, 40.0)
+    result = power_targets(reports)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "is not a power report of the run test=idle" in result.stdout
+
+
+# Clock targets on a design of three or fifteen cells
+needs_openroad = pytest.mark.skipif(shutil.which("openroad") is None or not PLATFORM.is_dir(),
+                                    reason="needs openroad and the ASAP7 platform")
+
+
+def clock_targets(tmp_path, free):
+    database = tmp_path / "tiny.odb"
+    build = ["openroad", "-python", "-exit", str(PROJECT / "tests" / "targets_design.py"), str(PLATFORM), str(database)]
+    subprocess.run(build + (["--free"] if free else []), check=True, capture_output=True)
+    libs = PLATFORM / "lib" / "NLDM"
+    (tmp_path / "vars.tcl").write_text(
+        f'set env(WC_NLDM_LIB_FILES) "{libs}/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz {libs}/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"\n'
+        f'set env(BC_NLDM_LIB_FILES) "{libs}/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz {libs}/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib"\n'
+        'set env(ADDITIONAL_LIBS) ""\n'
+        f'set env(SET_RC_TCL) "{PLATFORM}/setRC.tcl"\n')
+    (tmp_path / "tiny.sdc").write_text("create_clock -name core_clk -period 1000 [get_ports core_clk]\n")
+    command = ["openroad", "-python", "-exit", "-threads", "1", str(PROJECT / "scripts" / "clock_targets.py"),
+               "--odb", str(database), "--sdc", str(tmp_path / "tiny.sdc"), "--orfs-vars", str(tmp_path / "vars.tcl"),
+               "--estimate", "--work", str(tmp_path), "--threads", "1"]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+@needs_openroad
+def test_clock_fails_without_a_database(tmp_path):
+    command = ["openroad", "-python", "-exit", str(PROJECT / "scripts" / "clock_targets.py"), "--odb", str(tmp_path / "none.odb"),
+               "--estimate", "--work", str(tmp_path)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "cannot run: no file" in result.stdout
+
+
+@needs_openroad
+def test_clock_passes_on_a_gated_design(tmp_path):
+    result = clock_targets(tmp_path, free=False)
+    print(result.stdout)
+    assert result.returncode == 0
+    assert "ok    gated_flop_pct 100.00" in result.stdout
+    assert "ok    clock_skew_slow_ps" in result.stdout
+
+
+@needs_openroad
+def test_clock_fails_on_a_free_running_late_flip_flop(tmp_path):
+    result = clock_targets(tmp_path, free=True)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "FAIL  gated_flop_pct 50.00" in result.stdout
+    assert "FAIL  clock_skew_slow_ps" in result.stdout
+    assert "latest sink u_right.q/CLK" in result.stdout

@@ -155,7 +155,8 @@ report_branches $branches $out trimmed
 pad_early_groups $::env(CTS_PAD_WINDOW_PS) $::env(CTS_PAD_MAX_BUFFERS)
 report_branches [core_branches] $out padded
 close $out
-report_clock_skew
+write_db $::env(KVPF_BUILD)/7_cts_padded.odb
+report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end
 
 # Setup first, then hold with a margin at both corners
 repair_design

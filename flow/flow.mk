@@ -40,7 +40,7 @@ define run_stage
 $(STAGE_ENV) /usr/bin/time -f "flow: $(1) took %e s, peak memory %M kB" $(OPENROAD_RUN) flow/$(1).tcl 2>&1 | tee $(KVPF_BUILD)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 endef
 
-.PHONY: synth floorplan pdn place place_repair cts cts_repair grt route finish layout_image check_floorplan flow_clean FORCE
+.PHONY: synth floorplan pdn place place_repair cts cts_repair grt route eco finish layout_image check_floorplan flow_clean FORCE
 FORCE:
 
 synth: $(KVPF_BUILD)/synth/kvpf.v
@@ -52,6 +52,7 @@ cts: $(KVPF_BUILD)/6_cts.odb
 cts_repair: $(KVPF_BUILD)/7_cts_repair.odb
 grt: $(KVPF_BUILD)/8_grt.odb
 route: $(KVPF_BUILD)/9_route.odb
+eco: $(KVPF_BUILD)/10_eco.odb
 finish: $(KVPF_BUILD)/final/kvpf.odb
 
 # Synthesis by the stock flow with its own script. Only the settings above
@@ -138,8 +139,15 @@ $(STAMPS)/route.hash: FORCE | $(KVPF_BUILD)/8_grt.odb
 $(KVPF_BUILD)/9_route.odb: $(STAMPS)/route.hash
 	$(call run_stage,route)
 
+# Timing repair on the routed database, with extracted parasitics
+$(STAMPS)/eco.hash: FORCE | $(KVPF_BUILD)/9_route.odb
+	$(call hash_stamp,$(KVPF_BUILD)/9_route.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/eco.tcl constraints/kvpf_func.sdc,)
+
+$(KVPF_BUILD)/10_eco.odb: $(STAMPS)/eco.hash
+	$(call run_stage,eco)
+
 # Final database, DEF and netlist
-FINAL_SOURCE ?= 9_route.odb
+FINAL_SOURCE ?= 10_eco.odb
 $(STAMPS)/finish.hash: FORCE | $(KVPF_BUILD)/$(FINAL_SOURCE)
 	$(call hash_stamp,$(KVPF_BUILD)/$(FINAL_SOURCE) flow/views.tcl flow/finish.tcl,$(FINAL_SOURCE))
 

@@ -14,3 +14,10 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer M5
+
+# With scan_en free, the scan inputs of the flip-flops would be timed as
+# functional paths, among them scan_in[0] into the pclk flip-flops across
+# the clocks. In functional mode scan_en is 0 and no SI pin is selected, and
+# the shift mode's own SDC times these paths at sign-off. Hold on them is
+# still repaired here.
+set_false_path -setup -to [get_pins -quiet */SI]

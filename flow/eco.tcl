@@ -1,0 +1,73 @@
+# KVPF timing repair on the routed database
+source $::env(PROJECT_DIR)/flow/views.tcl
+read_db $::env(KVPF_BUILD)/9_route.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/flow/flow_constraints.tcl
+
+set block [ord::get_db_block]
+set reports $::env(KVPF_BUILD)/reports
+file mkdir $reports
+
+# Parasitics from the routed wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "eco: before repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Each instance's place and master before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+
+# Take the wires off every signal net with a new, moved or resized
+# instance, so that the router routes those nets again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+write_db $::env(KVPF_BUILD)/10_eco.odb
+
+# Timing after the repair, from the new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+puts "eco: after repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min

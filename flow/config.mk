@@ -61,9 +61,10 @@ export CTS_CLUSTER_DIAMETER = 50
 # whose mean slow-corner latency lies more than the window below the
 # registers' late edge (the percentile) gets one buffer a round.
 export CTS_MACRO_BUF = BUFx4_ASAP7_75t_R
+export CTS_LEAF_GATE_FANOUT = 16
 export CTS_PAD_TOLERANCE_PS = 15
 export CTS_PAD_STEP_PS = 35
-export CTS_PAD_CELL = BUFx2_ASAP7_75t_R
+export CTS_PAD_CELL = BUFx4_ASAP7_75t_R
 export CTS_PAD_PERCENTILE = 0.999
 export CTS_PAD_WINDOW_PS = 55
 export CTS_PAD_MAX_BUFFERS = 8

@@ -49,6 +49,98 @@ foreach inst $cluster {
   $inst setPlacementStatus PLACED
 }
 
+# Clone each wide leaf gate, so that no leaf gate clocks more than the
+# fanout limit's flip-flops. A wide gate otherwise gets a tree of its own
+# below it, and its clock pin then arrives that tree's delay ahead of the
+# registers that launch its enable, which takes most of the enable's cycle.
+# Each clone shares the gate's clock, enable and test enable, and clocks the
+# flip-flops of one part of the gate's area, split at the median along the
+# longer side until each part is small enough.
+proc split_by_place {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $sinks {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+set limit $::env(CTS_LEAF_GATE_FANOUT)
+set leaf_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set clones 0
+set wide 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $leaf_master || [string match *_clone_* [$gate getName]]} {
+    continue
+  }
+  set gclk [output_net $gate]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  set parts [split_by_place $sinks $limit]
+  if {[llength $parts] == 1} {
+    continue
+  }
+  incr wide
+  set index 0
+  foreach part [lrange $parts 1 end] {
+    incr index
+    set name "[$gate getName]_clone_$index"
+    set clone [odb::dbInst_create $block $leaf_master $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $part {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  # Move the original gate to the middle of the part it keeps
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [lindex $parts 0] {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $gate setLocation [expr {$sum_x / [llength [lindex $parts 0]]}] [expr {$sum_y / [llength [lindex $parts 0]]}]
+}
+global_connect
+detailed_placement
+puts "cts: $wide leaf gates wider than $limit flip-flops, $clones clones added"
+
 # Take the SRAM clock pins off before the tree, so that the builder gives
 # them no separate macro tree, and remember each one's net
 set macro_clocks {}

@@ -15,7 +15,9 @@ set out [open $reports/cts_repair_branches.txt w]
 puts $out "Insertion delay of each core_clk branch before and after padding, estimated parasitics"
 
 # Sink groups of the core_clk tree: the registers on each net of the tree,
-# and each macro clock pin alone. Returns {key {net {pin names}}}.
+# and each macro clock pin alone. Returns {key {net {load pins} {sink pins}}}:
+# a buffer goes on the net ahead of the load pins, and the sinks' latency
+# decides.
 proc sink_groups {} {
   set groups {}
   set pending [list [[ord::get_db_block] findNet core_clk]]
@@ -30,7 +32,7 @@ proc sink_groups {} {
       set inst [$iterm getInst]
       set name "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[[$inst getMaster] isBlock]} {
-        dict set groups $name [list [$net getName] [list $name]]
+        dict set groups $name [list [$net getName] [list $name] [list $name]]
       } elseif {[is_tree_cell $inst]} {
         # The tree builder's dummy loads have no output net
         set next [output_net $inst]
@@ -41,8 +43,21 @@ proc sink_groups {} {
         lappend registers $name
       }
     }
+    # Registers behind a leaf gate are padded ahead of the gate, so that
+    # the gate's clock moves with them
     if {[llength $registers]} {
-      dict set groups [$net getName] [list [$net getName] $registers]
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver ne "NULL" && [string match "ICGx1*" [[$driver getMaster] getName]]} {
+        set clock_pin [$driver findITerm CLK]
+        dict set groups [$net getName] [list [[$clock_pin getNet] getName] [list "[$driver getName]/CLK"] $registers]
+      } else {
+        dict set groups [$net getName] [list [$net getName] $registers $registers]
+      }
     }
   }
   return $groups
@@ -117,7 +132,7 @@ proc pad_early_groups {window rounds} {
     set latency [sink_latency]
     set padded 0
     dict for {key group} [sink_groups] {
-      lassign $group net_name pins
+      lassign $group net_name load_pins pins
       set sum 0.0
       set count 0
       foreach pin $pins {
@@ -130,7 +145,7 @@ proc pad_early_groups {window rounds} {
         continue
       }
       set loads {}
-      foreach pin $pins {
+      foreach pin $load_pins {
         lappend loads [get_pins $pin]
       }
       insert_buffer -buffer_cell $::env(CTS_PAD_CELL) -net $net_name -load_pins $loads \

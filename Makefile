@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all ci test bench mutants coverage early clean
+.PHONY: all ci test bench mutants coverage rtl_equiv early clean
 
 all: place
 
@@ -26,6 +26,10 @@ mutants:
 
 coverage:
 	signoff run signoff/kvpf.toml --only coverage
+
+# RTL against an earlier revision, module by module (GOLD_REV, default HEAD)
+rtl_equiv:
+	scripts/rtl_equiv.sh
 
 # Constraints and taps on the placed database
 early: $(BUILD)/kvpf/4_place.odb

@@ -278,6 +278,8 @@ module kvpf_btc
   // Entries in lane order
   logic [7:0][31:0] window;
   logic [3:0][31:0] lane_entry;
+  logic [3:0][15:0] lane_page;
+  logic [3:0]       lane_shared;
 
   assign window = word_swap ? {word_even, word_odd} : {word_odd, word_even};
 
@@ -285,6 +287,12 @@ module kvpf_btc
     for (int lane = 0; lane < 4; lane++) begin
       lane_entry[lane] = window[3'(lane) + {1'b0, word_offset}];
     end
+  end
+
+  // Split each entry into its page and shared flag
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign lane_page[lane] = lane_entry[lane][15:0];
+    assign lane_shared[lane] = lane_entry[lane][23:17] != 7'd0;
   end
 
   // Output queue
@@ -323,10 +331,8 @@ module kvpf_btc
         out_seq_id[slot] <= word_seq_id;
         out_deadline[slot] <= word_deadline;
         out_last[slot] <= word_last;
-        for (int lane = 0; lane < 4; lane++) begin
-          out_page[slot][lane] <= lane_entry[lane][15:0];
-          out_shared[slot][lane] <= lane_entry[lane][23:17] != 7'd0;
-        end
+        out_page[slot] <= lane_page;
+        out_shared[slot] <= lane_shared;
       end
     end
   end

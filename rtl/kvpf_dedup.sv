@@ -256,9 +256,9 @@ module kvpf_dedup
   end
 
   // Select each bank's tested bit before registering it
-  always_ff @(posedge clk) begin
-    if (read_valid[0]) begin
-      for (int b = 0; b < 8; b++) begin
+  for (genvar b = 0; b < 8; b++) begin : g_bank_bit
+    always_ff @(posedge clk) begin
+      if (read_valid[0]) begin
         if (read_page[0][2:0] == 3'(b)) begin
           bank_bit[b] <= mem_rdata[b][read_page[0][15:10]];
         end else begin
@@ -285,8 +285,8 @@ module kvpf_dedup
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
+  for (genvar l = 0; l < 2; l++) begin : g_set
+    always_comb begin
       set_hit[l] = bank_bit[set_page[l][2:0]];
       duplicate[l] = set_valid[l] & (set_dup[l] | set_hit[l]);
       owner[l] = set_valid[l] & !set_dup[l] & !set_hit[l];

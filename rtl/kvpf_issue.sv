@@ -180,8 +180,8 @@ module kvpf_issue
   end
 
   // Compare the new deadline and bank with every entry
-  always_comb begin
-    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+  for (genvar i = 0; i < WINDOW_DEPTH; i++) begin : g_compare
+    always_comb begin
       earlier_deadline[i] = entry_word[i][63:40] <= staged_word[63:40];
       staged_same_bank[i] = entry_word[i][23:16] == staged_word[23:16];
     end
@@ -310,8 +310,8 @@ module kvpf_issue
 
   // Bank timers
   // The issued bank's timer loads one edge late, from the output register, to keep the bank decode away from the pick. The timer copy and the staging register allow for that edge.
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    always_comb begin
       group_active[g] = (|timer[g * GROUP_SIZE +: GROUP_SIZE]) | (iss_valid & (iss_data[23:20] == 4'(g)));
     end
   end

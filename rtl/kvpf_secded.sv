@@ -6,32 +6,31 @@ module kvpf_secded (
 );
 
   // Place data bits on the code positions that are not powers of two
-  function automatic logic [7:0][63:0] check_masks();
-    logic [7:0][63:0] masks;
+  function automatic logic [63:0] check_mask(int j);
+    logic [63:0] mask;
     logic [7:0] position;
     int bit_index;
-    masks = '0;
+    mask = '0;
     bit_index = 0;
     for (int p = 3; p < 72; p++) begin
       position = 8'(p);
       if ((position & (position - 8'd1)) != 8'd0) begin
-        for (int j = 0; j < 7; j++) begin
-          masks[j][bit_index] = position[j];
-        end
         // Fold c[6:0] into the overall parity, which leaves the bits of even position weight
-        masks[7][bit_index] = ~^position[6:0];
+        if (j == 7) begin
+          mask[bit_index] = ~^position[6:0];
+        end else begin
+          mask[bit_index] = position[j];
+        end
         bit_index++;
       end
     end
-    return masks;
+    return mask;
   endfunction
 
-  localparam logic [7:0][63:0] MASKS = check_masks();
+  for (genvar j = 0; j < 8; j++) begin : g_check
+    localparam logic [63:0] MASK = check_mask(j);
 
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      check[j] = ^(data & MASKS[j]);
-    end
+    assign check[j] = ^(data & MASK);
   end
 
 endmodule

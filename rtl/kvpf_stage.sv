@@ -66,10 +66,10 @@ module kvpf_stage
   logic [1:0][1:0][63:0] mem_rdata;
 
   // Pool and port checks and the hash
-  always_comb begin
-    for (int l = 0; l < 2; l++) begin
+  for (genvar l = 0; l < 2; l++) begin : g_hash
+    always_comb begin
       hash[l] = st_page[l][8:0] ^ cfg.hash_key ^ (cfg.hash_fold ? {2'b00, st_page[l][15:9]} : 9'd0);
-      keep[l] = ({1'b0, st_page[l]} < cfg.pool_size) && cfg.port_enable[hash[l][0]];
+      keep[l] = ({1'b0, st_page[l]} < cfg.pool_size) && (hash[l][0] ? cfg.port_enable[1] : cfg.port_enable[0]);
       accept[l] = st_valid[l] & st_ready;
       new_desc[l].deadline = st_deadline[l];
       new_desc[l].seq_id = st_seq_id[l];
@@ -90,8 +90,8 @@ module kvpf_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
+  for (genvar l = 0; l < 2; l++) begin : g_map
+    always_ff @(posedge clk) begin
       if (accept[l]) begin
         map_desc[l] <= new_desc[l];
         map_port[l] <= hash[l][0];
@@ -104,8 +104,8 @@ module kvpf_stage
 
   // Take both lanes only while both FIFOs have room for them and for the
   // pages already in the hash stage.
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
+  for (genvar p = 0; p < 2; p++) begin : g_room
+    always_comb begin
       fifo_push[p][0] = map_valid[0] && (map_port[0] == 1'(p));
       fifo_push[p][1] = map_valid[1] && (map_port[1] == 1'(p));
       map_count[p] = 2'(fifo_push[p][0]) + 2'(fifo_push[p][1]);

@@ -1,9 +1,10 @@
 #!/bin/sh
 # Four-state reset simulation with Icarus
-# XSIM_SRC is the root of the RTL to simulate, XPROP_ARGS extra plusargs.
 set -u
 cd "$(dirname "$0")/.."
 out=${BUILD:-build}/xsim
+
+# Simulate the RTL under XSIM_SRC, with XPROP_ARGS as extra plusargs
 src=${XSIM_SRC:-.}
 mkdir -p "$out"
 

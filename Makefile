@@ -9,6 +9,7 @@ all: place
 
 include tb/sim.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tests/xsim/xsim.mk
 include tests/scan/scan.mk
 include scripts/targets.mk

@@ -14,6 +14,36 @@ file mkdir $reports
 set out [open $reports/cts_repair_branches.txt w]
 puts $out "Insertion delay of each core_clk branch before and after padding, estimated parasitics"
 
+# The leaf gate that drives a net, directly or through buffers, or NULL
+proc leaf_gate_above {net} {
+  while {1} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "ICGx1*" $master]} {
+      return $driver
+    }
+    if {![string match "BUF*" $master]} {
+      return "NULL"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc dict_get_or {groups key index} {
+  if {[dict exists $groups $key]} {
+    return [lindex [dict get $groups $key] $index]
+  }
+  return {}
+}
+
 # Sink groups of the core_clk tree: the registers on each net of the tree,
 # and each macro clock pin alone. Returns {key {net {load pins} {sink pins}}}:
 # a buffer goes on the net ahead of the load pins, and the sinks' latency
@@ -43,18 +73,15 @@ proc sink_groups {} {
         lappend registers $name
       }
     }
-    # Registers behind a leaf gate are padded ahead of the gate, so that
-    # the gate's clock moves with them
+    # Registers behind a leaf gate, directly or through the gate's own
+    # buffers, are padded ahead of the gate, so that the gate's clock moves
+    # with them
     if {[llength $registers]} {
-      set driver "NULL"
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver ne "NULL" && [string match "ICGx1*" [[$driver getMaster] getName]]} {
-        set clock_pin [$driver findITerm CLK]
-        dict set groups [$net getName] [list [[$clock_pin getNet] getName] [list "[$driver getName]/CLK"] $registers]
+      set gate [leaf_gate_above $net]
+      if {$gate ne "NULL"} {
+        set clock_pin [$gate findITerm CLK]
+        dict set groups "[$gate getName]/CLK" [list [[$clock_pin getNet] getName] [list "[$gate getName]/CLK"] \
+          [concat [dict_get_or $groups "[$gate getName]/CLK" 2] $registers]]
       } else {
         dict set groups [$net getName] [list [$net getName] $registers $registers]
       }
@@ -177,7 +204,7 @@ report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_c
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

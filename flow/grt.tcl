@@ -30,7 +30,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement

@@ -72,6 +72,7 @@ export CTS_PAD_MAX_BUFFERS = 8
 # Setup repair after the tree works on this share of the failing endpoints,
 # worst first, so that a run with thousands of misses ends in bounded time
 export REPAIR_TNS_PERCENT = 10
+export GRT_REPAIR_SETUP = 0
 
 # Routing. M2 and M3 keep more room for the cells' pin access.
 export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15

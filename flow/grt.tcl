@@ -29,9 +29,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
 
+# Setup repair here is optional (GRT_REPAIR_SETUP), since after the tree
+# it can take over half an hour on thousands of misses; hold is repaired
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {$::env(GRT_REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt

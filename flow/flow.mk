@@ -58,6 +58,9 @@ finish: $(KVPF_BUILD)/final/kvpf.odb
 # Synthesis by the stock flow with its own script. Only the settings above
 # the floorplan's in the configuration count for it.
 SYNTH_SETTINGS = $(shell sed -n '1,/^# Floorplan/p' flow/config.mk | sha256sum | cut -c1-16)
+# The settings up to the tree and its repair, for the stages that read no
+# later ones
+CTS_SETTINGS = $(shell sed '/^# Routing/,$$d' flow/config.mk | sha256sum | cut -c1-16)
 # The settings up to placement, for the stages that read no later ones
 PLACE_SETTINGS = $(shell sed '/^# Clock tree/,$$d' flow/config.mk | sha256sum | cut -c1-16)
 $(STAMPS)/synth.hash: FORCE
@@ -113,14 +116,14 @@ $(KVPF_BUILD)/5_place_repair.odb: $(STAMPS)/place_repair.hash
 
 # Clock tree with the root gate cluster, SRAM clock pins moved onto the tree
 $(STAMPS)/cts.hash: FORCE | $(KVPF_BUILD)/5_place_repair.odb
-	$(call hash_stamp,$(KVPF_BUILD)/5_place_repair.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/cts.tcl constraints/kvpf_func.sdc,)
+	$(call hash_stamp,$(KVPF_BUILD)/5_place_repair.odb flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/cts.tcl constraints/kvpf_func.sdc,$(CTS_SETTINGS))
 
 $(KVPF_BUILD)/6_cts.odb: $(STAMPS)/cts.hash
 	$(call run_stage,cts)
 
 # Early branches padded, then timing repair with propagated clocks
 $(STAMPS)/cts_repair.hash: FORCE | $(KVPF_BUILD)/6_cts.odb
-	$(call hash_stamp,$(KVPF_BUILD)/6_cts.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/cts_repair.tcl constraints/kvpf_func.sdc,)
+	$(call hash_stamp,$(KVPF_BUILD)/6_cts.odb flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/cts_repair.tcl constraints/kvpf_func.sdc,$(CTS_SETTINGS))
 
 $(KVPF_BUILD)/7_cts_repair.odb: $(STAMPS)/cts_repair.hash
 	$(call run_stage,cts_repair)

@@ -3,6 +3,9 @@ source $::env(PROJECT_DIR)/flow/views.tcl
 read_db $::env(KVPF_BUILD)/8_grt.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Detailed routing runs alone on the machine, so it takes more threads
+set_thread_count $::env(ROUTE_THREADS)
+
 set reports $::env(KVPF_BUILD)/reports
 file mkdir $reports
 

@@ -263,6 +263,43 @@ register enables of the RTL.
 
 ``pclk`` drives only the APB registers.
 
+Clock tree
+~~~~~~~~~~
+
+The flow builds the tree in two stages, ``cts`` and ``cts_repair``.
+
+1. The four root gates are placed side by side on the row through the die
+   center and fixed while the placement is legalized.
+2. Each leaf gate that clocks more than 16 flip-flops is cloned. The clones
+   share its clock, enable and test enable, and each clocks the flip-flops of
+   one part of its area. A wide leaf gate otherwise gets a tree of its own
+   below it, so that its clock pin arrives that tree's delay, up to 260 ps at
+   the slow corner, ahead of the registers that launch its enable.
+3. The SRAM clock pins are taken off their nets, so that the tree builder
+   does not give them a separate macro tree.
+4. One tree run builds ``core_clk`` from the port through the root gates and
+   every leaf gate, and ``pclk`` on its own. Clock wires are estimated on M5.
+   The tree builder balances the gated branches by delay buffers ahead of the
+   earlier ones. It skips a net that already carries a buffer, so the
+   free-running branch starts at the tree's own root buffer rather than at a
+   cell placed beside the gates.
+5. Each SRAM's clock pins are hung on the nearest leaf net of its region's
+   register tree, never below a leaf gate, through a buffer of its own beside
+   the pins.
+6. In ``cts_repair``, a root branch whose mean latency lies well above the
+   median loses delay buffers ahead of its gate. Then every group of
+   registers on one clock net, and every SRAM, whose mean slow-corner latency
+   lies more than a window below the registers' late edge gets one buffer a
+   round at its net (``insert_buffer -load_pins``), until none is early.
+   Registers behind a leaf gate are padded ahead of the gate, so that the
+   gate's clock moves with them.
+7. Setup and hold are repaired with propagated clocks at both corners.
+
+The settings (``CTS_*`` in ``flow/config.mk``) give the window, the late
+edge's percentile and the buffer cells. ``reports/cts_branches.txt`` and
+``reports/cts_repair_branches.txt`` in the build folder give each branch's
+insertion delay at the slow and fast corners after each step.
+
 Clock crossings
 ~~~~~~~~~~~~~~~
 

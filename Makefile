@@ -3,7 +3,7 @@
 BUILD ?= build
 export BUILD
 
-.PHONY: all ci test bench mutants coverage rtl_equiv early clean
+.PHONY: all ci test bench mutants coverage rtl_equiv early signoff clean
 
 all: place
 
@@ -38,10 +38,21 @@ early: $(BUILD)/kvpf/4_place.odb
 
 # What CI runs on every landing
 ci: test
-	signoff run signoff/kvpf.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bench
+	signoff run signoff/kvpf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bench
 	$(MAKE) place
 	$(MAKE) check_floorplan
 	$(MAKE) early
+
+# The whole sign-off on the final layout, then the project's own checks of
+# the targets that signoff does not judge. Every step runs; any failure
+# fails the target.
+signoff: gds views
+	status=0; \
+	signoff run signoff/kvpf.toml --out $(BUILD)/signoff/full || status=1; \
+	for target in clock_targets power_targets scan_shift_sim xprop check_views; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/kvpf $(BUILD)/tb

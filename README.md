@@ -8,40 +8,49 @@ and issues one SECDED-protected descriptor per page to each of the two
 controller halves, earliest deadline first among the banks that are free. It
 is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
-![Placed layout, cells coloured by unit](runs/kvpf_layout.png)
+![Layout after the clock tree, cells coloured by unit](runs/kvpf_layout.png)
 
-The design is **not signed off**. The flow reaches timing-repaired placement;
-the clock tree, routing and the full sign-off run are the next work. Open
-items stand in [signoff/pending](signoff/pending).
+The design is **not signed off**. This is the first full pass through the
+clock tree and routing, run to learn what the layout needs; its figures
+below name the run that gave them. Open items stand in
+[signoff/pending](signoff/pending).
 
 ## Targets
 
 Figures are from the run and commit named in each row. Runs are described in
-[runs/](runs/index.rst).
+[runs/](runs/index.rst). Before routing, parasitics are estimated from
+placement, so those figures are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup, functional mode, SS | WNS >= 0 after routing | -2.5 ps at placement, ideal clocks | place_depth24, 8c7f953 |
-| Hold, SS and FF | >= 0 | +15.3 ps at placement, ideal clocks | place_depth24, 8c7f953 |
+| Setup, functional mode, SS | WNS >= 0 after routing | -91.3 ps, TNS -7.8 ns after the tree, estimated parasitics | cts_first run 4, 05d5ff9 |
+| Hold, SS and FF | >= 0 | -187.1 ps after the tree, estimated parasitics | cts_first run 4, 05d5ff9 |
 | Setup and hold, shift mode | closed | not run | |
-| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff bench, 146d025 |
+| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff bench, b2dc4ab |
 | Idle standard-cell power | <= 15% of full load | not measured | |
 | One port idle | <= 60% of full load | not measured | |
-| Flip-flops behind clock gates | >= 92% | not measured | |
-| SRAM enables in the idle run | none | none (bench `idle`) | signoff bench, 146d025 |
-| Idle port's macros in the half-load run | never enabled | never enabled (bench `half`) | signoff bench, 146d025 |
-| `core_clk` skew | <= 80 ps | no clock tree yet | |
-| SLVT instances | <= 32% | 0% | place_depth24, 8c7f953 |
+| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318) | clock_targets on the tree, 05d5ff9 |
+| SRAM enables in the idle run | none | none (bench `idle`, RTL) | signoff bench, b2dc4ab |
+| Idle port's macros in the half-load run | never enabled | never enabled (bench `half`, RTL) | signoff bench, b2dc4ab |
+| `core_clk` skew, SRAM clock pins included | <= 80 ps | 151.0 ps SS, 65.5 ps FF, estimated parasitics | clock_targets on the tree, 05d5ff9 |
+| SLVT instances | <= 32% | 0% | clock_targets on the tree, 05d5ff9 |
 | Static IR drop at 1.25 x the workload's power | <= 3% per rail | not run | |
-| Placed instances | about 50,000 (estimate) | 93,405 with taps and macros | place_depth24, 8c7f953 |
-| Starting utilization | 54% | 54.0% | place_depth24, 8c7f953 |
-| Bench and coverage | pass | bench 12 of 12 runs (final_bench, 0476bfc); coverage pass (mut2, 146d025) | signoff |
+| Placed instances | about 50,000 (estimate) | 108,864 cells with taps, after the tree | clock_targets on the tree, 05d5ff9 |
+| Starting utilization | 54% | 54.0% at the floorplan, 65.4% after the tree | place_depth24, 8c7f953; clock_targets, 05d5ff9 |
+| Scan shift through every chain | all 8 chains | 8 of 8, lengths 2,163 and 2,164 | scan_shift_sim on the tree, 05d5ff9 |
+| Bench and coverage | pass | bench 12 of 12 runs; coverage pass (mut2, 146d025) | signoff |
 | Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 20 of 20 in one draw; 23 of 30 in the draw of another checkout, open | signoff runs mut2 and ci_bench, 146d025 |
-| No unknown control output after reset | none | not run on the RTL: Icarus 13 rejects five constructs; 27 of 27 checks pass on a rewritten copy | xprop, 435e3ac |
+| No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop_sim, b2dc4ab |
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about
 twice the plan's estimate, and 24 is the accepted depth nearest it. The
-drain bound is unchanged at that depth. RTL freeze has not been declared.
+drain bound is unchanged at that depth.
+
+The flow's netlist was synthesized from the RTL of commit 33aa42b. Commit
+b2dc4ab rewrote five selects so that Icarus reads them; `make rtl_equiv`
+with `GOLD_REV=33aa42b` proves every instance equivalent (47 of 47), and the
+bench's logs are the same line for line. A build from a clean checkout
+synthesizes the current RTL again.
 
 ## Documents
 

@@ -4,9 +4,9 @@ Runs
 Each row is one flow run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the functional mode, with scan flip-flops, clock
 gates, 5% derates (10% on the macros), the specification's uncertainty and
-estimated parasitics. Before the clock tree the clocks are ideal, so hold is
-an estimate. Overflow and DRC need a routed database and were not measured
-yet.
+estimated parasitics unless the row says otherwise. Before the clock tree the
+clocks are ideal, so hold is an estimate. No run has reached detailed
+routing, so DRC was not measured.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +48,25 @@ yet.
      - not run
      - not run
      - 13,197
+   * - :doc:`cts_first` run 4
+     - 05d5ff9
+     - clock tree with repair
+     - -91.3
+     - -7,808
+     - -187.1
+     - n/a
+     - not run
+     - 15,500
+   * - :doc:`grt_first`
+     - 8f5c4c7
+     - global route, before repair
+     - -297.9 (global-route parasitics)
+     - -356,234
+     - -231.9
+     - 0
+     - not run
+     - not recorded
 
-The layout picture of the latest placed run is ``kvpf_layout.png``, with the
-cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
+The layout picture, ``kvpf_layout.png``, is of the repaired clock tree
+(:doc:`cts_first` run 4), with the cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
 purple, block table red, intake yellow, other logic grey, macros black.

@@ -1,0 +1,60 @@
+First global route
+==================
+
+Global routing of the repaired clock tree (run 4 of :doc:`cts_first`), flow
+commit 8f5c4c7, RTL of 33aa42b. Signals on M2 to M7, clocks on M4 to M7,
+layer adjustments M2 0.35, M3 0.3, M4 and M5 0.2, M6 and M7 0.15.
+
+Congestion
+----------
+
+Pin access took about 20 minutes with 8 threads and the router 12 minutes,
+most of them in its extra iterations to remove the first overflow. It ended
+with none:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              616673        339814           55.10%             0 /  0 /  0
+   M3              948269        508317           53.60%             0 /  0 /  0
+   M4              797958        395991           49.63%             0 /  0 /  0
+   M5              843827        206108           24.43%             0 /  0 /  0
+   M6              698536        247892           35.49%             0 /  0 /  0
+   M7              707513         34136            4.82%             0 /  0 /  0
+   Total          4612776       1732258           37.55%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1216737 um
+   [INFO GRT-0014] Routed nets: 109130
+
+M7 carries almost nothing and M5 a quarter of its room, so the lower layers
+could be relieved by smaller adjustments above M4.
+
+Timing on global-route parasitics
+---------------------------------
+
+.. code-block:: text
+
+   worst slack max -297.93
+   tns max -356234.31
+   worst slack min -231.87
+   [INFO RSZ-0034] Found 187 slew violations.
+   [INFO RSZ-0038] Inserted 379 buffers in 187 nets.
+   [INFO RSZ-0046] Found 1686 endpoints with hold violations.
+
+Against the estimate after the tree (-91.3 ps, TNS -7.8 ns, hold -187.1 ps)
+setup lost about 200 ps and the failing endpoints grew from hundreds to
+thousands. Setup repair at this stage is off in this pass
+(``GRT_REPAIR_SETUP``), since the stage after the tree had taken 39 minutes, most of them in
+setup repair. Hold
+repair reached -87.5 ps and then made no progress on a scan input,
+``u_issue0.entry_word[658]/SI``, for over 1,000 iterations.
+
+Decision
+--------
+
+Detailed routing was not started: the flow starts it only with no overflow
+and timing nearly met, and a setup miss of 300 ps with 356 ns of TNS is not
+near. The causes found in :doc:`cts_first` come first: a tree of about
+700 ps of insertion delay at the slow corner, most of it delay buffers that
+the tree builder adds to balance the leaf gates' branches, whose 5% derates
+alone cost about 70 ps on every path, and leaf gates whose clock arrives
+ahead of the registers that launch their enables.

@@ -459,12 +459,28 @@ synchronizer flip-flops are forced unknown, and reads ID and an unlisted
 address after each. The script ends with a line of passed and failed checks
 and exits non-zero on any failure.
 
-The script does not yet build on the RTL, because Icarus 13 rejects a
-packed-array parameter in ``kvpf_secded`` and a variable index followed by a
-select in four other units, and it then reports one failed check. On a copy
-of the RTL with rewrites of those constructs all 27 checks pass. With
-``XPROP_ARGS=+reset_ns=0`` on that copy the resets are never asserted, and the
-script reports 8 failed checks of 27, which shows that the checks can fail.
+Five selects of the RTL are written in forms that Icarus reads (a generate
+block in place of a variable index followed by a select, and one constant
+mask for each SECDED check bit). ``make rtl_equiv`` proves every instance
+below ``kvpf`` equivalent to an earlier revision with Yosys and fails on
+deliberately broken copies. On the RTL all 27 checks pass. With a copy of the
+RTL that leaves ``iss_valid`` unreset, the script fails with 50 errors each
+in two checks, which shows that the checks can fail.
+
+Scan shift simulation
+---------------------
+
+``make scan_shift_sim`` runs ``scripts/scan_shift_sim.sh`` on a layout
+database. It writes the netlist, traces each chain from ``scan_in[k]`` to
+``scan_out[k]`` through buffers, inverters and the lockup latch, and fails on
+a cut, a branch, a loop, a wrong end, a flip-flop outside every chain or
+lengths that differ by more than one. It then builds the netlist with cell
+models from the kit's Liberty and shifts a flush of zeros, a flush of ones
+and a random pattern through all eight chains with ``scan_en`` high and both
+clocks in phase, comparing every cycle. ``make scan_shift_self_test``
+expects it to fail on a cut chain and on a missing scan enable. The
+simulation has no delays, so it proves the connections and the shift order
+only; capture is not simulated.
 
 What is not checked
 -------------------
@@ -491,12 +507,13 @@ The following are not checked by the testbench, or only weakly.
 - The ``idle`` window follows reset and one commit, not a step.
 - The drain bound is measured only at 1.0 ns, with credits always available,
   and no run reports the pages a cycle into staging or the stall cycles.
-- Scan is not exercised. ``scan_en`` and ``scan_in`` are tied low and
-  ``scan_out`` is not read.
+- The testbench does not exercise scan: ``scan_en`` and ``scan_in`` are
+  tied low and ``scan_out`` is not read. The scan shift simulation covers the
+  shift on the layout.
 - The simulation is two-state, and memories and flip-flops start at zero, so
   an unknown control output after reset and stale bitmap contents at power-up
   are not seen here. The four-state simulation covers the first after a
-  reset with idle inputs, once it builds on the RTL. Sign-off's gate
+  reset with idle inputs. Sign-off's gate
   simulation from all ones, which covers the second, has not been run.
 - Issue latency is bounded only in the directed steps of ``idle`` (first
   descriptor within 24 cycles of the step's first beat, every page to a free

@@ -33,7 +33,7 @@ rtl_equiv:
 	scripts/rtl_equiv.sh
 
 # Constraints and taps on the placed database
-early: $(BUILD)/kvpf/4_place.odb
+early: $(BUILD)/kvpf/4_place.odb macro_views
 	signoff run signoff/kvpf.toml --early $(BUILD)/kvpf/4_place.odb
 
 # What CI runs on every landing
@@ -46,7 +46,7 @@ ci: test
 # The whole sign-off on the final layout, then the project's own checks of
 # the targets that signoff does not judge. Every step runs; any failure
 # fails the target.
-signoff: gds views
+signoff: gds views macro_views
 	status=0; \
 	signoff run signoff/kvpf.toml --out $(BUILD)/signoff/full || status=1; \
 	for target in clock_targets power_targets scan_shift_sim xprop check_views; do \

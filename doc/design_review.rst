@@ -63,8 +63,8 @@ Plan review
      - Every root enable includes the synchronized reset and the BIST busy
        flag.
      - ``bist``: BIST in idle, mask 0, every macro identified. The
-       four-state simulation (``make xprop``) is written but does not yet
-       build on the RTL.
+       four-state simulation (``make xprop``) passes 27 of 27 checks after
+       each reset.
    * - 6
      - A core reset that reloads the credit counts lets a port issue past a
        full controller queue.
@@ -104,16 +104,21 @@ Plan review
      - high
      - Run-time copies of the macro views without power groups, timing
        unchanged. Feed points inside each 16 um bump pad.
-     - Sign-off power and IR on the routed database.
+     - ``make macro_views`` writes the copies that sign-off reads; power
+       and IR on the routed database are not run yet.
    * - 11
      - Branches of very different sizes under hand-built subtrees, and the
        SRAMs on their own early tree, give 84 to 165 ps of skew.
      - medium
-     - One tree run from the central gate cluster, a matching cell at the head
-       of the free branch, SRAM clock pins moved onto their region's tree
-       afterwards, early branches padded.
-     - Flow through the clock tree, branch insertion at SS and FF, skew with
-       the SRAM pins.
+     - One tree run from the central gate cluster, SRAM clock pins moved onto
+       their region's tree afterwards through a buffer each, wide leaf gates
+       cloned, early register groups padded. The matching cell at the head of
+       the free branch is left out, because the tree builder skips a net that
+       already carries a buffer; the tree's root buffer starts that branch.
+     - Runs ``cts_first`` 1 to 4 give each branch's insertion at SS and FF.
+       The clock script measured 151.0 ps of skew at SS and 65.5 ps at FF
+       with the SRAM pins and estimated parasitics, so the SS target is still
+       missed (open).
    * - 12
      - Input register, counter, enable register, gated edge and output
        register use all five cycles of the credit loop once a gate has closed.

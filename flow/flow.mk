@@ -40,7 +40,7 @@ define run_stage
 $(STAGE_ENV) /usr/bin/time -f "flow: $(1) took %e s, peak memory %M kB" $(OPENROAD_RUN) flow/$(1).tcl 2>&1 | tee $(KVPF_BUILD)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 endef
 
-.PHONY: synth floorplan pdn place place_repair cts cts_repair grt route eco finish layout_image check_floorplan flow_clean FORCE
+.PHONY: macro_views synth floorplan pdn place place_repair cts cts_repair grt route eco finish layout_image check_floorplan flow_clean FORCE
 FORCE:
 
 synth: $(KVPF_BUILD)/synth/kvpf.v
@@ -156,6 +156,14 @@ $(STAMPS)/finish.hash: FORCE | $(KVPF_BUILD)/$(FINAL_SOURCE)
 
 $(KVPF_BUILD)/final/kvpf.odb: $(STAMPS)/finish.hash
 	$(call run_stage,finish)
+
+# Run-time copies of the macro views without power groups, for sign-off
+MACRO_VIEWS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(KVPF_BUILD)/macros/$(macro).lib)
+macro_views: $(MACRO_VIEWS)
+
+$(MACRO_VIEWS) &: scripts/macro_views.py
+	python3 scripts/macro_views.py --out $(KVPF_BUILD)/macros \
+	  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
 # Small picture of the placed layout, cells coloured by unit
 layout_image: $(KVPF_BUILD)/kvpf_layout.png

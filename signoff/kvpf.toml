@@ -40,14 +40,28 @@ what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch between the pclk and core_clk parts of chain 0"
 
+# The macros' Liberty views are run-time copies without power groups
+# (scripts/macro_views.py), so that each counts at the specification's
+# macro power alone
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/kvpf/macros/fakeram_256x128.lib", typical = "build/kvpf/macros/fakeram_256x128.lib", fast = "build/kvpf/macros/fakeram_256x128.lib" }
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib = { slow = "build/kvpf/macros/fakeram_256x64.lib", typical = "build/kvpf/macros/fakeram_256x64.lib", fast = "build/kvpf/macros/fakeram_256x64.lib" }
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { slow = "build/kvpf/macros/fakeregfile_128x64.lib", typical = "build/kvpf/macros/fakeregfile_128x64.lib", fast = "build/kvpf/macros/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
+
+# The run whose activity gives power. The project's power script names the
+# idle and half-load runs here with -D power_run=... for its own figures.
+[vars]
+power_run = "test=workload"
+
+[power]
+workload = "$power_run"

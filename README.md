@@ -74,11 +74,17 @@ command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Model tests, signoff's lock, design, bench and mutant checks, the flow through placement, the floorplan check and signoff's early checks |
-| `make test` | Model tests |
+| `make ci` | Model and script tests, signoff's lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check and signoff's early checks |
+| `make test` | Model and script tests |
 | `make bench` | signoff's design and bench checks |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make place_repair` | Synthesis, floorplan, power grid, placement and timing repair into `build/kvpf/` |
+| `make cts_repair`, `make grt` | The clock tree and its repair, then global routing |
+| `make route`, `make eco`, `make finish` | Detailed routing, repair on the routed database, and the final database |
+| `make gds`, `make views` | The GDS, and the SS and FF Liberty, SPEF, LEF abstract, netlist and SDC |
+| `make signoff` | Everything to the GDS and views, then the whole `signoff run` and the project's own checks |
+| `make clock_targets`, `make power_targets` | Gated flip-flops, skew, SLVT share and utilization; idle and half-load power |
+| `make scan_shift_sim`, `make xprop`, `make rtl_equiv` | Scan shift through every chain, the four-state reset simulation, and RTL equivalence with an earlier revision |
 | `make layout_image` | The layout picture of the placed design |
 
 Each flow stage saves a database and is redone only when the content of its

@@ -28,6 +28,10 @@ MID_STEP = 1 << 11
 TIGHT_BANKS = 1 << 12
 LATENCY = 1 << 13
 LATENCY_FIRST = 1 << 14
+REFILL = 1 << 15
+
+# Window entries of each issue port, WINDOW_DEPTH in the plan
+WINDOW_DEPTH = 24
 
 # Macro numbering of BIST_FAIL_MASK
 MACROS = 14
@@ -594,7 +598,82 @@ def order():
         for repeat in range(2):
             writes = list(table.items()) if repeat == 0 else []
             case.add(writes, layout.sequences(case.deadline_base(), same_deadline=same_deadline), cfg if repeat == 0 else None, ORDER)
+    every_bank(case)
     return case
+
+
+def every_bank(case):
+    """Steps on T = 63 that name every bank of both ports, for the bank timers.
+
+    Each of the first three steps gives every bank of each port one page, so
+    every bank is free and each port must keep stream order. The second step
+    starts halfway through the first step's bank order, so that no bank is
+    last on its port in both. The fourth step names each bank twice, 16
+    entries apart, so that every bank is issued to again as soon as its timer
+    allows. The fifth step fills each window with pages to one bank, which
+    wait for it after the first has issued, and then sends pages to free
+    banks, which pass one by one through the last window entry. The last two
+    steps name each bank twice, T pages apart on its port, so that a page
+    reaches a bank exactly as it becomes free again and must still keep
+    stream order. A final step reads sequences that start at every offset
+    within a block-table word.
+    """
+    cfg = Config(bank_time=63, hash_fold=0, hash_key=0x0D2)
+    rng = case.random
+    banks = [rng.sample(range(256), 256) for _ in range(2)]
+
+    def page(port, bank, high):
+        z = port | ((bank >> 4) << 1) | ((bank & 0xF) << 5)
+        return ((z ^ cfg.hash_key) & 0x1FF) | (high << 9)
+
+    # Ports interleaved, each port in its own bank order
+    highs = iter(rng.sample(range(128), 128) * 30)
+    pages = [page(k % 2, banks[k % 2][k // 2], next(highs)) for k in range(512)]
+    halves = Layout([0, 256], [256, 256], [0, 0])
+    rotated = Layout([256, 0], [256, 256], [0, 0])
+    case.add(full_table(pages, [1] * 512), halves.sequences(case.deadline_base()), cfg, ORDER | LATENCY | LATENCY_FIRST, param=256)
+    case.add([], rotated.sequences(case.deadline_base()), flags=ORDER | LATENCY | LATENCY_FIRST, param=256)
+    case.add([], halves.sequences(case.deadline_base()), flags=ORDER | LATENCY | LATENCY_FIRST, param=256)
+
+    # Each bank twice in groups of 16 banks a port
+    pages = []
+    for group in range(16):
+        for _ in range(2):
+            pages += [page(k % 2, banks[k % 2][16 * group + k // 2], next(highs)) for k in range(32)]
+    writes = [(512 + k, table_entry(page, 1)) for k, page in enumerate(pages)]
+    case.add(writes, Layout([512], [1024], [0]).sequences(case.deadline_base()), flags=LATENCY_FIRST)
+
+    # A full window of pages to one bank a port, then pages to free banks that refill it
+    busy = [banks[port][0] for port in range(2)]
+    free = [banks[port][1:13] for port in range(2)]
+    pages = [page(k % 2, busy[k % 2], next(highs)) for k in range(2 * WINDOW_DEPTH)]
+    pages += [page(k % 2, free[k % 2][k // 2], next(highs)) for k in range(24)]
+    writes = [(1536 + k, table_entry(page, 1)) for k, page in enumerate(pages)]
+    case.add(writes, [Sequence(0xFFFF, ctx_for(len(pages)), 1536, 0xFFFFFF)], flags=LATENCY_FIRST | REFILL, param=WINDOW_DEPTH)
+
+    # Every bank again exactly T issues after its last one, at two busy times whose reload values differ in every bit
+    for bank_time in (32, 34):
+        cfg = replace(cfg, bank_time=bank_time)
+        pages = []
+        for group in range(-(-256 // bank_time)):
+            run = [(bank_time * group + k) % 256 for k in range(bank_time)]
+            for _ in range(2):
+                pages += [page(k % 2, banks[k % 2][run[k // 2]], next(highs)) for k in range(2 * bank_time)]
+        writes = [(k, table_entry(page, 1)) for k, page in enumerate(pages)]
+        case.add(writes, Layout([0], [len(pages)], [0]).sequences(case.deadline_base()), cfg,
+                 ORDER | TIGHT_BANKS | LATENCY_FIRST)
+
+    # Sequences that start at every offset within a block-table word, the last one wrapping past entry 2,047
+    starts = [1, 9, 18, 27, 2045]
+    counts = [6, 7, 5, 6, 4]
+    entries = [(start + k) % TABLE_ENTRIES for start, count in zip(starts, counts) for k in range(count)]
+    pages = [page(k % 2, banks[k % 2][200 + k // 2], next(highs)) for k in range(len(entries))]
+    writes = [(entry, table_entry(page, 1)) for entry, page in zip(entries, pages)]
+    deadline = case.deadline_base()
+    sequences = [Sequence(0x8000 + i, ctx_for(count), start, deadline + i)
+                 for i, (start, count) in enumerate(zip(starts, counts))]
+    per_port = (len(pages) + 1) // 2
+    case.add(writes, sequences, flags=ORDER | LATENCY | LATENCY_FIRST, param=per_port)
 
 
 def main():

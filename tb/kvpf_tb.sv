@@ -44,13 +44,26 @@ module kvpf_tb;
   localparam int FLAG_TIGHT_BANKS = 1 << 12;
   localparam int FLAG_LATENCY = 1 << 13;
   localparam int FLAG_LATENCY_FIRST = 1 << 14;
+  localparam int FLAG_REFILL = 1 << 15;
 
   // Issue latency L of the specification, and the slack of the bound on a step's pages
   localparam int ISSUE_LATENCY = 24;
   localparam int PAGE_SLACK = 6;
 
+  // Cycles to the first issue of a step whose first two entries are unshared, when every earlier page has issued
+  localparam int FIRST_ISSUE_LATENCY = 15;
+
+  // Cycles from an issue out of a full window to the issue of the descriptor that took its entry
+  localparam int REFILL_CYCLES = 2;
+
   // Macro enables per bitmap bank sweep
   localparam int SWEEP_ROWS = 128;
+
+  // Accesses to every row of a macro in one March C- run, and the rows of each kind
+  localparam int MARCH_ACCESSES = 10;
+  localparam int TABLE_ROWS = 256;
+  localparam int BITMAP_ROWS = 128;
+  localparam int LIST_ROWS = 256;
 
   // Core edges between the reset input and the core logic, for the bitmap
   // sweep that holds its first row while the core is in reset
@@ -234,6 +247,12 @@ module kvpf_tb;
   int issued_in_time [MAX_RECORDS][2];
   int last_issue [MAX_RECORDS][2];
 
+  // Issues of a refill record per port: the busy bank, and the pages to free banks
+  int refill_bank [2];
+  int refill_count [2];
+  longint refill_last [2];
+  int refill_worst [2];
+
   // Report an error
   function automatic void fail(string message);
     errors++;
@@ -372,6 +391,9 @@ module kvpf_tb;
     if (field(record, F_FLAGS) & FLAG_LATENCY) begin
       count_latency(record, port);
     end
+    if (field(record, F_FLAGS) & FLAG_REFILL) begin
+      count_refill(port, bank);
+    end
 
     // Stream order
     if (record_order[record]) begin
@@ -400,6 +422,23 @@ module kvpf_tb;
     if (offset <= ISSUE_LATENCY + field(record, F_PARAM) + PAGE_SLACK) begin
       issued_in_time[record][port]++;
     end
+  endfunction
+
+  // Spacing of the pages to free banks once the window is full of pages to the bank issued first
+  function automatic void count_refill(int port, int bank);
+    if (refill_bank[port] < 0) begin
+      refill_bank[port] = bank;
+      return;
+    end
+    if (bank == refill_bank[port]) begin
+      refill_last[port] = refill_count[port] > 0 ? cycle : refill_last[port];
+      return;
+    end
+    if (refill_count[port] > 0 && cycle - refill_last[port] > refill_worst[port]) begin
+      refill_worst[port] = int'(cycle - refill_last[port]);
+    end
+    refill_count[port]++;
+    refill_last[port] = cycle;
   endfunction
 
   // Check the issue after a single credit, loaded by edge k + 4
@@ -869,6 +908,7 @@ module kvpf_tb;
       if (flags & FLAG_COMMIT) begin
         commit_record(record);
       end
+      // Start from a drained block with every bank free
       if (flags & FLAG_LATENCY_FIRST) begin
         drain();
         wait_cycles(100);
@@ -964,6 +1004,11 @@ module kvpf_tb;
     int polls;
     longint started;
     longint enables_before [kvpf_macro_probe::SLOTS];
+    bit quiet;
+    quiet = words_left == 0 && streams_idle();
+    if (quiet) begin
+      wait_macros_idle();
+    end
     for (int slot = 0; slot < kvpf_macro_probe::SLOTS; slot++) begin
       enables_before[slot] = kvpf_macro_probe::enables[slot];
     end
@@ -994,11 +1039,47 @@ module kvpf_tb;
     for (int slot = 0; slot < kvpf_macro_probe::SLOTS; slot++) begin
       bist_enables[slot] += kvpf_macro_probe::enables[slot] - enables_before[slot];
     end
+    if (quiet) begin
+      check_march_enables(enables_before);
+    end
     $display("BIST with faults %04h: status %02h, mask %04h, %0d cycles", faults, status, mask, cycle - started);
     if (!status[3] || status[2]) begin
       fail($sformatf("BIST status %02h after the run", status));
     end
   endtask
+
+  // Wait until the bitmap sweep after the last step has ended
+  task automatic wait_macros_idle();
+    longint enables;
+    int still;
+    int waited;
+    still = 0;
+    waited = 0;
+    while (still < 32 && waited < 2000) begin
+      enables = kvpf_macro_probe::total_enables();
+      @(negedge core_clk);
+      still = kvpf_macro_probe::total_enables() == enables ? still + 1 : 0;
+      waited++;
+    end
+    if (still < 32) begin
+      fail("macros still enabled 2000 cycles after the traffic ended");
+    end
+  endtask
+
+  // Enables of every macro in a BIST run that no traffic shares
+  function automatic void check_march_enables(longint enables_before [kvpf_macro_probe::SLOTS]);
+    longint used;
+    int rows;
+    for (int slot = 0; slot < kvpf_macro_probe::attached; slot++) begin
+      used = kvpf_macro_probe::enables[slot] - enables_before[slot];
+      rows = kvpf_macro_probe::kind[slot] == kvpf_macro_probe::KIND_TABLE ? TABLE_ROWS
+           : kvpf_macro_probe::kind[slot] == kvpf_macro_probe::KIND_BITMAP ? BITMAP_ROWS : LIST_ROWS;
+      if (used != longint'(MARCH_ACCESSES * rows)) begin
+        fail($sformatf("probe slot %0d enabled in %0d cycles of a BIST run, March C- of %0d rows takes %0d", slot, used,
+                       rows, MARCH_ACCESSES * rows));
+      end
+    end
+  endfunction
 
   task automatic bist_expect(logic [15:0] faults, bit expect_fail);
     logic [31:0] status;
@@ -1083,6 +1164,9 @@ module kvpf_tb;
     for (int slot = 0; slot < kvpf_macro_probe::SLOTS; slot++) begin
       bist_enables[slot] = 0;
     end
+    refill_bank = '{-1, -1};
+    refill_count = '{0, 0};
+    refill_worst = '{0, 0};
     for (int record = 0; record < MAX_RECORDS; record++) begin
       first_issue[record] = '{-1, -1};
       issued_in_time[record] = '{0, 0};
@@ -1667,9 +1751,9 @@ module kvpf_tb;
     check_counters();
   endtask
 
-  // Issue latency of the latency records: a port's first descriptor within L
-  // of the step's first beat when its window was empty, and every page to a
-  // free bank within L plus the pages that the record counts
+  // Issue latency of the latency records: a port's first descriptor of a step
+  // that follows a drained block, and every page to a free bank within L plus
+  // the pages that the record counts
   function automatic void check_latency();
     int expected;
     int flags;
@@ -1689,13 +1773,37 @@ module kvpf_tb;
           fail($sformatf("latency record %0d issued nothing on port %0d", record, port));
           continue;
         end
-        if ((flags & FLAG_LATENCY_FIRST) && first_issue[record][port] > ISSUE_LATENCY) begin
-          fail($sformatf("record %0d port %0d: first descriptor %0d cycles after the step's first beat, L is %0d", record,
-                         port, first_issue[record][port], ISSUE_LATENCY));
+        if ((flags & FLAG_LATENCY_FIRST) && first_issue[record][port] > FIRST_ISSUE_LATENCY) begin
+          fail($sformatf("record %0d port %0d: first descriptor %0d cycles after the step's first beat, over %0d", record,
+                         port, first_issue[record][port], FIRST_ISSUE_LATENCY));
         end
         if (issued_in_time[record][port] < expected) begin
           fail($sformatf("record %0d port %0d: %0d of %0d pages to free banks issued within %0d cycles", record, port,
                          issued_in_time[record][port], expected, limit));
+        end
+      end
+    end
+  endfunction
+
+  // Pages to free banks behind a full window: the record's busy bank takes
+  // every entry but one, so each issue of a free-bank page lets in the next
+  function automatic void check_refill();
+    int expected;
+    for (int record = 1; record <= records; record++) begin
+      if (!(field(record, F_FLAGS) & FLAG_REFILL)) begin
+        continue;
+      end
+      for (int port = 0; port < 2; port++) begin
+        expected = field(record, port == 0 ? F_ISSUED0 : F_ISSUED1) - field(record, F_PARAM);
+        $display("refill record %0d port %0d: %0d pages to free banks, at most %0d cycles apart", record, port,
+                 refill_count[port], refill_worst[port]);
+        if (refill_count[port] != expected) begin
+          fail($sformatf("refill record %0d port %0d: %0d pages to free banks issued, expected %0d", record, port,
+                         refill_count[port], expected));
+        end
+        if (refill_worst[port] > REFILL_CYCLES) begin
+          fail($sformatf("refill record %0d port %0d: pages to free banks %0d cycles apart behind a full window", record,
+                         port, refill_worst[port]));
         end
       end
     end
@@ -1790,6 +1898,7 @@ module kvpf_tb;
       report_missing();
     end
     check_latency();
+    check_refill();
     check_macro_enables();
     if (late_reset_outputs > 0) begin
       $display("outputs high after the third edge of a core reset in %0d cycles", late_reset_outputs);

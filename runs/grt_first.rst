@@ -43,10 +43,21 @@ Timing on global-route parasitics
 Against the estimate after the tree (-91.3 ps, TNS -7.8 ns, hold -187.1 ps)
 setup lost about 200 ps and the failing endpoints grew from hundreds to
 thousands. Setup repair at this stage is off in this pass
-(``GRT_REPAIR_SETUP``), since the stage after the tree had taken 39 minutes, most of them in
-setup repair. Hold
-repair reached -87.5 ps and then made no progress on a scan input,
-``u_issue0.entry_word[658]/SI``, for over 1,000 iterations.
+(``GRT_REPAIR_SETUP``), since the stage after the tree had taken 39 minutes,
+most of them in setup repair. Hold repair stayed at -87.5 ps on a scan
+input, ``u_issue0.entry_word[658]/SI``, for over 1,000 iterations, then
+ended with 104 hold buffers and a worst of -7.5 ps:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 104 hold buffers.
+       final |       0 |     104 |            0 |    +0.8% |  -7.464 | -13.821 | u_stage.skid_desc[87]$_DFFE_PP_/SI
+
+The incremental global route after the repairs had not ended 60 minutes
+later (its last line was ``GRT-0273``, a clock net's non-default rule
+dropped to reduce congestion) and was stopped, so ``8_grt.odb`` was not
+written. The stage had run over two hours in all.
 
 Decision
 --------

@@ -59,7 +59,7 @@ routing, so DRC was not measured.
      - 15,500
    * - :doc:`grt_first`
      - 8f5c4c7
-     - global route, before repair
+     - global route, before repair; stopped in the incremental route after repair
      - -297.9 (global-route parasitics)
      - -356,234
      - -231.9

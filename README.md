@@ -10,9 +10,10 @@ is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ![Layout after the clock tree, cells coloured by unit](runs/kvpf_layout.png)
 
-The design is **not signed off**. This is the first full pass through the
-clock tree and routing, run to learn what the layout needs; its figures
-below name the run that gave them. Open items stand in
+The design is **not signed off**. The first pass through the clock tree
+reached global routing without overflow, but with a setup miss of about
+300 ps, so detailed routing, the GDS and the full sign-off run have not been
+done on this design. Its figures below name the run that gave them. Open items stand in
 [signoff/pending](signoff/pending).
 
 ## Targets
@@ -23,8 +24,8 @@ placement, so those figures are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup, functional mode, SS | WNS >= 0 after routing | -91.3 ps, TNS -7.8 ns after the tree, estimated parasitics | cts_first run 4, 05d5ff9 |
-| Hold, SS and FF | >= 0 | -187.1 ps after the tree, estimated parasitics | cts_first run 4, 05d5ff9 |
+| Setup, functional mode, SS | WNS >= 0 after routing | -91.3 ps, TNS -7.8 ns after the tree, estimated parasitics; -297.9 ps, TNS -356.2 ns on global-route parasitics; not routed | cts_first run 4, 05d5ff9; grt_first, 8f5c4c7 |
+| Hold, SS and FF | >= 0 | -187.1 ps after the tree, estimated parasitics; -7.5 ps after hold repair on global-route parasitics | cts_first run 4, 05d5ff9; grt_first, 8f5c4c7 |
 | Setup and hold, shift mode | closed | not run | |
 | Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff bench, b2dc4ab |
 | Idle standard-cell power | <= 15% of full load | not measured | |
@@ -35,11 +36,12 @@ placement, so those figures are estimates.
 | `core_clk` skew, SRAM clock pins included | <= 80 ps | 151.0 ps SS, 65.5 ps FF, estimated parasitics | clock_targets on the tree, 05d5ff9 |
 | SLVT instances | <= 32% | 0% | clock_targets on the tree, 05d5ff9 |
 | Static IR drop at 1.25 x the workload's power | <= 3% per rail | not run | |
+| Routed DRC and LVS | clean | not run: not routed | |
 | Placed instances | about 50,000 (estimate) | 108,864 cells with taps, after the tree | clock_targets on the tree, 05d5ff9 |
 | Starting utilization | 54% | 54.0% at the floorplan, 65.4% after the tree | place_depth24, 8c7f953; clock_targets, 05d5ff9 |
 | Scan shift through every chain | all 8 chains | 8 of 8, lengths 2,163 and 2,164 | scan_shift_sim on the tree, 05d5ff9 |
-| Bench and coverage | pass | bench 12 of 12 runs; coverage pass (mut2, 146d025) | signoff |
-| Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 20 of 20 in one draw; 23 of 30 in the draw of another checkout, open | signoff runs mut2 and ci_bench, 146d025 |
+| Bench and coverage | pass | bench 16 of 16 items, coverage 3 of 3 | signoff on the bench of c6da5eb |
+| Mutants | 85% of 30 and 70% of 20 caught | the default draw passes; the draw of seed 2 catches 23 of 30, seed 3 passes | signoff mutants runs on the bench of c6da5eb |
 | No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop_sim, b2dc4ab |
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about

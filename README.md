@@ -54,6 +54,10 @@ with `GOLD_REV=33aa42b` proves every instance equivalent (47 of 47), and the
 bench's logs are the same line for line. A build from a clean checkout
 synthesizes the current RTL again.
 
+RTL freeze is not declared. The leaf clock gates' enables are the worst
+setup class after the tree, and closing them may need those enables
+registered a cycle ahead, as the root gates' are.
+
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the floorplan and

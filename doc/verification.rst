@@ -489,9 +489,10 @@ The following are not checked by the testbench, or only weakly.
 
 - Mutants: the default draw passes, and so does the draw of seed 3, but the
   draw of seed 2 catches 23 of 30. Its survivors include a root gate enable
-  stuck at 1 (``u_gate_ctrl.front_en``), which only costs power, a bank
-  timer reload value, a same-bank bit and a priority bit of the pick, and a
-  descriptor bit that the SECDED code repairs.
+  stuck at 1 (``u_gate_ctrl.front_en``), a bank
+  timer reload value, a same-bank bit and a priority bit of the pick, and
+  bit 59 of a port's input descriptor stuck at 0. Why each of these
+  survives has not been analyzed yet.
 - The earliest-deadline pick is checked only as stream order, and only in
   steps with ``T`` = 0 and no shared page (``credits`` and ``order``), where
   every bank is always free. In every case the deadlines rise or stay equal

@@ -271,6 +271,14 @@ entries.
   that maps to it is unshared and has a free bank, the port issues its first
   descriptor of the step within 24 cycles of the step's first accepted
   sequence beat.
+- When every page of the earlier steps has been issued and the step's first
+  two entries are unshared, each port that gets one of those two pages, has
+  credit and has that page's bank free issues its first descriptor of the
+  step within 15 cycles of the step's first accepted sequence beat.
+- A port's window holds 24 descriptors. While it is full, the descriptor
+  that waits next takes the entry of each one issued. When its bank is free
+  and no other descriptor in the window has a free bank, the port issues it
+  two cycles after the issue that freed the entry.
 
 Step rules
 ----------
@@ -476,7 +484,10 @@ BIST
 CTRL.BIST_START asks the core to run a March C- test of all 14 macros. The
 core starts once the current step has been issued completely, holds both
 ``tready`` outputs low while it runs, and reports BIST_DONE, BIST_FAIL and
-BIST_FAIL_MASK. A run takes less than 8,000 core cycles. Afterwards the table
+BIST_FAIL_MASK. A run takes less than 8,000 core cycles. It enables each
+macro in exactly ten cycles for each of its rows, one for each operation of
+March C-, and in no other cycle: 1,280 cycles for a bitmap macro and 2,560
+for every other macro. Afterwards the table
 contents are undefined (see `Block-table fence`_) and the bitmap is clear.
 
 Resets

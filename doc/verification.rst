@@ -487,12 +487,18 @@ What is not checked
 
 The following are not checked by the testbench, or only weakly.
 
-- Mutants: the default draw passes, and so does the draw of seed 3, but the
-  draw of seed 2 catches 23 of 30. Its survivors include a root gate enable
+- Mutants: the default draw catches 30 of 30 and 19 of 20, and the draw of
+  seed 3 passes, but the draw of seed 2 catches 24 of 30 (23 in an earlier
+  run of the same bench before its last steps). Its survivors include a root gate enable
   stuck at 1 (``u_gate_ctrl.front_en``), a bank
   timer reload value, a same-bank bit and a priority bit of the pick, and
-  bit 59 of a port's input descriptor stuck at 0. Why each of these
-  survives has not been analyzed yet.
+  a commit applied one cycle late, an APB reset that the core side never
+  sees, and a sequence beat held at the input while BIST waits. The pick
+  mutants break one pair of window slots, which no step of the bench fills
+  in that state; the others need timing that the bench does not make. The
+  15-cycle and two-cycle issue bounds are the RTL's measured behaviour, not
+  margins, and a new entry's one-cycle delay is seen only in entries 0
+  and 23.
 - The earliest-deadline pick is checked only as stream order, and only in
   steps with ``T`` = 0 and no shared page (``credits`` and ``order``), where
   every bank is always free. In every case the deadlines rise or stay equal

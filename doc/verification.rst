@@ -489,13 +489,13 @@ The following are not checked by the testbench, or only weakly.
 
 - Mutants: the default draw catches 30 of 30 and 19 of 20, and the draw of
   seed 3 passes, but the draw of seed 2 catches 24 of 30 (23 in an earlier
-  run of the same bench before its last steps). Its survivors include a root gate enable
-  stuck at 1 (``u_gate_ctrl.front_en``), a bank
-  timer reload value, a same-bank bit and a priority bit of the pick, and
-  a commit applied one cycle late, an APB reset that the core side never
-  sees, and a sequence beat held at the input while BIST waits. The pick
-  mutants break one pair of window slots, which no step of the bench fills
-  in that state; the others need timing that the bench does not make. The
+  run of the same bench before its last steps). Its survivors are the front
+  end's root gate enable stuck at 1 (two mutants, power only), a priority
+  pair and a same-bank slot of the pick, a commit applied one cycle late, an
+  APB reset that the core side never sees, a sequence beat held at the input
+  while BIST waits, and a commit applied in a gap of a step. The pick
+  mutants break one pair of window slots, which no step of the bench fills in
+  that state; the others need timing that the bench does not make. The
   15-cycle and two-cycle issue bounds are the RTL's measured behaviour, not
   margins, and a new entry's one-cycle delay is seen only in entries 0
   and 23.

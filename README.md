@@ -41,7 +41,7 @@ placement, so those figures are estimates.
 | Starting utilization | 54% | 54.0% at the floorplan, 65.4% after the tree | place_depth24, 8c7f953; clock_targets, 05d5ff9 |
 | Scan shift through every chain | all 8 chains | 8 of 8, lengths 2,163 and 2,164 | scan_shift_sim on the tree, 05d5ff9 |
 | Bench and coverage | pass | bench 16 of 16 items, coverage 3 of 3 | signoff on the bench of c6da5eb |
-| Mutants | 85% of 30 and 70% of 20 caught | the default draw passes; the draw of seed 2 catches 23 of 30, seed 3 passes | signoff mutants runs on the bench of c6da5eb |
+| Mutants | 85% of 30 and 70% of 20 caught | the default draw catches 30 of 30 and 19 of 20; seed 2 catches 24 of 30, seed 3 passes | signoff mutants runs on the bench of c6da5eb |
 | No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop_sim, b2dc4ab |
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about

@@ -59,7 +59,7 @@ proc tree_leaf_nets {net} {
 proc root_gates {} {
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_R"} {
+    if {[string match "ICGx2_ASAP7_75t_*" [[$inst getMaster] getName]]} {
       regexp {u_gate_([a-z0-9]+)} [$inst getName] -> region
       dict set gates $region $inst
     }

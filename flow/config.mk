@@ -16,13 +16,14 @@ export CORNER = WC
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
-# RVT gives the flip-flops, clock buffers and most gates, because leakage at
-# the slow corner counts in the idle power target. LVT serves the paths that
-# need it. SLVT is left out.
-export ASAP7_USE_VT = RVT LVT
+# LVT gives the flip-flops, the clock buffers and most gates, because the
+# tree's insertion delay at the slow corner costs twice its derate on every
+# path. RVT and SLVT serve where repair finds them better, and SLVT is held
+# under the specification's share of instances.
+export ASAP7_USE_VT = LVT RVT SLVT
 
 # Leaf clock gates, inferred from register enables of at least this many bits
-export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_BITS = 4
 
 # Macros, as the kit draws them
@@ -50,8 +51,8 @@ export HOLD_SLACK_MARGIN = 15
 export SCAN_CHAINS = 8
 
 # Clock tree. Clock wires are estimated on M5 (flow_constraints.tcl).
-export CTS_ROOT_BUF = BUFx12_ASAP7_75t_R
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 50
 # Each SRAM gets a buffer of its own beside its clock pins, on the nearest
@@ -60,11 +61,11 @@ export CTS_CLUSTER_DIAMETER = 50
 # its gate. Then each group of registers on one clock net, and each SRAM,
 # whose mean slow-corner latency lies more than the window below the
 # registers' late edge (the percentile) gets one buffer a round.
-export CTS_MACRO_BUF = BUFx4_ASAP7_75t_R
+export CTS_MACRO_BUF = BUFx4_ASAP7_75t_L
 export CTS_LEAF_GATE_FANOUT = 16
 export CTS_PAD_TOLERANCE_PS = 15
 export CTS_PAD_STEP_PS = 35
-export CTS_PAD_CELL = BUFx4_ASAP7_75t_R
+export CTS_PAD_CELL = BUFx4_ASAP7_75t_L
 export CTS_PAD_PERCENTILE = 0.999
 export CTS_PAD_WINDOW_PS = 55
 export CTS_PAD_MAX_BUFFERS = 8

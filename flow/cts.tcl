@@ -23,6 +23,20 @@ if {[dict size $gates] != 4} {
   error "cts: expected four root clock gates, found [dict keys $gates]"
 }
 
+# Give every clock gate the tree buffers' threshold voltage. The gates sit
+# in series with the buffers, so their delay is insertion delay, and each
+# 5% derate counts on it twice.
+regexp {_ASAP7_75t_([A-Z]+)$} $::env(CTS_ROOT_BUF) -> clock_flavor
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^(ICGx[0-9]+_ASAP7_75t_)([A-Z]+)$} $master_name -> stem flavor] && $flavor ne $clock_flavor} {
+    $inst swapMaster [[ord::get_db] findMaster $stem$clock_flavor]
+    incr swapped
+  }
+}
+puts "cts: $swapped clock gates swapped to flavor $clock_flavor"
+
 # The cluster: the four gates side by side on the row through the center.
 # The tree builder drives them and the free-running branch from one tree,
 # which does not recognize a buffer placed ahead of the free-running loads

@@ -21,3 +21,10 @@ set_wire_rc -clock -layer M5
 # the shift mode's own SDC times these paths at sign-off. Hold on them is
 # still repaired here.
 set_false_path -setup -to [get_pins -quiet */SI]
+
+# The lockup latch after the pclk flip-flops feeds the first core_clk scan
+# input. With the functional clocks this reads as a hold check between pclk
+# and core_clk edges that never meet in shift, where both clocks come in
+# phase at 100 MHz and the latch launches half a cycle after the capturing
+# edge. The shift mode's own SDC times this path at sign-off.
+set_false_path -hold -from [get_cells -quiet scan_lockup] -to [get_clocks core_clk]

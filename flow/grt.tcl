@@ -19,26 +19,23 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion.rpt -verbose
 
-# Repair on global-route parasitics, then route the moved nets again
+# Repair on global-route parasitics in one incremental pass. A second
+# incremental pass after hold repair once ran over an hour without ending.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
-repair_design
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_design.rpt
+repair_design
 
 # Setup repair here is optional (GRT_REPAIR_SETUP), since after the tree
-# it can take over half an hour on thousands of misses; hold is repaired
-estimate_parasitics -global_routing
+# it can take over half an hour on thousands of misses
 if {$::env(GRT_REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement -verbose
 
 # The kit's technology LEF has no antenna rules, so this finds nothing to

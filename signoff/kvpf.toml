@@ -58,10 +58,15 @@ name = "fakeregfile_128x64"
 lib = { slow = "build/kvpf/macros/fakeregfile_128x64.lib", typical = "build/kvpf/macros/fakeregfile_128x64.lib", fast = "build/kvpf/macros/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# The run whose activity gives power. The project's power script names the
-# idle and half-load runs here with -D power_run=... for its own figures.
+# The run whose activity gives power, over the window between two of its
+# FIGURE lines. The project's power script names the idle and half-load
+# runs and their windows here with -D for its own figures.
 [vars]
 power_run = "test=workload"
+power_from = "workload_from_ns"
+power_to = "workload_to_ns"
 
 [power]
 workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

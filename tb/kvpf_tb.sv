@@ -1243,10 +1243,14 @@ module kvpf_tb;
 
   // Sustained workload over the sharing profiles
   task automatic test_workload();
+    realtime from_ns;
     ctl_depth = '{64, 64};
     start_up();
+    from_ns = $realtime;
     play(1, records);
     drain(40000);
+    $display("FIGURE workload_from_ns %0d", longint'(from_ns));
+    $display("FIGURE workload_to_ns %0d", longint'($realtime));
     check_counters();
     report_steps();
   endtask
@@ -1287,6 +1291,7 @@ module kvpf_tb;
   task automatic test_half();
     longint enables [MACROS];
     longint throttled [MACROS];
+    realtime from_ns;
     start_up();
     map_macros();
     core_reset_pulse(100.0);
@@ -1295,8 +1300,11 @@ module kvpf_tb;
     end
     port_forbidden[1] = 1'b1;
     wait_alloc_ready(3000);
+    from_ns = $realtime;
     play(1, records - 1);
     drain(20000);
+    $display("FIGURE half_from_ns %0d", longint'(from_ns));
+    $display("FIGURE half_to_ns %0d", longint'($realtime));
     for (int macro = 0; macro < MACROS; macro++) begin
       throttled[macro] = macros_mapped ? kvpf_macro_probe::enables[macro_slot[macro]] : 0;
     end

@@ -78,5 +78,7 @@ export REPAIR_TNS_PERCENT = 10
 export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15
 export DETAILED_ROUTE_END_ITERATION = 64
 export ROUTE_THREADS = 13
-# Setup repair on global-route parasitics, off in this pass (grt.tcl)
+# Repair on global-route parasitics (grt.tcl). Hold is repaired after the
+# tree and on the routed database instead.
 export GRT_REPAIR_SETUP = 0
+export GRT_REPAIR_HOLD = 0

@@ -33,7 +33,13 @@ repair_design
 if {$::env(GRT_REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold is repaired after the tree and again on the routed database. On
+# global-route parasitics the repair once kept adding buffers for an hour
+# on one scan input whose slack never moved, so here it is optional
+# (GRT_REPAIR_HOLD).
+if {$::env(GRT_REPAIR_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
 check_placement -verbose

@@ -69,3 +69,27 @@ near. The causes found in :doc:`cts_first` come first: a tree of about
 the tree builder adds to balance the leaf gates' branches, whose 5% derates
 alone cost about 70 ps on every path, and leaf gates whose clock arrives
 ahead of the registers that launch their enables.
+
+Second attempt
+--------------
+
+The same repaired tree was routed again with flow commit e852b6d's
+``grt.tcl`` and constraints: the lockup latch's functional-clock hold check
+left out, and repair_design and hold repair in one incremental pass. Global
+routing gave the same figures as above (WNS -297.93 ps, TNS -356,234 ps,
+1,216,737 um). Hold repair now started from -62.1 ps and ended with 60
+buffers at -12.8 ps, on a scan input whose slack stayed at -35.4 ps for over
+1,000 iterations while the buffer count rose and fell:
+
+.. code-block:: text
+
+      1130 |       0 |     898 |            0 |    +0.6% | -35.409 | -217.175 | u_stage.skid_desc[87]$_DFFE_PP_/SI
+       final |       0 |      60 |            0 |    +0.8% | -12.764 | -19.693 | u_stage.skid_desc[87]$_DFFE_PP_/SI
+
+The incremental route after it stopped again, 15 minutes after its last
+line (``GRT-0273``, the clock root's non-default rule dropped to reduce
+congestion), and was ended, since the LVT tree of :doc:`cts_lvt` had
+replaced this database by then. Both stops came after hold repair; the
+incremental route after repair_design alone had ended. The flow now repairs
+hold on global-route parasitics only where ``GRT_REPAIR_HOLD`` asks for it,
+and leaves it to the stage after the tree and the routed database's ECO.

@@ -25,8 +25,34 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Pad the scan inputs that hold repair leaves short (RSZ-0064), with
+# buffers of their own, one a round. Only the shift mode selects SI, and
+# its 100 MHz leaves ample setup room.
+set pad_cell BUFx2_ASAP7_75t_R
+set padded 0
+for {set round 0} {$round < 6} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin lib_pin_name] eq "SI"} {
+      lappend pins $pin
+    }
+  }
+  if {![llength $pins]} {
+    break
+  }
+  foreach pin $pins {
+    incr padded
+    insert_buffer -buffer_cell $pad_cell -load_pins [list $pin] \
+      -buffer_name eco_si_pad_$padded -net_name eco_si_pad_net_$padded
+  }
+  puts "eco: round $round, [llength $pins] scan inputs padded"
+}
+puts "eco: $padded scan input pad buffers"
 detailed_placement
 
 # Take the wires off every signal net with a new, moved or resized
@@ -52,7 +78,10 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# The incremental route after hold buffers once ran without end on the
+# clock root's congestion, so its iterations are bounded, and the detailed
+# router takes any overflow left
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect

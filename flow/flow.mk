@@ -130,7 +130,7 @@ $(KVPF_BUILD)/7_cts_repair.odb: $(STAMPS)/cts_repair.hash
 
 # Global routing and repair on its parasitics
 $(STAMPS)/grt.hash: FORCE | $(KVPF_BUILD)/7_cts_repair.odb
-	$(call hash_stamp,$(KVPF_BUILD)/7_cts_repair.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/grt.tcl constraints/kvpf_func.sdc,)
+	$(call hash_stamp,$(KVPF_BUILD)/7_cts_repair.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/grt.tcl constraints/kvpf_func.sdc,)
 
 $(KVPF_BUILD)/8_grt.odb: $(STAMPS)/grt.hash
 	$(call run_stage,grt)

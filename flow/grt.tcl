@@ -1,5 +1,6 @@
 # KVPF global routing with timing repair on its parasitics
 source $::env(PROJECT_DIR)/flow/views.tcl
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 read_db $::env(KVPF_BUILD)/7_cts_repair.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
@@ -25,6 +26,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
+
+# Paths and clock branches on the routes before any repair
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $reports/grt_routed_setup.rpt
+report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+  -format end >> $reports/grt_routed_setup.rpt
+set out [open $reports/grt_branches.txt w]
+puts $out "Insertion delay of each core_clk branch on global-route parasitics"
+report_branches [core_branches] $out grt
+close $out
 global_route -start_incremental
 repair_design
 

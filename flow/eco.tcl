@@ -25,6 +25,11 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Slew and capacitance first: global routing left inputs at up to 600 ps
+# of slew against the 320 ps limit, on nets whose routes ran longer than
+# their estimate
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

@@ -91,6 +91,7 @@ global_route -end_incremental -congestion_iterations 10 -allow_congestion -conge
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"

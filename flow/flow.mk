@@ -150,7 +150,7 @@ $(KVPF_BUILD)/10_eco.odb: $(STAMPS)/eco.hash
 	$(call run_stage,eco)
 
 # Final database, DEF and netlist
-FINAL_SOURCE ?= 9_route.odb
+FINAL_SOURCE ?= 10_eco.odb
 $(STAMPS)/finish.hash: FORCE | $(KVPF_BUILD)/$(FINAL_SOURCE)
 	$(call hash_stamp,$(KVPF_BUILD)/$(FINAL_SOURCE) flow/views.tcl flow/finish.tcl,$(FINAL_SOURCE))
 

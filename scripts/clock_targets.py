@@ -263,8 +263,8 @@ def measure_skew(args, corner):
 def main():
     parser = argparse.ArgumentParser(description="Measure the clock gating, skew, SLVT and utilization targets of a KVPF layout")
     parser.add_argument("--odb", type=Path, default=PROJECT / "build/kvpf/final/kvpf.odb")
-    parser.add_argument("--spef-slow", type=Path, default=PROJECT / "build/kvpf/final/kvpf_slow.spef")
-    parser.add_argument("--spef-fast", type=Path, default=PROJECT / "build/kvpf/final/kvpf_fast.spef")
+    parser.add_argument("--spef-slow", type=Path, default=PROJECT / "build/kvpf/views/kvpf.spef")
+    parser.add_argument("--spef-fast", type=Path, default=PROJECT / "build/kvpf/views/kvpf.spef")
     parser.add_argument("--estimate", action="store_true", help="estimate parasitics from placement in place of the SPEF files")
     parser.add_argument("--sdc", type=Path, default=PROJECT / "constraints/kvpf_func.sdc")
     parser.add_argument("--orfs-vars", type=Path, default=PROJECT / "build/kvpf/orfs_vars.tcl")

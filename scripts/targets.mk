@@ -4,10 +4,11 @@ BUILD ?= build
 KVPF_BUILD ?= $(BUILD)/kvpf
 TARGETS_THREADS ?= 2
 
-# Final layout and its parasitics
+# Final layout and its parasitics. The kit's extraction rules hold one RC
+# corner, so the views' one SPEF serves both corners.
 TARGETS_ODB ?= $(KVPF_BUILD)/final/kvpf.odb
-TARGETS_SPEF_SLOW ?= $(KVPF_BUILD)/final/kvpf_slow.spef
-TARGETS_SPEF_FAST ?= $(KVPF_BUILD)/final/kvpf_fast.spef
+TARGETS_SPEF_SLOW ?= $(KVPF_BUILD)/views/kvpf.spef
+TARGETS_SPEF_FAST ?= $(KVPF_BUILD)/views/kvpf.spef
 TARGETS_ORFS_VARS ?= $(KVPF_BUILD)/orfs_vars.tcl
 TARGETS_WORK ?= $(BUILD)/targets
 

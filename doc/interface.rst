@@ -512,7 +512,10 @@ while the other is held is allowed in either order.
        inside an edge's setup window. Both ``tready`` outputs fall one edge
        earlier, so that no beat is taken by logic about to be reset, and
        both ``issN_valid`` are low from the edge at which the logic enters
-       reset. After release the
+       reset. While the core logic is in reset, the duplicate filter
+       holds its clearing sweep at row 0 and writes that row of all eight
+       bitmap macros at every ``core_clk`` edge, so each bitmap macro is
+       enabled once a cycle throughout the reset. After release the
        core fetches the configuration, clears the bitmap, and then raises
        ``alloc_tready``. ``seq_tready`` follows once an ``alloc_tlast`` beat has
        been applied. The APB registers are untouched.

@@ -536,9 +536,10 @@ The following are not checked by the testbench, or only weakly.
 - Macro chip enables are held to budgets per run (block table: one a lookup
   group plus two a write; bitmap: two a shared reference plus 128 a swept
   bank; lists: two a descriptor). The bitmap budget allows one enable a
-  cycle while the core is in reset, because the filter holds its sweep state
-  in reset and writes row 0 of every bank on each edge. The specification
-  does not state this, so it is listed as open.
+  cycle while the core is in reset, because the filter holds its sweep at
+  row 0 in reset and writes that row of every bank on each edge, as the
+  specification states under resets. The budget does not check that the
+  enables in reset go to row 0 alone.
 - Each mid-step reset falls at one point of one step. There is no sweep of
   mid-step resets over cycles or random start states.
 - The cancelled commit depends on handshake timing that the bench cannot

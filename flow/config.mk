@@ -80,5 +80,5 @@ export DETAILED_ROUTE_END_ITERATION = 64
 export ROUTE_THREADS = 13
 # Repair on global-route parasitics (grt.tcl). Hold is repaired after the
 # tree and on the routed database instead.
-export GRT_REPAIR_SETUP = 0
+export GRT_REPAIR_SETUP = 1
 export GRT_REPAIR_HOLD = 0

@@ -39,8 +39,8 @@ close $out
 global_route -start_incremental
 repair_design
 
-# Setup repair here is optional (GRT_REPAIR_SETUP), since after the tree
-# it can take over half an hour on thousands of misses
+# Setup repair here is optional (GRT_REPAIR_SETUP). It works on the worst
+# tenth of the failing endpoints, so that it ends in bounded time.
 if {$::env(GRT_REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
 }

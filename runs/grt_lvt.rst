@@ -79,3 +79,24 @@ and a full sign-off run. Setup on these paths is a sizing problem, which the
 routed database's ECO takes up with repair_design and setup repair on
 extracted parasitics. The next pass should repair setup at global route
 (``GRT_REPAIR_SETUP``) before routing.
+
+Trial with setup repair at global route
+---------------------------------------
+
+The same stage was run on a copy of the repaired tree with
+``GRT_REPAIR_SETUP`` set to 1 and 2 threads (79 minutes in all). Setup
+repair found 1,625 failing endpoints after repair_design and worked on the
+worst tenth:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 1625 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 162 out of 1625 (10.00%) violating endpoints...
+   [INFO RSZ-0051] Resized 300 instances: 13 up, 0 up match, 0 down, 287 VT
+   worst slack max -74.82
+   tns max -3745.83
+   worst slack min -63.81
+
+That is -74.8 ps and TNS -3.7 ns against -159.3 ps and -40.5 ns without it,
+at the same area (23,792 um\ :sup:`2`), and the incremental route after it
+ended normally. The flow now repairs setup at global route.

@@ -5,8 +5,8 @@ Each row is one flow run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the functional mode, with scan flip-flops, clock
 gates, 5% derates (10% on the macros), the specification's uncertainty and
 estimated parasitics unless the row says otherwise. Before the clock tree the
-clocks are ideal, so hold is an estimate. No run has reached detailed
-routing, so DRC was not measured.
+clocks are ideal, so hold is an estimate. No run has finished detailed
+routing, so DRC was not measured on a routed database.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +66,44 @@ routing, so DRC was not measured.
      - 0
      - not run
      - not recorded
+
+   * - :doc:`cts_lvt`
+     - e852b6d
+     - clock tree with repair, LVT flip-flops and tree
+     - -3.8
+     - -10
+     - -56.0
+     - n/a
+     - not run
+     - 23,733 (with taps)
+   * - :doc:`grt_lvt`
+     - 93812a1
+     - global route with repair_design
+     - -159.3 (global-route parasitics)
+     - -40,484
+     - -49.8
+     - 0
+     - not run
+     - 23,791 (with taps)
+
+   * - :doc:`grt_lvt`, trial
+     - 93812a1, ``GRT_REPAIR_SETUP`` = 1
+     - global route with repair_design and setup repair
+     - -74.8 (global-route parasitics)
+     - -3,746
+     - -63.8
+     - 0
+     - not run
+     - 23,792 (with taps)
+   * - :doc:`route_lvt`
+     - 93812a1
+     - detailed route, stopped in its second pass
+     - n/a
+     - n/a
+     - n/a
+     - 0 at global route
+     - 47,852 after the first pass
+     - 23,791 (with taps)
 
 The layout picture, ``kvpf_layout.png``, is of the repaired clock tree
 (:doc:`cts_first` run 4), with the cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage

@@ -105,6 +105,7 @@ routing, so DRC was not measured on a routed database.
      - 47,852 after the first pass
      - 23,791 (with taps)
 
-The layout picture, ``kvpf_layout.png``, is of the repaired clock tree
-(:doc:`cts_first` run 4), with the cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
+The layout picture, ``kvpf_layout.png``, is of the placed and repaired design
+of :doc:`cts_lvt` (before the tree), made by ``make layout_image``, with the
+cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
 purple, block table red, intake yellow, other logic grey, macros black.

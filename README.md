@@ -8,12 +8,14 @@ and issues one SECDED-protected descriptor per page to each of the two
 controller halves, earliest deadline first among the banks that are free. It
 is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
-![Layout after the clock tree, cells coloured by unit](runs/kvpf_layout.png)
+![Placed layout, cells coloured by unit](runs/kvpf_layout.png)
 
-The design is **not signed off**. The first pass through the clock tree
-reached global routing without overflow, but with a setup miss of about
-300 ps, so detailed routing, the GDS and the full sign-off run have not been
-done on this design. Its figures below name the run that gave them. Open items stand in
+The design is **not signed off**. The current pass builds the flip-flops
+and the clock tree in LVT, which closed setup after the tree (-3.8 ps) and
+reached global routing without overflow. Detailed routing of that database
+ended its first pass with 47,852 violations, mostly on M2, and was stopped
+in its second, so there is no routed database, GDS or full sign-off run yet.
+Its figures below name the run that gave them. Open items stand in
 [signoff/pending](signoff/pending).
 
 ## Targets
@@ -24,23 +26,23 @@ placement, so those figures are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup, functional mode, SS | WNS >= 0 after routing | -91.3 ps, TNS -7.8 ns after the tree, estimated parasitics; -297.9 ps, TNS -356.2 ns on global-route parasitics; not routed | cts_first run 4, 05d5ff9; grt_first, 8f5c4c7 |
-| Hold, SS and FF | >= 0 | -187.1 ps after the tree, estimated parasitics; -7.5 ps after hold repair on global-route parasitics | cts_first run 4, 05d5ff9; grt_first, 8f5c4c7 |
+| Setup, functional mode, SS | WNS >= 0 after routing | -3.8 ps, TNS -10 ps after the tree, estimated parasitics; -159.3 ps, TNS -40.5 ns on global-route parasitics after repair_design; -74.8 ps, TNS -3.7 ns with setup repair at global route; not routed | cts_lvt, e852b6d; grt_lvt, 93812a1 |
+| Hold, SS and FF | >= 0 | -56.0 ps after the tree and -49.8 ps at global route, on scan inputs | cts_lvt, e852b6d; grt_lvt, 93812a1 |
 | Setup and hold, shift mode | closed | not run | |
-| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff bench, b2dc4ab |
+| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff bench, 08ee598 |
 | Idle standard-cell power | <= 15% of full load | not measured | |
 | One port idle | <= 60% of full load | not measured | |
-| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318) | clock_targets on the tree, 05d5ff9 |
-| SRAM enables in the idle run | none | none (bench `idle`, RTL) | signoff bench, b2dc4ab |
-| Idle port's macros in the half-load run | never enabled | never enabled (bench `half`, RTL) | signoff bench, b2dc4ab |
-| `core_clk` skew, SRAM clock pins included | <= 80 ps | 151.0 ps SS, 65.5 ps FF, estimated parasitics | clock_targets on the tree, 05d5ff9 |
-| SLVT instances | <= 32% | 0% | clock_targets on the tree, 05d5ff9 |
+| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318) | clock_targets on the LVT tree, e852b6d |
+| SRAM enables in the idle run | none | none (bench `idle`, RTL) | signoff bench, 08ee598 |
+| Idle port's macros in the half-load run | never enabled | never enabled (bench `half`, RTL) | signoff bench, 08ee598 |
+| `core_clk` skew, SRAM clock pins included | <= 80 ps | 91.0 ps SS, 45.2 ps FF, estimated parasitics | clock_targets on the LVT tree, e852b6d |
+| SLVT instances | <= 32% | 7.7% (8,582 of 111,141) | clock_targets on the LVT tree, e852b6d |
 | Static IR drop at 1.25 x the workload's power | <= 3% per rail | not run | |
-| Routed DRC and LVS | clean | not run: not routed | |
-| Placed instances | about 50,000 (estimate) | 108,864 cells with taps, after the tree | clock_targets on the tree, 05d5ff9 |
-| Starting utilization | 54% | 54.0% at the floorplan, 65.4% after the tree | place_depth24, 8c7f953; clock_targets, 05d5ff9 |
-| Scan shift through every chain | all 8 chains | 8 of 8, lengths 2,163 and 2,164 | scan_shift_sim on the tree, 05d5ff9 |
-| Bench and coverage | pass | bench 16 of 16 items, coverage 3 of 3 | signoff on the bench of c6da5eb |
+| Routed DRC and LVS | clean | not run: not routed (47,852 router violations after its first pass) | route_lvt, 93812a1 |
+| Placed instances | about 50,000 (estimate) | 111,141 cells with taps, after the tree | clock_targets on the LVT tree, e852b6d |
+| Starting utilization | 54% | 54.0% at the floorplan, 66% after the tree | place_depth24, 8c7f953; cts_lvt, e852b6d |
+| Scan shift through every chain | all 8 chains | 8 of 8, lengths 2,163 and 2,164 | scan_shift_sim on the LVT tree, e852b6d |
+| Bench and coverage | pass | bench 16 of 16 items; coverage 3 of 3 | signoff bench, 08ee598; signoff coverage, c6da5eb |
 | Mutants | 85% of 30 and 70% of 20 caught | the default draw catches 30 of 30 and 19 of 20; seed 2 catches 24 of 30, seed 3 passes | signoff mutants runs on the bench of c6da5eb |
 | No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop_sim, b2dc4ab |
 
@@ -48,15 +50,16 @@ placement, so those figures are estimates.
 twice the plan's estimate, and 24 is the accepted depth nearest it. The
 drain bound is unchanged at that depth.
 
-The flow's netlist was synthesized from the RTL of commit 33aa42b. Commit
-b2dc4ab rewrote five selects so that Icarus reads them; `make rtl_equiv`
-with `GOLD_REV=33aa42b` proves every instance equivalent (47 of 47), and the
-bench's logs are the same line for line. A build from a clean checkout
-synthesizes the current RTL again.
+The current flow synthesizes the RTL of commit b2dc4ab, the last change to
+`rtl/`. That commit rewrote five selects of 33aa42b so that Icarus reads
+them; `make rtl_equiv` with `GOLD_REV=33aa42b` proves every instance
+equivalent (47 of 47).
 
-RTL freeze is not declared. The leaf clock gates' enables are the worst
-setup class after the tree, and closing them may need those enables
-registered a cycle ahead, as the root gates' are.
+**RTL freeze** is declared at commit b2dc4ab. The runs since then call for
+flow changes, not RTL changes: setup after the tree closed once the tree and
+the flip-flops moved to LVT, and the misses at global route are weak cells
+on long routes, which setup repair there takes up. From this freeze on, an
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Documents
 

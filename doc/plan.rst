@@ -300,6 +300,23 @@ edge's percentile and the buffer cells. ``reports/cts_branches.txt`` and
 ``reports/cts_repair_branches.txt`` in the build folder give each branch's
 insertion delay at the slow and fast corners after each step.
 
+Scan chains
+~~~~~~~~~~~
+
+Every flip-flop except the reset synchronizers is an ``SDFHx1`` scan
+flip-flop, and every clock gate's test enable is tied to ``scan_en``. There
+are eight chains, of equal length within one flip-flop. Chain 0 starts with
+the ``pclk`` flip-flops, followed by the lockup latch ``scan_lockup``, which
+is open while ``pclk`` is low. No chain ends on a synchronizer's first stage.
+The cell has only an inverted output, so each chain inverts at every stage.
+
+The chains are stitched by location after global placement, and stitched
+again in ``cts`` once the tree is built, in the order of a walk down the
+``core_clk`` tree. Chain neighbours on different leaf nets see the 5% derate
+on every tree cell below their common point, which cost about 17 ps of
+hold slack at the fast corner and one or two hold buffers on each shift
+path. After the walk about 85% of the neighbours share a leaf net.
+
 Clock crossings
 ~~~~~~~~~~~~~~~
 

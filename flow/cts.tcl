@@ -227,6 +227,9 @@ dict for {name pins} $macro_pins {
 detailed_placement
 check_placement
 
+# Restitch the chains along the tree
+source $::env(PROJECT_DIR)/flow/scan_reorder.tcl
+
 # Propagated clocks from here on
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/flow_constraints.tcl

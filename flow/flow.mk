@@ -116,7 +116,7 @@ $(KVPF_BUILD)/5_place_repair.odb: $(STAMPS)/place_repair.hash
 
 # Clock tree with the root gate cluster, SRAM clock pins moved onto the tree
 $(STAMPS)/cts.hash: FORCE | $(KVPF_BUILD)/5_place_repair.odb
-	$(call hash_stamp,$(KVPF_BUILD)/5_place_repair.odb flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/cts.tcl constraints/kvpf_func.sdc,$(CTS_SETTINGS))
+	$(call hash_stamp,$(KVPF_BUILD)/5_place_repair.odb flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/kvpf_func.sdc,$(CTS_SETTINGS))
 
 $(KVPF_BUILD)/6_cts.odb: $(STAMPS)/cts.hash
 	$(call run_stage,cts)

@@ -104,6 +104,15 @@ routing, so DRC was not measured on a routed database.
      - 0 at global route
      - 47,852 after the first pass
      - 23,791 (with taps)
+   * - :doc:`scan_order`
+     - 788b378
+     - clock tree with repair, chains restitched along the tree
+     - -6.4
+     - -33
+     - +14.3
+     - n/a
+     - not run
+     - 23,008 (with taps)
 
 The layout picture, ``kvpf_layout.png``, is of the placed and repaired design
 of :doc:`cts_lvt` (before the tree), made by ``make layout_image``, with the

@@ -74,11 +74,14 @@ export CTS_PAD_MAX_BUFFERS = 8
 # worst first, so that a run with thousands of misses ends in bounded time
 export REPAIR_TNS_PERCENT = 10
 
-# Routing. M2 and M3 keep more room for the cells' pin access.
+# Routing. M2 and M3 keep more room for the cells' pin access. With 0.45
+# or 0.55 on M2 the global router was still in its overflow iterations
+# after 45 minutes, against 12 minutes to no overflow with these.
 export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15
-export DETAILED_ROUTE_END_ITERATION = 64
+# The detailed router stops after this many passes with what is left for
+# the ECO stage's own routing, so that a slow route still gives a database
+export DETAILED_ROUTE_END_ITERATION = 20
 export ROUTE_THREADS = 13
-# Repair on global-route parasitics (grt.tcl). Hold is repaired after the
-# tree and on the routed database instead.
+# Repair on global-route parasitics (grt.tcl)
 export GRT_REPAIR_SETUP = 1
-export GRT_REPAIR_HOLD = 0
+export GRT_REPAIR_HOLD = 1

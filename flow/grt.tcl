@@ -44,10 +44,9 @@ repair_design
 if {$::env(GRT_REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -skip_last_gasp -verbose
 }
-# Hold is repaired after the tree and again on the routed database. On
-# global-route parasitics the repair once kept adding buffers for an hour
-# on one scan input whose slack never moved, so here it is optional
-# (GRT_REPAIR_HOLD).
+# Hold repair here is optional (GRT_REPAIR_HOLD). With scan chains
+# stitched across leaf nets it once kept adding buffers for an hour on one
+# scan input whose slack never moved.
 if {$::env(GRT_REPAIR_HOLD)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }

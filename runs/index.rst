@@ -113,6 +113,15 @@ routing, so DRC was not measured on a routed database.
      - n/a
      - not run
      - 23,008 (with taps)
+   * - :doc:`grt_order`
+     - ca3e265
+     - global route with setup and hold repair
+     - -91.2 (global-route parasitics)
+     - -4,922
+     - +4.2
+     - 0
+     - not run
+     - 23,105 (with taps)
 
 The layout picture, ``kvpf_layout.png``, is of the placed and repaired design
 of :doc:`cts_lvt` (before the tree), made by ``make layout_image``, with the

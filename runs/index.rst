@@ -122,6 +122,15 @@ routing, so DRC was not measured on a routed database.
      - 0
      - not run
      - 23,105 (with taps)
+   * - :doc:`route_order`
+     - ca3e265
+     - detailed route, stopped after its first pass
+     - n/a
+     - n/a
+     - n/a
+     - 0 at global route
+     - 46,951 after the first pass
+     - 23,105 (with taps)
 
 The layout picture, ``kvpf_layout.png``, is of the placed and repaired design
 of :doc:`cts_lvt` (before the tree), made by ``make layout_image``, with the

@@ -71,5 +71,6 @@ Results
 
 The worst path is a skew path: it launches from ``u_btc.out_head[0]`` at
 663.7 ps and is captured at ``u_dedup.u_shared.entry[63][9]`` at 551.3 ps,
-through an AOI21x1 that drives 22.2 fF at 348 ps of slew. The tree's
-spread between branches, not logic depth, sets the remaining misses.
+through an AOI21x1 that drives 22.2 fF at 348 ps of slew. The 112 ps
+between its clock arrivals, derates included, is more than its miss. Only
+this path was read, so the share of skew in the other misses is not known.

@@ -79,9 +79,13 @@ export REPAIR_TNS_PERCENT = 10
 # after 45 minutes, against 12 minutes to no overflow with these.
 export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15
 # The detailed router stops after this many passes with what is left for
-# the ECO stage's own routing, so that a slow route still gives a database
-export DETAILED_ROUTE_END_ITERATION = 20
-export ROUTE_THREADS = 13
+# the ECO stage's own routing, so that a slow route still gives a database.
+# A pass over the whole block takes about two hours while the violations
+# stay in the tens of thousands (runs/route_order.rst), so the router makes
+# one pass until its pin access is fixed, and the database that it writes
+# is a dirty route for the rest of the flow and the sign-off run.
+export DETAILED_ROUTE_END_ITERATION = 1
+export ROUTE_THREADS = 11
 # Repair on global-route parasitics (grt.tcl)
 export GRT_REPAIR_SETUP = 1
 export GRT_REPAIR_HOLD = 1

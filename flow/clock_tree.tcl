@@ -183,3 +183,43 @@ proc report_branches {branches out label} {
   }
   return $latency
 }
+
+# Keep timing repair off the clock trees: every buffer, inverter and clock
+# gate below the clock ports is marked do-not-touch. The setup repair after
+# the tree once swapped the core_clk root buffer, a trunk buffer and two
+# delay buffers to SLVT, which moved the branches below them about 40 ps
+# earlier than the rest (runs/skew_protect.rst). Returns the count marked.
+proc protect_clock_trees {} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port {core_clk pclk} {
+    set net [$block findNet $port]
+    if {$net eq "NULL"} {
+      error "clock_tree: no net $port"
+    }
+    lappend pending $net
+  }
+  set marked 0
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![is_tree_cell $inst] || [[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      $inst setDoNotTouch 1
+      incr marked
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        lappend pending $next
+      }
+    }
+  }
+  return $marked
+}

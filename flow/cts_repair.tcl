@@ -200,7 +200,9 @@ close $out
 write_db $::env(KVPF_BUILD)/7_cts_padded.odb
 report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end
 
-# Setup first, then hold with a margin at both corners
+# Setup first, then hold with a margin at both corners, with the trees
+# kept as padded
+puts "cts_repair: [protect_clock_trees] clock tree cells marked do-not-touch"
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 # KVPF timing repair on the routed database
 source $::env(PROJECT_DIR)/flow/views.tcl
+source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 read_db $::env(KVPF_BUILD)/9_route.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
@@ -33,6 +34,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+puts "eco: [protect_clock_trees] clock tree cells marked do-not-touch"
 
 # Slew and capacitance first: global routing left inputs at up to 600 ps
 # of slew against the 320 ps limit, on nets whose routes ran longer than

@@ -144,7 +144,7 @@ $(KVPF_BUILD)/9_route.odb: $(STAMPS)/route.hash
 
 # Timing repair on the routed database, with extracted parasitics
 $(STAMPS)/eco.hash: FORCE | $(KVPF_BUILD)/9_route.odb
-	$(call hash_stamp,$(KVPF_BUILD)/9_route.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/eco.tcl constraints/kvpf_func.sdc,)
+	$(call hash_stamp,$(KVPF_BUILD)/9_route.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/eco.tcl constraints/kvpf_func.sdc,)
 
 $(KVPF_BUILD)/10_eco.odb: $(STAMPS)/eco.hash
 	$(call run_stage,eco)

@@ -37,6 +37,7 @@ puts $out "Insertion delay of each core_clk branch on global-route parasitics"
 report_branches [core_branches] $out grt
 close $out
 global_route -start_incremental
+puts "grt: [protect_clock_trees] clock tree cells marked do-not-touch"
 repair_design
 
 # Setup repair here is optional (GRT_REPAIR_SETUP). It works on the worst

@@ -184,8 +184,8 @@ proc report_branches {branches out label} {
   return $latency
 }
 
-# Keep timing repair off the clock trees: every buffer, inverter and clock
-# gate below the clock ports is marked do-not-touch. The setup repair after
+# Keep timing repair off the clock trees: every buffer and inverter below
+# the clock ports is marked do-not-touch. The setup repair after
 # the tree once swapped the core_clk root buffer, a trunk buffer and two
 # delay buffers to SLVT, which moved the branches below them about 40 ps
 # earlier than the rest (runs/skew_protect.rst). Returns the count marked.
@@ -213,8 +213,12 @@ proc protect_clock_trees {} {
         continue
       }
       dict set seen [$inst getName] 1
-      $inst setDoNotTouch 1
-      incr marked
+      # Clock gates stay free, since repair buffers the nets of their
+      # enables; every gate master is excluded from use, so none is swapped
+      if {![string match "ICG*" [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr marked
+      }
       set next [output_net $inst]
       if {$next ne "NULL"} {
         lappend pending $next

@@ -81,9 +81,11 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15
 # The detailed router stops after this many passes with what is left for
 # the ECO stage's own routing, so that a slow route still gives a database.
 # A pass over the whole block takes about two hours while the violations
-# stay in the tens of thousands (runs/route_order.rst), so the router makes
-# one pass until its pin access is fixed, and the database that it writes
-# is a dirty route for the rest of the flow and the sign-off run.
+# stay in the tens of thousands (runs/route_order.rst), so the router stops
+# early until its pin access is fixed, and the database that it writes is
+# a dirty route for the rest of the flow and the sign-off run. The count
+# is the last pass's number, counted from 0: 1 gives two passes
+# (runs/route_fillafter.rst).
 export DETAILED_ROUTE_END_ITERATION = 1
 export ROUTE_THREADS = 11
 # Repair on global-route parasitics (grt.tcl)

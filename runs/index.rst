@@ -131,6 +131,24 @@ routing, so DRC was not measured on a routed database.
      - 0 at global route
      - 46,951 after the first pass
      - 23,105 (with taps)
+   * - :doc:`skew_protect`
+     - acd3b82
+     - clock tree with repair, tree kept out of repair
+     - -3.6
+     - -12.8
+     - +13.8
+     - n/a
+     - not run
+     - 23,017 (with taps)
+   * - :doc:`skew_protect`
+     - acd3b82
+     - global route with setup and hold repair
+     - -158.3 (global-route parasitics)
+     - -11,023
+     - -8.9
+     - 0
+     - not run
+     - 23,303 (with taps)
 
 The layout picture, ``kvpf_layout.png``, is of the placed and repaired design
 of :doc:`cts_lvt` (before the tree), made by ``make layout_image``, with the

@@ -80,14 +80,11 @@ export REPAIR_TNS_PERCENT = 10
 export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15
 # The detailed router stops after this many passes with what is left for
 # the ECO stage's own routing, so that a slow route still gives a database.
-# A pass over the whole block takes about two hours while the violations
-# stay in the tens of thousands (runs/route_order.rst), so the router stops
-# early until its pin access is fixed, and the database that it writes is
-# a dirty route for the rest of the flow and the sign-off run. The count
-# is the last pass's number, counted from 0: 1 gives two passes
+# The first pass takes about 110 minutes at 13 threads and leaves about
+# 47,000 violations; the second took 149 minutes and left 9,514
 # (runs/route_fillafter.rst).
-export DETAILED_ROUTE_END_ITERATION = 1
-export ROUTE_THREADS = 11
+export DETAILED_ROUTE_END_ITERATION = 20
+export ROUTE_THREADS = 13
 # Repair on global-route parasitics (grt.tcl)
 export GRT_REPAIR_SETUP = 1
 export GRT_REPAIR_HOLD = 1

@@ -24,6 +24,11 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 STAGE_ENV = FINAL_SOURCE=$(FINAL_SOURCE) FLOW_HOME=$(FLOW_HOME) KVPF_BUILD=$(abspath $(KVPF_BUILD)) PROJECT_DIR=$(CURDIR) ORFS_VARS=$(abspath $(KVPF_BUILD))/orfs_vars.tcl
 OPENROAD_RUN := openroad -exit -no_init -threads $(NUM_CORES)
 
+# Every own stage reads the flow's settings from orfs_vars.tcl, so each
+# stamp below has it as an order-only prerequisite: a stage made with
+# `make -o` on the stage before it still gets the current settings. Once a
+# route ran with a stale copy (runs/route_fillafter.rst).
+#
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage
 # is redone for new content and never for a new date alone. Each stage
 # depends on its stamp only, and on the stage before it as an order.
@@ -92,7 +97,7 @@ $(KVPF_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call run_stage,floorplan)
 
 # Power grid and bump feed points
-$(STAMPS)/pdn.hash: FORCE | $(KVPF_BUILD)/2_floorplan.odb
+$(STAMPS)/pdn.hash: FORCE | $(KVPF_BUILD)/2_floorplan.odb $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(KVPF_BUILD)/2_floorplan.odb flow/pdn.tcl flow/bumps.tcl,$(PLACE_SETTINGS))
 
 $(KVPF_BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
@@ -101,49 +106,49 @@ $(KVPF_BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
 	  { echo "flow: the bump feed points differ from signoff/kvpf.bumps.toml; copy $(KVPF_BUILD)/power_sources.toml below its three comment lines if the grid change is meant"; exit 1; }
 
 # Global placement and scan stitching
-$(STAMPS)/place.hash: FORCE | $(KVPF_BUILD)/3_pdn.odb
+$(STAMPS)/place.hash: FORCE | $(KVPF_BUILD)/3_pdn.odb $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(KVPF_BUILD)/3_pdn.odb flow/views.tcl flow/flow_constraints.tcl flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl constraints/kvpf_func.sdc,$(PLACE_SETTINGS))
 
 $(KVPF_BUILD)/4_place.odb: $(STAMPS)/place.hash
 	$(call run_stage,place)
 
 # Timing repair at the slow and fast corners
-$(STAMPS)/place_repair.hash: FORCE | $(KVPF_BUILD)/4_place.odb
+$(STAMPS)/place_repair.hash: FORCE | $(KVPF_BUILD)/4_place.odb $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(KVPF_BUILD)/4_place.odb flow/views.tcl flow/flow_constraints.tcl flow/place_repair.tcl constraints/kvpf_func.sdc,$(PLACE_SETTINGS))
 
 $(KVPF_BUILD)/5_place_repair.odb: $(STAMPS)/place_repair.hash
 	$(call run_stage,place_repair)
 
 # Clock tree with the root gate cluster, SRAM clock pins moved onto the tree
-$(STAMPS)/cts.hash: FORCE | $(KVPF_BUILD)/5_place_repair.odb
+$(STAMPS)/cts.hash: FORCE | $(KVPF_BUILD)/5_place_repair.odb $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(KVPF_BUILD)/5_place_repair.odb flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/cts.tcl flow/scan_reorder.tcl constraints/kvpf_func.sdc,$(CTS_SETTINGS))
 
 $(KVPF_BUILD)/6_cts.odb: $(STAMPS)/cts.hash
 	$(call run_stage,cts)
 
 # Early branches padded, then timing repair with propagated clocks
-$(STAMPS)/cts_repair.hash: FORCE | $(KVPF_BUILD)/6_cts.odb
+$(STAMPS)/cts_repair.hash: FORCE | $(KVPF_BUILD)/6_cts.odb $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(KVPF_BUILD)/6_cts.odb flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/cts_repair.tcl constraints/kvpf_func.sdc,$(CTS_SETTINGS))
 
 $(KVPF_BUILD)/7_cts_repair.odb: $(STAMPS)/cts_repair.hash
 	$(call run_stage,cts_repair)
 
 # Global routing and repair on its parasitics
-$(STAMPS)/grt.hash: FORCE | $(KVPF_BUILD)/7_cts_repair.odb
+$(STAMPS)/grt.hash: FORCE | $(KVPF_BUILD)/7_cts_repair.odb $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(KVPF_BUILD)/7_cts_repair.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/grt.tcl constraints/kvpf_func.sdc,)
 
 $(KVPF_BUILD)/8_grt.odb: $(STAMPS)/grt.hash
 	$(call run_stage,grt)
 
 # Fill and detailed routing
-$(STAMPS)/route.hash: FORCE | $(KVPF_BUILD)/8_grt.odb
+$(STAMPS)/route.hash: FORCE | $(KVPF_BUILD)/8_grt.odb $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(KVPF_BUILD)/8_grt.odb flow/config.mk flow/views.tcl flow/route.tcl,)
 
 $(KVPF_BUILD)/9_route.odb: $(STAMPS)/route.hash
 	$(call run_stage,route)
 
 # Timing repair on the routed database, with extracted parasitics
-$(STAMPS)/eco.hash: FORCE | $(KVPF_BUILD)/9_route.odb
+$(STAMPS)/eco.hash: FORCE | $(KVPF_BUILD)/9_route.odb $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(KVPF_BUILD)/9_route.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/eco.tcl constraints/kvpf_func.sdc,)
 
 $(KVPF_BUILD)/10_eco.odb: $(STAMPS)/eco.hash
@@ -151,7 +156,7 @@ $(KVPF_BUILD)/10_eco.odb: $(STAMPS)/eco.hash
 
 # Final database, DEF and netlist
 FINAL_SOURCE ?= 10_eco.odb
-$(STAMPS)/finish.hash: FORCE | $(KVPF_BUILD)/$(FINAL_SOURCE)
+$(STAMPS)/finish.hash: FORCE | $(KVPF_BUILD)/$(FINAL_SOURCE) $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(KVPF_BUILD)/$(FINAL_SOURCE) flow/views.tcl flow/finish.tcl,$(FINAL_SOURCE))
 
 $(KVPF_BUILD)/final/kvpf.odb: $(STAMPS)/finish.hash

@@ -20,7 +20,7 @@ views: $(VIEWS_DIR)/kvpf_ss.lib $(VIEWS_DIR)/kvpf_ff.lib $(VIEWS_DIR)/kvpf.spef
 # GDS by the stock flow's merge. Its klayout.lyt names the LEFs relative to
 # the DEF's folder, so the DEF is written into the stock results folder. A
 # DEF streamed from another folder loses its vias with only a warning.
-$(STAMPS)/gds.hash: FORCE | $(FINAL_DB)
+$(STAMPS)/gds.hash: FORCE | $(FINAL_DB) $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(FINAL_DB) flow/final_def.tcl flow/config.mk,$(DONT_USE))
 
 $(KVPF_BUILD)/final/kvpf.gds: $(STAMPS)/gds.hash
@@ -32,7 +32,7 @@ $(KVPF_BUILD)/final/kvpf.gds: $(STAMPS)/gds.hash
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # Parasitics, abstract, netlist and constraints, from one session
-$(STAMPS)/views.hash: FORCE | $(FINAL_DB)
+$(STAMPS)/views.hash: FORCE | $(FINAL_DB) $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(FINAL_DB) $(KVPF_BUILD)/orfs_vars.tcl flow/views.tcl flow/views_extract.tcl constraints/kvpf_func.sdc,)
 
 $(VIEWS_DIR)/kvpf.spef $(VIEWS_DIR)/kvpf.lef $(VIEWS_DIR)/kvpf.v $(VIEWS_DIR)/kvpf.sdc &: $(STAMPS)/views.hash
@@ -40,7 +40,7 @@ $(VIEWS_DIR)/kvpf.spef $(VIEWS_DIR)/kvpf.lef $(VIEWS_DIR)/kvpf.v $(VIEWS_DIR)/kv
 
 # Timing models, each corner in a session of its own, because with both
 # loaded the fast model takes the slow clock-to-output
-$(STAMPS)/views_timing.hash: FORCE | $(VIEWS_DIR)/kvpf.spef
+$(STAMPS)/views_timing.hash: FORCE | $(VIEWS_DIR)/kvpf.spef $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(FINAL_DB) $(VIEWS_DIR)/kvpf.spef $(KVPF_BUILD)/orfs_vars.tcl flow/views_timing.tcl constraints/kvpf_func.sdc,)
 
 $(VIEWS_DIR)/kvpf_ss.lib: $(STAMPS)/views_timing.hash

@@ -1,0 +1,73 @@
+Detailed route with fill after the router
+==========================================
+
+Detailed routing of the global route of :doc:`grt_order` (the database of
+flow commit ca3e265), with the route stage of flow commit 3a77cea: fill is
+placed after the router, as the stock flow orders it, the router's report is
+asked for after every pass, and the router stops early so that the block
+reaches a routed database, however dirty, for the rest of the flow and the
+full sign-off run.
+
+First pass
+----------
+
+With fill after the router, the router read 106,259 components instead of
+209,174. The first pass took 109 minutes and ended with the same violations
+as with fill before it (46,951 in :doc:`route_order`):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 47045.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      0      0      0      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    756      0    538      0     84      0     11      0
+   EOL                  0   2077      0    541      0    506      0     52      0      9      0      0
+   Metal Spacing      145   1101      0   3904      0   1852      0    414      0     51      0      1
+   Recheck             27   5515      0   3982      0   1519      0    483      0    113      0     21
+   Short                0   3682    157   1224     51   1499     77    337     18    218      2      3
+   eolKeepOut           0  11308      0   1870      0   2617      0    246      0     33      0      0
+   [INFO DRT-0267] cpu time = 21:16:40, elapsed time = 01:48:42, memory = 32572.53 (MB), peak = 35276.61 (MB)
+
+So the decaps' M1 shapes in the gaps between cells were not the cause, and
+the order of fill is kept as the stock flow's.
+
+The route ran with stale settings
+---------------------------------
+
+The stage was made with ``make -o build/kvpf/8_grt.odb``, so make never
+reached the floorplan stamp that regenerates ``orfs_vars.tcl``, and the
+route read the copy written for ca3e265: ``DETAILED_ROUTE_END_ITERATION`` 20
+instead of 1, and 13 threads instead of 11 (``Using 13 thread(s)`` in the
+log). All figures here are at 13 threads and a bound of 20 passes, which is
+what ``flow/config.mk`` now states again. Every own stage's stamp now has
+``orfs_vars.tcl`` as an order-only prerequisite, so that a stage made with
+``-o`` still reads the current settings. For the first two hours the route
+shared the machine with a 4-thread run, 17 threads on 15 cores.
+
+The router's report was not written after the first pass with
+``-drc_report_iter_step 1``.
+
+Second pass
+-----------
+
+The second pass converged far more than the one stopped half-way in
+:doc:`route_lvt` suggested. The router's progress lines give a running count
+that falls through the pass: here 47,045 at 10%, 35,802 at 30%, 26,510 at
+60% and 16,608 at 80%, so that run's 37,065 at half of the die was on the
+same course. The pass ended at:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 9514.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   Corner Spacing       0      1      0      0      0      3      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    293      0    146      0     20      0      6
+   EOL                  0    445      0    131      0    222      0     19      0      5      0
+   Metal Spacing      104    249      0   1676      0    407      0     62      0      8      0
+   Recheck             20    507      0    395      0     50      0      0      0      0      0
+   Short                0    407     17    336      1    320      5     21      0      4      0
+   eolKeepOut           0   2067      0    472      0    978      0     96      0     21      0
+   [INFO DRT-0267] cpu time = 30:38:22, elapsed time = 02:28:58, memory = 36739.18 (MB), peak = 41195.58 (MB)
+
+The third pass started at 22:47 and is the route's state when this record
+was written.

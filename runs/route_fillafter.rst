@@ -69,5 +69,40 @@ same course. The pass ended at:
    eolKeepOut           0   2067      0    472      0    978      0     96      0     21      0
    [INFO DRT-0267] cpu time = 30:38:22, elapsed time = 02:28:58, memory = 36739.18 (MB), peak = 41195.58 (MB)
 
+Where the violations lie
+------------------------
+
+The router's report after the second pass (``route_drc.rpt-1.rpt``, 9,514
+markers) was binned on a 10 um grid against the standard-cell density of the
+routed placement (cell area over the area left by the macros and their
+halos). Bins that are mostly macro are left out:
+
+.. code-block:: text
+
+   density band  bins  violations per 100 um2 of free area (mean)
+     0- 40%     58    10.87
+    40- 50%     15    24.02
+    50- 55%     67    25.97
+    55- 60%     38    21.56
+    60- 65%     30    37.51
+    65- 70%     38    36.51
+    70- 80%     46    50.91
+    80-200%     20    79.77
+   markers in bins at 70% or more: 3886 of 9514
+
+The densest bins are the strip between the north edge and the bitmap macros,
+where the dedup unit's 3,343 flip-flops sit at 70 to 93%, and the south-west
+and south-east corners at 77 to 92%. After placement and its repair the same
+bins stood at 50 to 66%; the tree and its repair added about 1,800 um2 of
+cells (tree buffers, padding buffers, the tree builder's dummy loads and
+hold buffers), most of it where the flip-flops are densest, and detailed
+placement only moves cells locally. The global placer raised the target
+density from 0.62 to 0.72 (``GPL-0302``), because the movable area with
+padding is 71.7% of the free area, so ``PLACE_DENSITY`` does not spread the
+cells. Its padding is global only: a run with ``set_placement_padding
+-masters`` on the scan flip-flops gave the same movable area (16,849 against
+16,852 um2), so room for the tree cannot be kept beside the flip-flops that
+way.
+
 The third pass started at 22:47 and is the route's state when this record
 was written.

@@ -116,9 +116,12 @@ Plan review
        the free branch is left out, because the tree builder skips a net that
        already carries a buffer; the tree's root buffer starts that branch.
      - Runs ``cts_first`` 1 to 4 give each branch's insertion at SS and FF.
-       The clock script measured 151.0 ps of skew at SS and 65.5 ps at FF
-       with the SRAM pins and estimated parasitics, so the SS target is still
-       missed (open).
+       With timing repair kept off the tree (run ``skew_protect``) the clock
+       script measured 62.3 ps at SS and 44.6 ps at FF with the SRAM pins
+       and estimated parasitics. On global-route parasitics the front
+       branch alone spans 603.5 to 775.0 ps, through long upper-level clock
+       nets, so the target is open until it is measured on a routed
+       database.
    * - 12
      - Input register, counter, enable register, gated edge and output
        register use all five cycles of the credit loop once a gate has closed.

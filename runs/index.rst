@@ -6,7 +6,8 @@ Each row is one flow run that decided something. Slack is at the slow corner
 gates, 5% derates (10% on the macros), the specification's uncertainty and
 estimated parasitics unless the row says otherwise. Before the clock tree the
 clocks are ideal, so hold is an estimate. No run has finished detailed
-routing, so DRC was not measured on a routed database.
+routing, so DRC was not measured on a routed database; the DRC column gives
+the detailed router's own count.
 
 .. list-table::
    :header-rows: 1
@@ -149,6 +150,15 @@ routing, so DRC was not measured on a routed database.
      - 0
      - not run
      - 23,303 (with taps)
+   * - :doc:`route_fillafter`
+     - 3a77cea (route), ca3e265 (global route)
+     - detailed route, stopped in its third pass
+     - n/a
+     - n/a
+     - n/a
+     - 0 at global route
+     - 47,045 after the first pass, 9,514 after the second
+     - 23,105 (with taps)
 
 The layout picture, ``kvpf_layout.png``, is of the placed and repaired design
 of :doc:`cts_lvt` (before the tree), made by ``make layout_image``, with the

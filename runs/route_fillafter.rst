@@ -104,5 +104,33 @@ cells. Its padding is global only: a run with ``set_placement_padding
 16,852 um2), so room for the tree cannot be kept beside the flip-flops that
 way.
 
-The third pass started at 22:47 and is the route's state when this record
-was written.
+The third pass started right after and had reached 10% of the die in 11
+minutes, as slow as the first two. It would not have ended, nor written a
+database, within the session, so the route was stopped to free the machine
+for the trial below. No routed database exists yet; the ECO, the GDS, the
+views and the full sign-off run remain to be done.
+
+Trial: spreading the cells after the tree
+-----------------------------------------
+
+On the repaired tree of :doc:`skew_protect`, with the tree's cells and every
+clock sink held in place (26,390 instances set firm), the global placer was
+run again from the current places (``-skip_initial_place``, target density
+0.72, overflow 0.045, stopped at iteration 319, HPWL 774,175 to 762,114 um),
+then detailed placement. The densest bins fell only from 88-92% to 80-86%,
+because the held flip-flops and tree cells fill most of them, while setup
+on estimated parasitics went from -3.6 ps to -63.7 ps (TNS -2.66 ns) and hold
+from +13.8 ps to +2.3 ps before any repair. It is not taken into the flow.
+``global_placement -incremental`` does nothing here (``GPL-0156``: all
+instances are placed).
+
+Next steps
+----------
+
+- Keep the tree's added cells out of the flip-flop-dense bins before they
+  are built: the global placer's density target is already forced to 0.72,
+  so the room must come from the floorplan (the strip above the bitmap
+  macros is about 20 um tall and holds the dedup unit) or from fewer tree
+  cells there.
+- Route for the full bound from the start of a session: two passes take
+  about 4.3 hours on this block (109 and 149 minutes).

@@ -10,14 +10,15 @@ is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ![Placed layout, cells coloured by unit](runs/kvpf_layout.png)
 
-The design is **not signed off**. The current pass restitches the scan
-chains along the clock tree, which cut the hold buffers after the tree from
-11,991 to 2,458, and reached global routing without overflow at 64%.
-Detailed routing of that database ended its first pass with 46,951
-violations, mostly on M2, as many as the pass before it, and was stopped,
-so there is no routed database, GDS or full sign-off run yet. Its figures
-below name the run that gave them. Open items stand in
-[signoff/pending](signoff/pending).
+The design is **not signed off**. Detailed routing of the restitched tree
+now runs to a second pass: 47,045 violations after the first and 9,514
+after the second, and the violations follow the standard-cell density that
+the clock tree leaves behind (runs/route_fillafter.rst). The two passes take
+about 4.3 hours, and the route was stopped in its third pass, so there is
+still no routed database, GDS or full sign-off run. Timing repair no longer
+touches the clock trees, which brings the estimated skew after the tree to
+62.3 ps (runs/skew_protect.rst). Figures below name the run that gave them.
+Open items stand in [signoff/pending](signoff/pending).
 
 ## Targets
 
@@ -27,21 +28,21 @@ placement, so those figures are estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup, functional mode, SS | WNS >= 0 after routing | -6.4 ps, TNS -33 ps after the tree, estimated parasitics; -91.2 ps, TNS -4.9 ns on global-route parasitics after setup and hold repair; not routed | scan_order, 788b378; grt_order, ca3e265 |
-| Hold, SS and FF | >= 0 | +14.3 ps after the tree, +4.2 ps at global route after repair, not routed | scan_order, 788b378; grt_order, ca3e265 |
+| Setup, functional mode, SS | WNS >= 0 after routing | -3.6 ps, TNS -12.8 ps after the tree, estimated parasitics; -158.3 ps, TNS -11.0 ns on global-route parasitics after setup and hold repair; not routed | skew_protect, acd3b82 |
+| Hold, SS and FF | >= 0 | +13.8 ps after the tree, -8.9 ps at global route after repair, not routed | skew_protect, acd3b82 |
 | Setup and hold, shift mode | closed | not run | |
 | Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff bench, 08ee598 |
 | Idle standard-cell power | <= 15% of full load | not measured | |
 | One port idle | <= 60% of full load | not measured | |
-| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), estimated parasitics | clock_targets on the tree of scan_order, 788b378 |
+| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), estimated parasitics | clock_targets on the tree of skew_protect, acd3b82 |
 | SRAM enables in the idle run | none | none (bench `idle`, RTL) | signoff bench, 08ee598 |
 | Idle port's macros in the half-load run | never enabled | never enabled (bench `half`, RTL) | signoff bench, 08ee598 |
-| `core_clk` skew, SRAM clock pins included | <= 80 ps | 91.0 ps SS, 45.2 ps FF, estimated parasitics | clock_targets on the tree of scan_order, 788b378 |
-| SLVT instances | <= 32% | 8.5% (8,581 of 101,152) | clock_targets on the tree of scan_order, 788b378 |
+| `core_clk` skew, SRAM clock pins included | <= 80 ps | 62.3 ps SS, 44.6 ps FF, estimated parasitics; on global-route parasitics the front branch alone spans 603.5 to 775.0 ps | clock_targets and the global-route branch report of skew_protect, acd3b82 |
+| SLVT instances | <= 32% | 8.5% (8,569 of 101,281) | clock_targets on the tree of skew_protect, acd3b82 |
 | Static IR drop at 1.25 x the workload's power | <= 3% per rail | not run | |
-| Routed DRC and LVS | clean | not run: not routed (46,951 router violations after its first pass) | route_order, ca3e265 |
-| Placed instances | about 50,000 (estimate) | 101,152 cells with taps, after the tree | clock_targets on the tree of scan_order, 788b378 |
-| Starting utilization | 54% | 54.0% at the floorplan, 64% after the tree | place_depth24, 8c7f953; scan_order, 788b378 |
+| Routed DRC and LVS | clean | not run: not routed (the router counted 9,514 violations after its second pass) | route_fillafter, 3a77cea |
+| Placed instances | about 50,000 (estimate) | 101,281 cells with taps, after the tree | clock_targets on the tree of skew_protect, acd3b82 |
+| Starting utilization | 54% | 54.0% at the floorplan, 64% after the tree | place_depth24, 8c7f953; skew_protect, acd3b82 |
 | Scan shift through every chain | all 8 chains | 8 of 8, lengths 2,163 and 2,164, on the restitched tree | scan_shift_sim on 6_cts of scan_order, 788b378 |
 | Bench and coverage | pass | bench 16 of 16 items; coverage 3 of 3 | signoff bench, 08ee598; signoff coverage, c6da5eb |
 | Mutants | 85% of 30 and 70% of 20 caught | the default draw catches 30 of 30 and 19 of 20; seed 2 catches 24 of 30, seed 3 passes | signoff mutants runs on the bench of c6da5eb |

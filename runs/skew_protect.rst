@@ -120,6 +120,11 @@ padding balanced against a far shorter wire. The same tree gave 679.0 ps at
 the front branch's late end in :doc:`grt_order`; the difference between the
 two global routes is in such long upper-level clock nets.
 
+The protected tree did worse at global route than the same tree with the
+SLVT swaps, before and after repair. The global routes themselves differ
+(4 threads here, 8 there), and which of the two moved the front branch's
+late end from 679.0 to 775.0 ps was not separated.
+
 So keeping repair off the tree brings the estimated skew within the limit,
 but the skew on routed wires is decided by the tree's long upper-level nets.
 Next: buffer the tree's long nets so that no clock net spans more than

@@ -78,12 +78,14 @@ export REPAIR_TNS_PERCENT = 10
 # or 0.55 on M2 the global router was still in its overflow iterations
 # after 45 minutes, against 12 minutes to no overflow with these.
 export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15
-# The detailed router stops after this many passes with what is left for
-# the ECO stage's own routing, so that a slow route still gives a database.
-# The first pass takes about 110 minutes at 13 threads and leaves about
-# 47,000 violations; the second took 149 minutes and left 9,514
-# (runs/route_fillafter.rst).
-export DETAILED_ROUTE_END_ITERATION = 20
+# The detailed router stops after this many passes. Two passes take about
+# 4.3 hours at 13 threads (47,045 violations after the first, 9,514 after
+# the second, runs/route_fillafter.rst), longer than the rest of the flow
+# and the full sign-off run together, so the bound is one pass until the
+# cell density that the violations follow is brought down: the flow then
+# reaches a routed database, a GDS and a full sign-off run in one session,
+# however dirty, and the router's count stands in signoff/pending.
+export DETAILED_ROUTE_END_ITERATION = 1
 export ROUTE_THREADS = 13
 # Repair on global-route parasitics (grt.tcl)
 export GRT_REPAIR_SETUP = 1

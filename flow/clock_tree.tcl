@@ -31,30 +31,6 @@ proc tree_sinks {net {stop {}}} {
   return $sinks
 }
 
-# Leaf nets below a net: nets of the register tree that drive at least one
-# register directly. Clock gates below are neither followed nor counted.
-proc tree_leaf_nets {net} {
-  set leaves {}
-  set has_sink 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_tree_cell $inst]} {
-      if {[string match "BUF*" [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
-        lappend leaves {*}[tree_leaf_nets [output_net $inst]]
-      }
-    } elseif {![[$inst getMaster] isBlock]} {
-      set has_sink 1
-    }
-  }
-  if {$has_sink} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
 # The root clock gates, by the region that each one clocks
 proc root_gates {} {
   set gates {}

@@ -55,13 +55,20 @@ export CTS_ROOT_BUF = BUFx12_ASAP7_75t_L
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 50
-# Each SRAM gets a buffer of its own beside its clock pins, on the nearest
-# leaf of its region's register tree. A root gate branch more than the
-# tolerance above the median loses delay buffers of about the step ahead of
-# its gate. Then each group of registers on one clock net, and each SRAM,
-# whose mean slow-corner latency lies more than the window below the
-# registers' late edge (the percentile) gets one buffer a round.
-export CTS_MACRO_BUF = BUFx4_ASAP7_75t_L
+# Leaf clock gates are cloned until each clocks at most the fanout's
+# flip-flops within the span, and take the leaf size; they drive their
+# flip-flops without buffers. The builder clusters the SRAM clock pins by
+# the macro settings, and each SRAM then gets a buffer of its own beside its
+# clock pins. A root gate branch more than the tolerance above the median
+# loses delay buffers of about the step ahead of its gate. Then each group
+# of registers on one clock net, and each SRAM, whose mean slow-corner
+# latency lies more than the window below the registers' late edge (the
+# percentile) gets one buffer a round.
+export CTS_MACRO_CLUSTER_SIZE = 8
+export CTS_MACRO_CLUSTER_DIAMETER = 50
+export CTS_MACRO_BUF = BUFx12_ASAP7_75t_L
+export CTS_LEAF_GATE_CELL = ICGx5_ASAP7_75t_L
+export CTS_LEAF_GATE_SPAN_UM = 30
 export CTS_LEAF_GATE_FANOUT = 16
 export CTS_PAD_TOLERANCE_PS = 15
 export CTS_PAD_STEP_PS = 35
@@ -78,14 +85,15 @@ export REPAIR_TNS_PERCENT = 10
 # or 0.55 on M2 the global router was still in its overflow iterations
 # after 45 minutes, against 12 minutes to no overflow with these.
 export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15
-# The detailed router stops after this many passes. Two passes take about
-# 4.3 hours at 13 threads (47,045 violations after the first, 9,514 after
-# the second, runs/route_fillafter.rst), longer than the rest of the flow
-# and the full sign-off run together, so the bound is one pass until the
-# cell density that the violations follow is brought down: the flow then
-# reaches a routed database, a GDS and a full sign-off run in one session,
-# however dirty, and the router's count stands in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The detailed router stops after the optimization pass of this number;
+# 0 is the initial route alone. At 13 threads the initial route took 109
+# minutes and the first optimization pass after it 149 minutes
+# (runs/route_fillafter.rst), longer than the rest of the flow and the
+# full sign-off run together. The bound is the initial route until
+# the cell density that the violations follow is brought down: the flow
+# then reaches a routed database, a GDS and a full sign-off run in one
+# session, however dirty, and the router's count stands in signoff/pending.
+export DETAILED_ROUTE_END_ITERATION = 0
 export ROUTE_THREADS = 13
 # Repair on global-route parasitics (grt.tcl)
 export GRT_REPAIR_SETUP = 1

@@ -1,6 +1,6 @@
-# KVPF clock tree: the root gate cluster at the die center, one tree run for
-# every branch of core_clk, the pclk tree on its own, and the SRAM clock pins
-# moved onto their region's register tree afterwards
+# KVPF clock tree: the root gate cluster at the die center, leaf gates that
+# drive their flip-flops directly, one tree run for every branch of
+# core_clk with the SRAM clock pins, and the pclk tree on its own
 source $::env(PROJECT_DIR)/flow/views.tcl
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 read_db $::env(KVPF_BUILD)/5_place_repair.odb
@@ -64,14 +64,17 @@ foreach inst $cluster {
 }
 
 # Clone each wide leaf gate, so that no leaf gate clocks more than the
-# fanout limit's flip-flops. A wide gate otherwise gets a tree of its own
+# fanout limit's flip-flops, nor flip-flops further apart than the span. A wide gate otherwise gets a tree of its own
 # below it, and its clock pin then arrives that tree's delay ahead of the
 # registers that launch its enable, which takes most of the enable's cycle.
 # Each clone shares the gate's clock, enable and test enable, and clocks the
 # flip-flops of one part of the gate's area, split at the median along the
-# longer side until each part is small enough.
-proc split_by_place {sinks limit} {
-  if {[llength $sinks] <= $limit} {
+# longer side until each part is small enough. Each leaf gate then drives
+# its flip-flops directly, without buffers below it: a gate of the stronger
+# leaf size drives 16 flip-flops within the span at a clock pin slew well
+# inside the kit's limit.
+proc split_by_place {sinks limit span} {
+  if {[llength $sinks] < 2} {
     return [list $sinks]
   }
   set xs {}
@@ -83,6 +86,9 @@ proc split_by_place {sinks limit} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && max($width, $height) <= $span} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach iterm $sinks {
@@ -93,11 +99,12 @@ proc split_by_place {sinks limit} {
     lappend sorted [lindex $pair 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_place [lrange $sorted $half end] $limit]]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_by_place [lrange $sorted $half end] $limit $span]]
 }
 
 set limit $::env(CTS_LEAF_GATE_FANOUT)
+set span [expr {round($::env(CTS_LEAF_GATE_SPAN_UM) * $dbu)}]
 set leaf_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set clones 0
 set wide 0
@@ -112,7 +119,7 @@ foreach gate [$block getInsts] {
       lappend sinks $iterm
     }
   }
-  set parts [split_by_place $sinks $limit]
+  set parts [split_by_place $sinks $limit $span]
   if {[llength $parts] == 1} {
     continue
   }
@@ -151,77 +158,71 @@ foreach gate [$block getInsts] {
   }
   $gate setLocation [expr {$sum_x / [llength [lindex $parts 0]]}] [expr {$sum_y / [llength [lindex $parts 0]]}]
 }
-global_connect
-detailed_placement
-puts "cts: $wide leaf gates wider than $limit flip-flops, $clones clones added"
-
-# Take the SRAM clock pins off before the tree, so that the builder gives
-# them no separate macro tree, and remember each one's net
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [macro_clock_iterms $inst] {
-      dict set macro_clocks [list [$inst getName] [[$iterm getMTerm] getName]] [[$iterm getNet] getName]
-      $iterm disconnect
-    }
+# Every leaf gate, clone or not, takes the stronger leaf size
+set leaf_size [[ord::get_db] findMaster $::env(CTS_LEAF_GATE_CELL)]
+set leaf_nets {}
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] eq $leaf_master} {
+    $gate swapMaster $leaf_size
+    lappend leaf_nets [[output_net $gate] getName]
   }
 }
-puts "cts: [dict size $macro_clocks] macro clock pins taken off"
+global_connect
+detailed_placement
+puts "cts: $wide leaf gates wider than $limit flip-flops or $::env(CTS_LEAF_GATE_SPAN_UM) um, $clones clones added"
+puts "cts: [llength $leaf_nets] leaf gates of $::env(CTS_LEAF_GATE_CELL)"
 
-# One tree run for all clocks: core_clk from the port through the cluster,
-# and pclk on its own. Clock wires are estimated on M5.
+# One tree run for all clocks: core_clk from the port through the root
+# gates, and pclk on its own. The leaf gates' output nets are marked special
+# for the run, so that the builder puts no buffers below the leaf gates (it
+# skips special nets, and still balances the tree through the gates). The
+# SRAM clock pins stay on their nets: the builder clusters them by place,
+# so that their 25 fF pins don't load the register leaves. Clock wires are
+# estimated on M5.
+foreach net_name $leaf_nets {
+  [$block findNet $net_name] setSpecial
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) \
   -repair_clock_nets
-
-# Hang each SRAM's clock pins on the leaf net of its region's register tree
-# whose driver is nearest, through a buffer of its own beside the pins, so
-# that the long wire to the SRAM carries one buffer input
-set macro_pins {}
-dict for {key net_name} $macro_clocks {
-  lassign $key name pin
-  dict lappend macro_pins $name [list $pin $net_name]
+foreach net_name $leaf_nets {
+  [$block findNet $net_name] clearSpecial
 }
+
+# Each SRAM gets a buffer of its own beside its clock pins, one per clock
+# net of its pins, so that the long wire to the SRAM carries one buffer
+# input and the pins' load sits at the end of a short wire
 set index 0
-dict for {name pins} $macro_pins {
-  set inst [$block findInst $name]
-  set net_name [lindex $pins 0 1]
-  set first [$inst findITerm [lindex $pins 0 0]]
-  lassign [iterm_location $first] px py
-  set best "NULL"
-  set best_distance 0
-  foreach leaf [tree_leaf_nets [$block findNet $net_name]] {
-    set driver "NULL"
-    foreach candidate [$leaf getITerms] {
-      if {[$candidate getIoType] eq "OUTPUT"} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [iterm_location $driver] dx dy
-    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
-  if {$best eq "NULL"} {
-    set best [$block findNet $net_name]
+  set by_net {}
+  foreach iterm [macro_clock_iterms $inst] {
+    dict lappend by_net [[$iterm getNet] getName] $iterm
   }
-  set loads {}
-  foreach entry $pins {
-    set pin [lindex $entry 0]
-    [$inst findITerm $pin] connect $best
-    lappend loads [get_pins "$name/$pin"]
+  dict for {net_name iterms} $by_net {
+    set loads {}
+    foreach iterm $iterms {
+      lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    lassign [iterm_location [lindex $iterms 0]] px py
+    insert_buffer -buffer_cell $::env(CTS_MACRO_BUF) -net $net_name -load_pins $loads \
+      -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+      -buffer_name clock_macro_$index -net_name clock_macro_$index
+    incr index
   }
-  insert_buffer -buffer_cell $::env(CTS_MACRO_BUF) -net [$best getName] -load_pins $loads \
-    -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
-    -buffer_name clock_macro_$index -net_name clock_macro_$index
-  puts [format "cts: %s on %s, %.1f um from its driver" $name [$best getName] [expr {double($best_distance) / $dbu}]]
-  incr index
+}
+puts "cts: $index SRAM clock buffers"
+
+# Where the builder put the root gates
+foreach inst $cluster {
+  lassign [$inst getLocation] gx gy
+  puts [format "cts: root gate %s at (%.3f, %.3f) after the tree" [$inst getName] \
+    [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}]]
 }
 
 detailed_placement

@@ -27,7 +27,7 @@ proc leaf_gate_above {net} {
       return "NULL"
     }
     set master [[$driver getMaster] getName]
-    if {[string match "ICGx1*" $master]} {
+    if {$master eq $::env(CTS_LEAF_GATE_CELL)} {
       return $driver
     }
     if {![string match "BUF*" $master]} {

@@ -154,8 +154,12 @@ $(STAMPS)/eco.hash: FORCE | $(KVPF_BUILD)/9_route.odb $(KVPF_BUILD)/orfs_vars.tc
 $(KVPF_BUILD)/10_eco.odb: $(STAMPS)/eco.hash
 	$(call run_stage,eco)
 
-# Final database, DEF and netlist
-FINAL_SOURCE ?= 10_eco.odb
+# Final database, DEF and netlist. The router's initial pass leaves tens of
+# thousands of violations, and the ECO's incremental route has not been
+# timed on so many, so the final database is the routed one until the
+# router is given its optimization passes; then `make eco` and
+# FINAL_SOURCE=10_eco.odb.
+FINAL_SOURCE ?= 9_route.odb
 $(STAMPS)/finish.hash: FORCE | $(KVPF_BUILD)/$(FINAL_SOURCE) $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(KVPF_BUILD)/$(FINAL_SOURCE) flow/views.tcl flow/finish.tcl,$(FINAL_SOURCE))
 

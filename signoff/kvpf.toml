@@ -40,6 +40,30 @@ what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch between the pclk and core_clk parts of chain 0"
 
+# Reserved and ignored input bits (the specification's interface: sequence
+# beat bits 63:51 and 127:88, allocator beat bits 62:43, address bits 1:0,
+# and write data above the widest register field, 16:0)
+[[allow]]
+what = "unread_input"
+names = ["seq_tdata[51]", "seq_tdata[52]", "seq_tdata[53]", "seq_tdata[54]", "seq_tdata[55]", "seq_tdata[56]", "seq_tdata[57]", "seq_tdata[58]", "seq_tdata[59]", "seq_tdata[60]", "seq_tdata[61]", "seq_tdata[62]", "seq_tdata[63]",
+  "seq_tdata[88]", "seq_tdata[89]", "seq_tdata[90]", "seq_tdata[91]", "seq_tdata[92]", "seq_tdata[93]", "seq_tdata[94]", "seq_tdata[95]", "seq_tdata[96]", "seq_tdata[97]", "seq_tdata[98]", "seq_tdata[99]", "seq_tdata[100]", "seq_tdata[101]", "seq_tdata[102]", "seq_tdata[103]", "seq_tdata[104]", "seq_tdata[105]", "seq_tdata[106]", "seq_tdata[107]", "seq_tdata[108]", "seq_tdata[109]", "seq_tdata[110]", "seq_tdata[111]", "seq_tdata[112]", "seq_tdata[113]", "seq_tdata[114]", "seq_tdata[115]", "seq_tdata[116]", "seq_tdata[117]", "seq_tdata[118]", "seq_tdata[119]", "seq_tdata[120]", "seq_tdata[121]", "seq_tdata[122]", "seq_tdata[123]", "seq_tdata[124]", "seq_tdata[125]", "seq_tdata[126]", "seq_tdata[127]"]
+reason = "reserved bits of the sequence beat, which the interface ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["alloc_tdata[43]", "alloc_tdata[44]", "alloc_tdata[45]", "alloc_tdata[46]", "alloc_tdata[47]", "alloc_tdata[48]", "alloc_tdata[49]", "alloc_tdata[50]", "alloc_tdata[51]", "alloc_tdata[52]", "alloc_tdata[53]", "alloc_tdata[54]", "alloc_tdata[55]", "alloc_tdata[56]", "alloc_tdata[57]", "alloc_tdata[58]", "alloc_tdata[59]", "alloc_tdata[60]", "alloc_tdata[61]", "alloc_tdata[62]"]
+reason = "reserved bits of the allocator beat, which the interface ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits below the 32-bit register"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "write data above bit 16, the top of the widest register field"
+
 # The macros' Liberty views are run-time copies without power groups
 # (scripts/macro_views.py), so that each counts at the specification's
 # macro power alone

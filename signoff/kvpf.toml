@@ -94,3 +94,40 @@ power_to = "workload_to_ns"
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# Clock-domain crossings between pclk and core_clk (the specification's
+# clocking: request and acknowledge handshakes through two-stage
+# synchronizers, with the data held while the request is up)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_req", "u_apb.status_ack", "u_csr_core.cfg_ack", "u_csr_core.cfg_fetch", "u_csr_core.status_req"]
+reason = "handshake levels of the configuration and status transfers, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset_sync.hold_n[1]", "u_core_reset_sync.hold_n[1]"]
+reason = "each side's synchronized reset level, taken into the other clock through a two-stage synchronizer to clear its handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_n"]
+reason = "asynchronous core reset, asserted at once and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage_n"]
+reason = "asynchronous APB reset, asserted at once and released through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.cfg_set", "u_apb.cfg_commit", "u_apb.cfg_bist"]
+to = ["u_csr_core.next_set", "u_csr_core.cfg_fetch", "u_csr_core.set_pending", "u_csr_core.bist_request"]
+reason = "configuration words and commands, held by the APB side while cfg_req is up and taken by the core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_core.status_counters", "u_csr_core.status_bist", "u_csr_core.status_fail_mask"]
+to = ["u_apb.counters", "u_apb.bist_state", "u_apb.fail_mask"]
+reason = "status copy, loaded by the core only before it raises status_req and held until the synchronized acknowledge, taken by the APB side on the synchronized request"

@@ -85,15 +85,13 @@ export REPAIR_TNS_PERCENT = 10
 # or 0.55 on M2 the global router was still in its overflow iterations
 # after 45 minutes, against 12 minutes to no overflow with these.
 export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15
-# The detailed router stops after the optimization pass of this number;
-# 0 is the initial route alone. At 13 threads the initial route took 109
-# minutes and the first optimization pass after it 149 minutes
-# (runs/route_fillafter.rst), longer than the rest of the flow and the
-# full sign-off run together. The bound is the initial route until
-# the cell density that the violations follow is brought down: the flow
-# then reaches a routed database, a GDS and a full sign-off run in one
-# session, however dirty, and the router's count stands in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The detailed router stops after the optimization pass of this number, or
+# earlier with no violation left. On the tree of runs/tree_leaf_gates.rst
+# it reached none after its fifth pass, in 43 minutes at 13 threads
+# (36,459 violations after the initial route, 6,257 after the first pass).
+# On the denser tree before it, the initial route took 109 minutes and the
+# first pass 149 (runs/route_fillafter.rst).
+export DETAILED_ROUTE_END_ITERATION = 6
 export ROUTE_THREADS = 13
 # Repair on global-route parasitics (grt.tcl)
 export GRT_REPAIR_SETUP = 1

@@ -174,11 +174,13 @@ $(MACRO_VIEWS) &: scripts/macro_views.py
 	python3 scripts/macro_views.py --out $(KVPF_BUILD)/macros \
 	  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-# Small picture of the placed layout, cells coloured by unit
+# Small picture of the layout, cells coloured by unit: the placed design,
+# or any other database named by LAYOUT_DB (such as the final one)
+LAYOUT_DB ?= $(KVPF_BUILD)/5_place_repair.odb
 layout_image: $(KVPF_BUILD)/kvpf_layout.png
 
-$(KVPF_BUILD)/kvpf_layout.png: $(KVPF_BUILD)/5_place_repair.odb flow/layout_image.py
-	openroad -python -exit flow/layout_image.py $< $@
+$(KVPF_BUILD)/kvpf_layout.png: $(LAYOUT_DB) flow/layout_image.py FORCE
+	openroad -python -exit flow/layout_image.py $(LAYOUT_DB) $@
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(KVPF_BUILD)/4_place.odb

@@ -55,11 +55,21 @@ set_port_budget iss1_* $core_outside 450
 # Control bus
 set_port_budget apb_* $apb_outside 5000
 
-# Scan ports
-set_port_budget scan_in* $core_outside 400
+# Scan ports. Chain 0 starts with the pclk flip-flops, so its scan input is
+# timed against pclk, the clock of the register that it feeds.
+foreach chain {1 2 3 4 5 6 7} {
+  set_port_budget "scan_in\[$chain\]" $core_outside 400
+}
+set_port_budget "scan_in\[0\]" $apb_outside 400
 set_port_budget scan_out* $core_outside 400
 set_input_delay {*}$core_outside -max 400 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# The lockup latch after the pclk part of chain 0 feeds only the scan input
+# of the first core_clk flip-flop, which scan_en = 0 deselects in this mode,
+# so that input has no hold relation to the latch here; the shift mode times
+# it.
+set_false_path -hold -from [get_cells scan_lockup] -to [get_clocks core_clk]
 
 # Asynchronous resets
 # The resets are asserted asynchronously and released through their

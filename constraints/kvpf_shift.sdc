@@ -62,3 +62,23 @@ set_port_budget apb_* $apb_outside 4000
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n presetn}]
 # No hold relation exists to an asynchronous pin.
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
+
+# Clock-domain crossings. The crossings of the functional mode are in the
+# layout in this mode too, and shifting deselects their D inputs, so they
+# take the same bounds and exceptions, for the same reasons.
+# The request, the APB reset and the status acknowledge enter two-stage
+# synchronizers on core_clk: the wire to each first stage is bounded to one
+# core cycle, and a synchronizer input has no hold relation to its clock.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_cells {u_csr_core.u_*_sync.meta*}]
+set_false_path -hold -from [get_clocks pclk] -to [get_cells {u_csr_core.u_*_sync.meta*}]
+# The set is held from the request until the acknowledge returns.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_apb.cfg_set* u_apb.cfg_commit* u_apb.cfg_bist*}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells {u_apb.cfg_set* u_apb.cfg_commit* u_apb.cfg_bist*}] -to [get_clocks core_clk]
+# The acknowledge, the fetch request, the status request and the core reset
+# enter two-stage synchronizers on pclk.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_apb.u_*_sync.meta*}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells {u_apb.u_*_sync.meta*}]
+# The counters and BIST status are held from the request until the
+# acknowledge returns.
+set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_csr_core.status_counters* u_csr_core.status_bist* u_csr_core.status_fail_mask*}] -to [get_clocks pclk]
+set_false_path -hold -from [get_cells {u_csr_core.status_counters* u_csr_core.status_bist* u_csr_core.status_fail_mask*}] -to [get_clocks pclk]

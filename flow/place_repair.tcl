@@ -5,6 +5,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_DIR)/flow/flow_constraints.tcl
 estimate_parasitics -placement
 
+# A buffer on every input port, so that no port drives logic directly and
+# each input presents one known load (signoff's electrical check). Clock
+# inputs are left to the tree.
+buffer_ports -inputs
 # Slew, capacitance and fanout, then legal places
 repair_design
 detailed_placement

@@ -110,18 +110,23 @@ Plan review
      - Branches of very different sizes under hand-built subtrees, and the
        SRAMs on their own early tree, give 84 to 165 ps of skew.
      - medium
-     - One tree run from the central gate cluster, SRAM clock pins moved onto
-       their region's tree afterwards through a buffer each, wide leaf gates
-       cloned, early register groups padded. The matching cell at the head of
-       the free branch is left out, because the tree builder skips a net that
-       already carries a buffer; the tree's root buffer starts that branch.
+     - One tree run from the central gate cluster, wide leaf gates cloned
+       to at most 16 flip-flops within 30 um, each leaf gate driving its
+       flip-flops directly, the SRAM clock pins clustered by the tree builder
+       and buffered beside each SRAM, early register groups padded. The
+       matching cell at the head of the free branch is left out, because the
+       tree builder skips a net that already carries a buffer; the tree's
+       root buffer starts that branch. The builder moves the four root gates
+       off the cluster to the middle of their regions (front at 122.7, 89.2;
+       port 0 at 55.4, 47.2; port 1 at 173.7, 37.1; bist at 48.3, 109.7 um),
+       so the plan's central cluster is not kept in the layout.
      - Runs ``cts_first`` 1 to 4 give each branch's insertion at SS and FF.
-       With timing repair kept off the tree (run ``skew_protect``) the clock
-       script measured 62.3 ps at SS and 44.6 ps at FF with the SRAM pins
-       and estimated parasitics. On global-route parasitics the front
-       branch alone spans 603.5 to 775.0 ps, through long upper-level clock
-       nets, so the target is open until it is measured on a routed
-       database.
+       With the leaf gates driving their flip-flops (run
+       ``tree_leaf_gates``) the clock script measured 77.8 ps at SS and
+       52.7 ps at FF after the tree, with the SRAM pins and estimated
+       parasitics; on the routed database with extracted parasitics
+       97.7 ps at SS and 66.5 ps at FF, so the target is open at SS
+       (``signoff/pending``).
    * - 12
      - Input register, counter, enable register, gated edge and output
        register use all five cycles of the credit loop once a gate has closed.

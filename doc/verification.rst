@@ -499,6 +499,18 @@ The following are not checked by the testbench, or only weakly.
   15-cycle and two-cycle issue bounds are the RTL's measured behaviour, not
   margins, and a new entry's one-cycle delay is seen only in entries 0
   and 23.
+- Mutant 106 of the default draw (``u_apb.setup`` stuck at 1 in the APB
+  write logic) survived the full sign-off run of runs/tree_leaf_gates.rst:
+  no bench run tells a write that skips the APB setup phase. It needs a
+  better test, not yet written.
+- The gate-level runs of the full sign-off run (runs/tree_leaf_gates.rst)
+  fail in 18 of 24 items: from random and all-ones starts, 2 to 6 macro chip
+  enables more than the bench's budget are counted over the run, in the
+  block-table group and, in ``half``, on the idle port's lists. The budget
+  allows enables in the reset's retiming edges for the bitmap banks alone
+  (:doc:`plan`, Resets), and the cycles in which the extra enables fall
+  have not been found, so it is open whether the budget or the RTL is
+  wrong.
 - The earliest-deadline pick is checked only as stream order, and only in
   steps with ``T`` = 0 and no shared page (``credits`` and ``order``), where
   every bank is always free. In every case the deadlines rise or stay equal

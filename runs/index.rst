@@ -5,9 +5,10 @@ Each row is one flow run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in the functional mode, with scan flip-flops, clock
 gates, 5% derates (10% on the macros), the specification's uncertainty and
 estimated parasitics unless the row says otherwise. Before the clock tree the
-clocks are ideal, so hold is an estimate. No run has finished detailed
-routing, so DRC was not measured on a routed database; the DRC column gives
-the detailed router's own count.
+clocks are ideal, so hold is an estimate. The DRC column gives the detailed
+router's own count; :doc:`tree_leaf_gates` is the first run whose routed
+database went through the full sign-off run, whose figures are kept in
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +161,36 @@ the detailed router's own count.
      - 47,045 after the first pass, 9,514 after the second
      - 23,105 (with taps)
 
-The layout picture, ``kvpf_layout.png``, is of the placed and repaired design
-of :doc:`cts_lvt` (before the tree), made by ``make layout_image``, with the
+   * - :doc:`tree_leaf_gates`
+     - 131fb69
+     - clock tree with repair, leaf gates driving their flip-flops
+     - -6.8
+     - -11.6
+     - +14.8
+     - n/a
+     - not run
+     - 21,994 (with taps)
+   * - :doc:`tree_leaf_gates`
+     - 131fb69
+     - global route with setup and hold repair
+     - -88.2 (global-route parasitics)
+     - -20,066
+     - -2.7
+     - 0
+     - not run
+     - 22,068 (with taps)
+   * - :doc:`tree_leaf_gates`
+     - e32f682
+     - detailed route (6 passes), final database, full sign-off run
+     - -120.9 (extracted; -84.6 inside)
+     - -28,120
+     - -284.0 (shift), -129.3 (func)
+     - 0 at global route
+     - 0 after the fifth pass
+     - 22,068 (with taps)
+
+The layout picture, ``kvpf_layout.png``, is of the final routed database
+of :doc:`tree_leaf_gates`, made by ``make layout_image
+LAYOUT_DB=build/kvpf/final/kvpf.odb``, with the
 cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
 purple, block table red, intake yellow, other logic grey, macros black.

@@ -8,45 +8,48 @@ and issues one SECDED-protected descriptor per page to each of the two
 controller halves, earliest deadline first among the banks that are free. It
 is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
-![Placed layout, cells coloured by unit](runs/kvpf_layout.png)
+![Routed layout, cells coloured by unit](runs/kvpf_layout.png)
 
-The design is **not signed off**. Detailed routing of the restitched tree
-now runs to a second pass: 47,045 violations after the first and 9,514
-after the second, and the violations follow the standard-cell density that
-the clock tree leaves behind (runs/route_fillafter.rst). The two passes take
-about 4.3 hours, and the route was stopped in its third pass, so there is
-still no routed database, GDS or full sign-off run. Timing repair no longer
-touches the clock trees, which brings the estimated skew after the tree to
-62.3 ps (runs/skew_protect.rst). Figures below name the run that gave them.
-Open items stand in [signoff/pending](signoff/pending).
+The design is **not signed off**. It is routed with no violation, and its
+GDS, Liberty, LEF, SPEF, netlist and SDC are built, but the timing is not
+closed: the full `signoff run` ends SIGNOFF FAIL with 23 checks passed and
+5 failed (slack, electrical, clocks, ir and gatesim), each now listed in
+[signoff/pending](signoff/pending) (runs/tree_leaf_gates.rst). The leaf
+clock gates now drive their flip-flops directly, which took the global
+route's worst setup from -158.3 to -88.2 ps and let the router finish in
+43 minutes. The repair stage after routing (`make eco`) runs out of memory
+in its incremental route, so the final database is the routed one without
+that repair. Figures below name the run that gave them.
 
 ## Targets
 
 Figures are from the run and commit named in each row. Runs are described in
-[runs/](runs/index.rst). Before routing, parasitics are estimated from
-placement, so those figures are estimates.
+[runs/](runs/index.rst). "signoff full run" is `signoff run
+signoff/kvpf.toml` in full on the final database of that run, whose
+figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup, functional mode, SS | WNS >= 0 after routing | -3.6 ps, TNS -12.8 ps after the tree, estimated parasitics; -158.3 ps, TNS -11.0 ns on global-route parasitics after setup and hold repair; not routed | skew_protect, acd3b82 |
-| Hold, SS and FF | >= 0 | +13.8 ps after the tree, -8.9 ps at global route after repair, not routed | skew_protect, acd3b82 |
-| Setup and hold, shift mode | closed | not run | |
-| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff bench, 08ee598 |
-| Idle standard-cell power | <= 15% of full load | not measured | |
-| One port idle | <= 60% of full load | not measured | |
-| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), estimated parasitics | clock_targets on the tree of skew_protect, acd3b82 |
-| SRAM enables in the idle run | none | none (bench `idle`, RTL) | signoff bench, 08ee598 |
-| Idle port's macros in the half-load run | never enabled | never enabled (bench `half`, RTL) | signoff bench, 08ee598 |
-| `core_clk` skew, SRAM clock pins included | <= 80 ps | 62.3 ps SS, 44.6 ps FF, estimated parasitics; on global-route parasitics the front branch alone spans 603.5 to 775.0 ps | clock_targets and the global-route branch report of skew_protect, acd3b82 |
-| SLVT instances | <= 32% | 8.5% (8,569 of 101,281) | clock_targets on the tree of skew_protect, acd3b82 |
-| Static IR drop at 1.25 x the workload's power | <= 3% per rail | not run | |
-| Routed DRC and LVS | clean | not run: not routed (the router counted 9,514 violations after its second pass) | route_fillafter, 3a77cea |
-| Placed instances | about 50,000 (estimate) | 101,281 cells with taps, after the tree | clock_targets on the tree of skew_protect, acd3b82 |
-| Starting utilization | 54% | 54.0% at the floorplan, 64% after the tree | place_depth24, 8c7f953; skew_protect, acd3b82 |
-| Scan shift through every chain | all 8 chains | 8 of 8, lengths 2,163 and 2,164, on the restitched tree | scan_shift_sim on 6_cts of scan_order, 788b378 |
-| Bench and coverage | pass | bench 16 of 16 items; coverage 3 of 3 | signoff bench, 08ee598; signoff coverage, c6da5eb |
-| Mutants | 85% of 30 and 70% of 20 caught | the default draw catches 30 of 30 and 19 of 20; seed 2 catches 24 of 30, seed 3 passes | signoff mutants runs on the bench of c6da5eb |
-| No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop_sim, b2dc4ab |
+| Setup, functional mode, SS | WNS >= 0 after routing | -120.9 ps on `scan_in[0]`, -84.6 ps inside, TNS -28.1 ns (1,190 endpoints), routed, extracted, no repair after routing; FF +42.5 ps | signoff full run, tree_leaf_gates, e32f682 |
+| Hold, SS and FF | >= 0 | func -129.3 ps SS and -82.2 ps FF, one path from the lockup latch to a scan input; otherwise met | signoff full run, tree_leaf_gates, e32f682 |
+| Setup and hold, shift mode | closed | setup +993.6 ps SS; hold -284.0 ps SS on 45 pclk to core_clk crossing paths | signoff full run, tree_leaf_gates, e32f682 |
+| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff full run, e32f682 |
+| Idle standard-cell power | <= 15% of full load | not measured yet on this run | power_targets, tree_leaf_gates, e32f682 |
+| One port idle | <= 60% of full load | not measured yet on this run | power_targets, tree_leaf_gates, e32f682 |
+| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, tree_leaf_gates, e32f682 |
+| SRAM enables in the idle run | none | none in the idle window on the RTL (bench `idle`); from random and all-ones starts the gate-level runs count 2 to 6 block-table enables over the bench's budget over the whole run | signoff full run, e32f682 |
+| Idle port's macros in the half-load run | never enabled | never on the RTL (bench `half`); 2 enables in gate-level runs from some random starts | signoff full run, e32f682 |
+| `core_clk` skew, SRAM clock pins included | <= 80 ps | 97.7 ps SS, 66.5 ps FF, routed and extracted (77.8 and 52.7 ps estimated after the tree) | clock_targets, tree_leaf_gates, e32f682 |
+| SLVT instances | <= 32% | 9.1% (8,699 of 95,139) | clock_targets, tree_leaf_gates, e32f682 |
+| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VSS 3.50% and VDD 1.97% at the workload's power, against 2.4% there | signoff full run, tree_leaf_gates, e32f682 |
+| Routed DRC and LVS | clean | router 0 violations; signoff routing clean; DRC deck clean on 80 of 400 windows; LVS by tracing metal (no deck in the kit) clean | signoff full run, tree_leaf_gates, e32f682 |
+| Placed instances | about 50,000 (estimate) | 95,139 cells with taps, routed | signoff full run, e32f682 |
+| Starting utilization | 54% | 54.0% at the floorplan, 61.4% routed | place_depth24, 8c7f953; signoff full run, e32f682 |
+| Scan shift through every chain | all 8 chains | 8 of 8, lengths 2,163 and 2,164, routed | scan_shift_sim, tree_leaf_gates, e32f682 |
+| Bench and coverage | pass | bench 16 of 16 items; lines 99.8%, branches 99.1% | signoff full run, e32f682 |
+| Gate-level bench | pass | 6 of 24 items (macro enables over budget from random starts) | signoff full run, e32f682 |
+| Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 19 of 20; mutant 106 (`u_apb.setup` stuck at 1) survives | signoff full run, e32f682 |
+| No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, e32f682 |
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about
 twice the plan's estimate, and 24 is the accepted depth nearest it. The
@@ -61,7 +64,10 @@ equivalent (47 of 47).
 flow changes, not RTL changes: setup after the tree closed once the tree and
 the flip-flops moved to LVT, and the misses at global route are weak cells
 on long routes, which setup repair there takes up. From this freeze on, an
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. The
+gate-level bench of the full sign-off run now fails on a few macro enables
+from random and all-ones starts (signoff/pending); if their cause lies in
+the RTL, that failing test is the reason for the change.
 
 ## Documents
 
@@ -96,7 +102,7 @@ command, which is the project's sign-off.
 | `make signoff` | Everything to the GDS and views, then the whole `signoff run` and the project's own checks |
 | `make clock_targets`, `make power_targets` | Gated flip-flops, skew, SLVT share and utilization; idle and half-load power |
 | `make scan_shift_sim`, `make xprop`, `make rtl_equiv` | Scan shift through every chain, the four-state reset simulation, and RTL equivalence with an earlier revision |
-| `make layout_image` | The layout picture of the placed design |
+| `make layout_image` | The layout picture, of the placed design or of `LAYOUT_DB` |
 
 Each flow stage saves a database and is redone only when the content of its
 inputs changes. `build/` is never committed.

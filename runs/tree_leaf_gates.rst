@@ -258,7 +258,12 @@ On the same final database, with the views' SPEF:
   lengths 2,163 and 2,164, 10,852 shift cycles).
 - ``make xprop``: 27 of 27 checks pass.
 - ``make check_views``: passed.
-- ``make power_targets``: not finished when this record was written.
+- ``make power_targets`` (three signoff power runs at SS with extracted
+  parasitics, one job each): standard cells 16.871 mW in the full-load
+  run, 2.510 mW idle (14.88%, target 15%) and 13.944 mW with one port idle
+  (82.65%, target 60%). Clock power is 7.39 mW at full load, 0.78 mW idle
+  and 6.72 mW with one port idle, so the half-load target misses by the
+  clock and the shared front end; which branch keeps it was not measured.
 
 Not done
 --------

@@ -262,8 +262,12 @@ On the same final database, with the views' SPEF:
   parasitics, one job each): standard cells 16.871 mW in the full-load
   run, 2.510 mW idle (14.88%, target 15%) and 13.944 mW with one port idle
   (82.65%, target 60%). Clock power is 7.39 mW at full load, 0.78 mW idle
-  and 6.72 mW with one port idle, so the half-load target misses by the
-  clock and the shared front end; which branch keeps it was not measured.
+  and 6.72 mW with one port idle. In the power runs' activity the root
+  gates clock port 0 for 64.8% of the half-load window, port 1 never and
+  the front end for 96.5%; in the full-load window each port is clocked for
+  only 44.6% and 44.1%, the front end always. The busy port thus runs more
+  in the half-load window than in the full-load one, and whether the
+  full-load window is the right reference is open.
 
 Not done
 --------

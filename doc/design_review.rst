@@ -125,7 +125,8 @@ Plan review
        ``tree_leaf_gates``) the clock script measured 77.8 ps at SS and
        52.7 ps at FF after the tree, with the SRAM pins and estimated
        parasitics; on the routed database with extracted parasitics
-       97.7 ps at SS and 66.5 ps at FF, so the target is open at SS
+       97.7 ps at SS and 66.5 ps at FF, and 101.2 and 78.7 ps in the rerun
+       ``constraints_ports``, so the target is open at SS
        (``signoff/pending``).
    * - 12
      - Input register, counter, enable register, gated edge and output

@@ -7,8 +7,9 @@ gates, 5% derates (10% on the macros), the specification's uncertainty and
 estimated parasitics unless the row says otherwise. Before the clock tree the
 clocks are ideal, so hold is an estimate. The DRC column gives the detailed
 router's own count; :doc:`tree_leaf_gates` is the first run whose routed
-database went through the full sign-off run, whose figures are kept in
-``runs/signoff.csv``.
+database went through the full sign-off run. ``runs/signoff.csv`` keeps
+the figures of the latest full sign-off run, that of
+:doc:`constraints_ports`.
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +189,27 @@ database went through the full sign-off run, whose figures are kept in
      - 0 at global route
      - 0 after the fifth pass
      - 22,068 (with taps)
+   * - :doc:`constraints_ports`
+     - 6edddcb
+     - global route with setup and hold repair
+     - -102.1 (global-route parasitics)
+     - -12,577
+     - -3.4
+     - 0
+     - not run
+     - 22,081 (with taps)
+   * - :doc:`constraints_ports`
+     - 6edddcb
+     - detailed route (5 passes), final database, full sign-off run
+     - -83.7 (extracted)
+     - -9,951
+     - -6.0 (FF)
+     - 0 at global route
+     - 0 after the fourth pass
+     - 22,081 (with taps)
 
 The layout picture, ``kvpf_layout.png``, is of the final routed database
-of :doc:`tree_leaf_gates`, made by ``make layout_image
+of :doc:`constraints_ports`, made by ``make layout_image
 LAYOUT_DB=build/kvpf/final/kvpf.odb``, with the
 cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
 purple, block table red, intake yellow, other logic grey, macros black.

@@ -12,14 +12,15 @@ is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 The design is **not signed off**. It is routed with no violation, and its
 GDS, Liberty, LEF, SPEF, netlist and SDC are built, but the timing is not
-closed: the full `signoff run` ends SIGNOFF FAIL with 23 checks passed and
-5 failed (slack, electrical, clocks, ir and gatesim), each now listed in
-[signoff/pending](signoff/pending) (runs/tree_leaf_gates.rst). The leaf
-clock gates now drive their flip-flops directly, which took the global
-route's worst setup from -158.3 to -88.2 ps and let the router finish in
-43 minutes. The repair stage after routing (`make eco`) runs out of memory
-in its incremental route, so the final database is the routed one without
-that repair. Figures below name the run that gave them.
+closed. On the flow of commit 6edddcb the full `signoff run` ends SIGNOFF
+FAIL with 22 checks passed and 5 failed (slack, electrical, clocks, ir and
+gatesim), each listed in [signoff/pending](signoff/pending)
+(runs/constraints_ports.rst). The leaf clock gates drive their flip-flops directly,
+which took the global route's worst setup from -158.3 to about -90 ps and
+lets the router finish in 44 minutes (runs/tree_leaf_gates.rst). The repair
+stage after routing (`make eco`) runs out of memory in its incremental
+route, so the final database is the routed one without that repair, and
+setup misses by 83.7 ps. Figures below name the run that gave them.
 
 ## Targets
 
@@ -30,25 +31,25 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup, functional mode, SS | WNS >= 0 after routing | -120.9 ps on `scan_in[0]`, -84.6 ps inside, TNS -28.1 ns (1,190 endpoints), routed, extracted, no repair after routing; FF +42.5 ps | signoff full run, tree_leaf_gates, e32f682 |
-| Hold, SS and FF | >= 0 | func -129.3 ps SS and -82.2 ps FF, one path from the lockup latch to a scan input; otherwise met | signoff full run, tree_leaf_gates, e32f682 |
-| Setup and hold, shift mode | closed | setup +993.6 ps SS; hold -284.0 ps SS on 45 pclk to core_clk crossing paths | signoff full run, tree_leaf_gates, e32f682 |
-| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff full run, e32f682 |
-| Idle standard-cell power | <= 15% of full load | 14.88% (2.510 of 16.871 mW at SS, extracted) | power_targets, tree_leaf_gates, e32f682 |
-| One port idle | <= 60% of full load | 82.65% (13.944 of 16.871 mW); clock 6.72 against 7.39 mW | power_targets, tree_leaf_gates, e32f682 |
-| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, tree_leaf_gates, e32f682 |
-| SRAM enables in the idle run | none | none in the idle window on the RTL (bench `idle`); from random and all-ones starts the gate-level runs count 2 to 6 block-table enables over the bench's budget over the whole run | signoff full run, e32f682 |
-| Idle port's macros in the half-load run | never enabled | never on the RTL (bench `half`); 2 enables in gate-level runs from some random starts | signoff full run, e32f682 |
-| `core_clk` skew, SRAM clock pins included | <= 80 ps | 97.7 ps SS, 66.5 ps FF, routed and extracted (77.8 and 52.7 ps estimated after the tree) | clock_targets, tree_leaf_gates, e32f682 |
-| SLVT instances | <= 32% | 9.1% (8,699 of 95,139) | clock_targets, tree_leaf_gates, e32f682 |
-| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VSS 3.50% and VDD 1.97% at the workload's power, against 2.4% there | signoff full run, tree_leaf_gates, e32f682 |
-| Routed DRC and LVS | clean | router 0 violations; signoff routing clean; DRC deck clean on 80 of 400 windows; LVS by tracing metal (no deck in the kit) clean | signoff full run, tree_leaf_gates, e32f682 |
-| Placed instances | about 50,000 (estimate) | 95,139 cells with taps, routed | signoff full run, e32f682 |
-| Starting utilization | 54% | 54.0% at the floorplan, 61.4% routed | place_depth24, 8c7f953; signoff full run, e32f682 |
-| Scan shift through every chain | all 8 chains | 8 of 8, lengths 2,163 and 2,164, routed | scan_shift_sim, tree_leaf_gates, e32f682 |
+| Setup, functional mode, SS | WNS >= 0 after routing | -83.7 ps, TNS -9.95 ns (427 endpoints), routed, extracted, no repair after routing; FF met | signoff full run, constraints_ports, 6edddcb |
+| Hold, SS and FF | >= 0 | met but one scan input path at FF, -6.0 ps | signoff full run, constraints_ports, 6edddcb |
+| Setup and hold, shift mode | closed | setup met; hold met but the same scan input path at FF, -6.0 ps | signoff full run, constraints_ports, 6edddcb |
+| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff full run, 6edddcb |
+| Idle standard-cell power | <= 15% of full load | @IDLE@ | power_targets, constraints_ports, 6edddcb |
+| One port idle | <= 60% of full load | @HALF@ | power_targets, constraints_ports, 6edddcb |
+| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, constraints_ports, 6edddcb |
+| SRAM enables in the idle run | none | none in the idle window on the RTL (bench `idle`); from random and all-ones starts the gate-level runs count 2 to 6 block-table enables over the bench's budget over the whole run | signoff full run, 6edddcb |
+| Idle port's macros in the half-load run | never enabled | never on the RTL (bench `half`); 2 enables in gate-level runs from some random starts | signoff full run, 6edddcb |
+| `core_clk` skew, SRAM clock pins included | <= 80 ps | 101.2 ps SS, 78.7 ps FF, routed and extracted (77.8 and 52.7 ps estimated after the tree) | clock_targets, constraints_ports, 6edddcb |
+| SLVT instances | <= 32% | 9.2% (8,804 of 95,316) | clock_targets, constraints_ports, 6edddcb |
+| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VSS 4.01% at the workload's power, against 2.4% there; VDD met | signoff full run, constraints_ports, 6edddcb |
+| Routed DRC and LVS | clean | router 0 violations; signoff routing clean; DRC deck clean on 80 of 400 windows; LVS by tracing metal (no deck in the kit) clean | signoff full run, constraints_ports, 6edddcb |
+| Placed instances | about 50,000 (estimate) | 95,316 cells with taps, routed | clock_targets, constraints_ports, 6edddcb |
+| Starting utilization | 54% | 54.0% at the floorplan, 61.5% routed | place_depth24, 8c7f953; clock_targets, 6edddcb |
+| Scan shift through every chain | all 8 chains | 8 of 8, lengths 2,163 and 2,164, routed | scan_shift_sim, constraints_ports, 6edddcb |
 | Bench and coverage | pass | bench 16 of 16 items; lines 99.8%, branches 99.1% | signoff full run, e32f682 |
-| Gate-level bench | pass | 6 of 24 items (macro enables over budget from random starts) | signoff full run, e32f682 |
-| Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 19 of 20; mutant 106 (`u_apb.setup` stuck at 1) survives | signoff full run, e32f682 |
+| Gate-level bench | pass | 6 of 24 items (macro enables over budget from random starts) | signoff full run, 6edddcb |
+| Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 19 of 20; mutant 106 (`u_apb.setup` stuck at 1) survives | signoff full run, 6edddcb |
 | No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, e32f682 |
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about

@@ -93,7 +93,7 @@ The project's own checks on the same database:
   misses 80 ps.
 - ``make scan_shift_sim``: all 8 chains shift (17,310 scan flip-flops).
 - ``make check_views``: passed.
-- ``make power_targets``: @POWER@
+- ``make power_targets``: not finished when this record was written.
 
 What it shows
 -------------

@@ -93,7 +93,12 @@ The project's own checks on the same database:
   misses 80 ps.
 - ``make scan_shift_sim``: all 8 chains shift (17,310 scan flip-flops).
 - ``make check_views``: passed.
-- ``make power_targets``: not finished when this record was written.
+- ``make power_targets`` (three signoff power runs at SS with extracted
+  parasitics): standard cells 16.901 mW at full load, 2.539 mW idle
+  (15.02%, target 15%) and 13.969 mW with one port idle (82.65%, target
+  60%). Idle is now just over its target; 1.575 mW of it is leakage,
+  against 1.554 mW in :doc:`tree_leaf_gates` (14.88%). The 165 input
+  buffers and the new route both changed it, and were not separated.
 
 What it shows
 -------------
@@ -104,4 +109,5 @@ a scan input at FF, and the input ports are buffered. The setup miss inside
 the design is unchanged (-83.7 against -84.6 ps) and still needs repair on
 the routed database, which the ECO stage cannot yet give; its TNS fell from
 28.1 to 9.95 ns. The skew, the clock pin slew and the VSS drop are where
-they were, and the gate-level enables are the same.
+they were, and the gate-level enables are the same. Idle power moved from
+just under its 15% target to just over it.

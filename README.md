@@ -35,8 +35,8 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 | Hold, SS and FF | >= 0 | met but one scan input path at FF, -6.0 ps | signoff full run, constraints_ports, 6edddcb |
 | Setup and hold, shift mode | closed | setup met; hold met but the same scan input path at FF, -6.0 ps | signoff full run, constraints_ports, 6edddcb |
 | Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff full run, 6edddcb |
-| Idle standard-cell power | <= 15% of full load | 14.88% (2.510 of 16.871 mW at SS, extracted); not yet measured on the rerun | power_targets, tree_leaf_gates, e32f682 |
-| One port idle | <= 60% of full load | 82.65% (13.944 of 16.871 mW); clock 6.72 against 7.39 mW; not yet measured on the rerun | power_targets, tree_leaf_gates, e32f682 |
+| Idle standard-cell power | <= 15% of full load | 15.02% (2.539 of 16.901 mW at SS, extracted), of which leakage 1.575 mW; 14.88% in the run before | power_targets, constraints_ports, 6edddcb |
+| One port idle | <= 60% of full load | 82.65% (13.969 of 16.901 mW); clock 6.73 against 7.40 mW | power_targets, constraints_ports, 6edddcb |
 | Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, constraints_ports, 6edddcb |
 | SRAM enables in the idle run | none | none in the idle window on the RTL (bench `idle`); from random and all-ones starts the gate-level runs count 2 to 6 block-table enables over the bench's budget over the whole run | signoff full run, 6edddcb |
 | Idle port's macros in the half-load run | never enabled | never on the RTL (bench `half`); 2 enables in gate-level runs from some random starts | signoff full run, 6edddcb |

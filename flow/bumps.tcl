@@ -1,8 +1,8 @@
 # Feed points of the bumps over the block
 
-# Each rail has 16 um pads on a 50 um grid centered on the die, VSS offset by
-# half a pitch in both directions. The feed points are the M9 strap points of
-# the pad's net inside each pad.
+# Each rail has 16 um pads on a 50 um grid, VSS offset by half a pitch in
+# both directions. The feed points are the M9 strap points of the pad's net
+# inside each pad.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -10,6 +10,18 @@ set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set bump_pitch 50.0
 set pad_size 16.0
+
+# Center the pads of both rails, together a grid of half the pitch, on the
+# span where a whole pad fits. A grid centered on one rail can leave the
+# other rail's edge pads half off the die.
+set half_pitch [expr {$bump_pitch / 2.0}]
+set starts {}
+foreach size [list $die_width $die_height] {
+  set span [expr {$size - $pad_size}]
+  set spare [expr {$span - floor($span / $half_pitch) * $half_pitch}]
+  lappend starts [expr {($pad_size + $spare) / 2.0}]
+}
+lassign $starts start_x start_y
 
 set lines {}
 foreach net_name {VDD VSS} offset {0.0 0.5} {
@@ -23,12 +35,12 @@ foreach net_name {VDD VSS} offset {0.0 0.5} {
     }
   }
 
-  set first_x [expr {fmod($die_width / 2.0 + $offset * $bump_pitch, $bump_pitch)}]
-  set first_y [expr {fmod($die_height / 2.0 + $offset * $bump_pitch, $bump_pitch)}]
+  set first_x [expr {$start_x + $offset * $bump_pitch}]
+  set first_y [expr {$start_y + $offset * $bump_pitch}]
   set points {}
   set pads 0
-  for {set x $first_x} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $first_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+  for {set x $first_x} {$x <= $die_width - $pad_size / 2.0} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $first_y} {$y <= $die_height - $pad_size / 2.0} {set y [expr {$y + $bump_pitch}]} {
       incr pads
       foreach strap $straps {
         lassign $strap left right bottom top

@@ -10,37 +10,68 @@ set block [ord::get_db_block]
 set reports $::env(KVPF_BUILD)/reports
 file mkdir $reports
 
-# Parasitics from the routed wires, read for each corner on its own. Read
-# once, the fast corner's hold was seen 6 ps off sign-off's.
+# Read the routed parasitics for each corner on its own. Read once, the
+# fast corner's hold was seen 6 ps off sign-off's.
 define_process_corner -ext_model_index 0 X
-proc read_extracted {path} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $path
-  read_spef -corner slow $path
-  read_spef -corner fast $path
-}
-read_extracted $reports/eco_before.spef
-puts "eco: before repair"
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $reports/eco_before.spef
+read_spef -corner slow $reports/eco_before.spef
+read_spef -corner fast $reports/eco_before.spef
+puts "eco: before repair, [clock format [clock seconds] -format %T]"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_drv.rpt
 
-# Each instance's place and master before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+# A cell counts as unchanged while it keeps its place and its footprint.
+# Threshold-voltage flavors share one layout.
+proc cell_signature {inst} {
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} footprint
+  return [list {*}[$inst getLocation] [$inst getOrient] $footprint]
 }
 
 remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_signature $inst]
+}
+
 global_route -start_incremental
 puts "eco: [protect_clock_trees] clock tree cells marked do-not-touch"
 
-# Slew and capacitance first: global routing left inputs at up to 600 ps
+# Give the SLVT flavor to the last tree cells ahead of the flip-flops that
+# see the slowest clock edges. Same layout, a stronger output, no new
+# wires; the clock pin slew limit is judged at the typical corner.
+set drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $::env(ECO_CLOCK_PIN_SLEW_PS)} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set clock_swaps 0
+foreach name [dict keys $drivers] {
+  set inst [$block findInst [string map {\\ {}} $name]]
+  if {$inst eq "NULL" || ![regexp {^((BUF|ICG)x[0-9a-z]+_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} {
+    continue
+  }
+  set protected [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster ${stem}SL]
+  $inst setDoNotTouch $protected
+  puts "eco: $name given the SLVT flavor"
+  incr clock_swaps
+}
+puts "eco: $clock_swaps clock tree cells given the SLVT flavor"
+
+# Slew and capacitance first: the routed wires left inputs at up to 560 ps
 # of slew against the 320 ps limit, on nets whose routes ran longer than
-# their estimate
+# their global route
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(REPAIR_TNS_PERCENT) -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS_PERCENT) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Pad the scan inputs that hold repair leaves short (RSZ-0064), with
@@ -67,52 +98,48 @@ for {set round 0} {$round < 6} {incr round} {
   }
   puts "eco: round $round, [llength $pins] scan inputs padded"
 }
-puts "eco: $padded scan input pad buffers"
-detailed_placement
-
-# Take the wires off every signal net with a new, moved or resized
-# instance, so that the router routes those nets again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-# The incremental route after hold buffers once ran without end on the
-# clock root's congestion, so its iterations are bounded, and the detailed
-# router takes any overflow left
-global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-
-write_db $::env(KVPF_BUILD)/10_eco.odb
-
-# Timing after the repair, from the new wires
-read_extracted $reports/eco_after.spef
-puts "eco: after repair"
+puts "eco: $padded scan input pad buffers, [clock format [clock seconds] -format %T]"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
-report_tns -min
+
+# Legalize only the new and resized cells: the rest are locked, so that
+# their nets keep their guides
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_signature $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Take the wires off every signal net, so that the router lays them all
+# again along their guides. Routed this way, with the untouched nets' wires
+# kept, the router's first pass stood at 1.7 million violations and 40 GB
+# a third of the way through.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+puts "eco: wires taken off $cleared nets"
+# The incremental route after hold buffers once ran without end on the
+# clock root's congestion, so its iterations are bounded, and the detailed
+# router takes any overflow left
+global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $reports/eco_congestion.rpt
+
+write_db $::env(KVPF_BUILD)/10_eco_repair.odb

@@ -45,7 +45,7 @@ define run_stage
 $(STAGE_ENV) /usr/bin/time -f "flow: $(1) took %e s, peak memory %M kB" $(OPENROAD_RUN) flow/$(1).tcl 2>&1 | tee $(KVPF_BUILD)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 endef
 
-.PHONY: macro_views synth floorplan pdn place place_repair cts cts_repair grt route eco finish layout_image check_floorplan flow_clean FORCE
+.PHONY: macro_views synth floorplan pdn place place_repair cts cts_repair grt route eco eco_route eco_vt finish layout_image check_floorplan flow_clean FORCE
 FORCE:
 
 synth: $(KVPF_BUILD)/synth/kvpf.v
@@ -57,7 +57,9 @@ cts: $(KVPF_BUILD)/6_cts.odb
 cts_repair: $(KVPF_BUILD)/7_cts_repair.odb
 grt: $(KVPF_BUILD)/8_grt.odb
 route: $(KVPF_BUILD)/9_route.odb
-eco: $(KVPF_BUILD)/10_eco.odb
+eco: $(KVPF_BUILD)/10_eco_repair.odb
+eco_route: $(KVPF_BUILD)/10_eco.odb
+eco_vt: $(KVPF_BUILD)/11_eco_vt.odb
 finish: $(KVPF_BUILD)/final/kvpf.odb
 
 # Synthesis by the stock flow with its own script. Only the settings above
@@ -66,6 +68,11 @@ SYNTH_SETTINGS = $(shell sed -n '1,/^# Floorplan/p' flow/config.mk | sha256sum |
 # The settings up to the tree and its repair, for the stages that read no
 # later ones
 CTS_SETTINGS = $(shell sed '/^# Routing/,$$d' flow/config.mk | sha256sum | cut -c1-16)
+# The settings up to routing, for the stages ahead of the ECO, and those
+# of the ECO ahead of the threshold-voltage swaps
+ROUTE_SETTINGS = $(shell sed '/^# ECO/,$$d' flow/config.mk | sha256sum | cut -c1-16)
+ECO_SETTINGS = $(shell sed '/^# LVT cells/,$$d' flow/config.mk | sha256sum | cut -c1-16)
+VT_SETTINGS = $(shell sha256sum flow/config.mk | cut -c1-16)
 # The settings up to placement, for the stages that read no later ones
 PLACE_SETTINGS = $(shell sed '/^# Clock tree/,$$d' flow/config.mk | sha256sum | cut -c1-16)
 $(STAMPS)/synth.hash: FORCE
@@ -135,31 +142,42 @@ $(KVPF_BUILD)/7_cts_repair.odb: $(STAMPS)/cts_repair.hash
 
 # Global routing and repair on its parasitics
 $(STAMPS)/grt.hash: FORCE | $(KVPF_BUILD)/7_cts_repair.odb $(KVPF_BUILD)/orfs_vars.tcl
-	$(call hash_stamp,$(KVPF_BUILD)/7_cts_repair.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/grt.tcl constraints/kvpf_func.sdc,)
+	$(call hash_stamp,$(KVPF_BUILD)/7_cts_repair.odb flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/grt.tcl constraints/kvpf_func.sdc,$(ROUTE_SETTINGS))
 
 $(KVPF_BUILD)/8_grt.odb: $(STAMPS)/grt.hash
 	$(call run_stage,grt)
 
 # Fill and detailed routing
 $(STAMPS)/route.hash: FORCE | $(KVPF_BUILD)/8_grt.odb $(KVPF_BUILD)/orfs_vars.tcl
-	$(call hash_stamp,$(KVPF_BUILD)/8_grt.odb flow/config.mk flow/views.tcl flow/route.tcl,)
+	$(call hash_stamp,$(KVPF_BUILD)/8_grt.odb flow/views.tcl flow/route.tcl,$(ROUTE_SETTINGS))
 
 $(KVPF_BUILD)/9_route.odb: $(STAMPS)/route.hash
 	$(call run_stage,route)
 
-# Timing repair on the routed database, with extracted parasitics
+# Timing repair on the routed database, with extracted parasitics. The
+# repair runs in a session of its own and the router in another, since the
+# two together outgrew the machine's memory.
 $(STAMPS)/eco.hash: FORCE | $(KVPF_BUILD)/9_route.odb $(KVPF_BUILD)/orfs_vars.tcl
-	$(call hash_stamp,$(KVPF_BUILD)/9_route.odb flow/config.mk flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/eco.tcl constraints/kvpf_func.sdc,)
+	$(call hash_stamp,$(KVPF_BUILD)/9_route.odb flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/eco.tcl constraints/kvpf_func.sdc,$(ECO_SETTINGS))
 
-$(KVPF_BUILD)/10_eco.odb: $(STAMPS)/eco.hash
+$(KVPF_BUILD)/10_eco_repair.odb: $(STAMPS)/eco.hash
 	$(call run_stage,eco)
 
-# Final database, DEF and netlist. The router's initial pass leaves tens of
-# thousands of violations, and the ECO's incremental route has not been
-# timed on so many, so the final database is the routed one until the
-# router is given its optimization passes; then `make eco` and
-# FINAL_SOURCE=10_eco.odb.
-FINAL_SOURCE ?= 9_route.odb
+$(STAMPS)/eco_route.hash: FORCE | $(KVPF_BUILD)/10_eco_repair.odb $(KVPF_BUILD)/orfs_vars.tcl
+	$(call hash_stamp,$(KVPF_BUILD)/10_eco_repair.odb flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/route.tcl flow/eco_route.tcl constraints/kvpf_func.sdc,$(ECO_SETTINGS))
+
+$(KVPF_BUILD)/10_eco.odb: $(STAMPS)/eco_route.hash
+	$(call run_stage,eco_route)
+
+# Threshold-voltage swaps, which keep every wire
+$(STAMPS)/eco_vt.hash: FORCE | $(KVPF_BUILD)/10_eco.odb $(KVPF_BUILD)/orfs_vars.tcl
+	$(call hash_stamp,$(KVPF_BUILD)/10_eco.odb flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/clock_vt.tcl flow/eco_vt.tcl constraints/kvpf_func.sdc,$(VT_SETTINGS))
+
+$(KVPF_BUILD)/11_eco_vt.odb: $(STAMPS)/eco_vt.hash
+	$(call run_stage,eco_vt)
+
+# Final database, DEF and netlist, from the repaired and routed one
+FINAL_SOURCE ?= 11_eco_vt.odb
 $(STAMPS)/finish.hash: FORCE | $(KVPF_BUILD)/$(FINAL_SOURCE) $(KVPF_BUILD)/orfs_vars.tcl
 	$(call hash_stamp,$(KVPF_BUILD)/$(FINAL_SOURCE) flow/views.tcl flow/finish.tcl,$(FINAL_SOURCE))
 

@@ -26,15 +26,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macro grids join the macros' M4 supply pins to M5 straps over them
+# Macro grids join the macros' M4 supply pins to M5 straps over them. Their
+# halo is one row pair short of the placement halo, so that the core straps
+# and their via stacks reach the rails along the halo's edge; with the full
+# halo a rail under the dedup register files had no stack for 38 um and
+# dropped 3.7% of VSS.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macro_masters [[$inst getMaster] getName]
   }
 }
+set grid_halo [expr {$::env(MACRO_HALO) - 0.54}]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
-  -halo "$::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)"
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

@@ -1,6 +1,10 @@
 # KVPF detailed routing
 source $::env(PROJECT_DIR)/flow/views.tcl
-read_db $::env(KVPF_BUILD)/8_grt.odb
+if {![info exists route_input]} {
+  set route_input 8_grt.odb
+  set route_output 9_route.odb
+}
+read_db $::env(KVPF_BUILD)/$route_input
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Detailed routing takes most of the machine
@@ -29,4 +33,4 @@ if {![design_is_routed]} {
   error "route: the design has unrouted nets"
 }
 report_design_area
-write_db $::env(KVPF_BUILD)/9_route.odb
+write_db $::env(KVPF_BUILD)/$route_output

@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tests/xsim/xsim.mk
 include tests/scan/scan.mk
+include tests/formal/formal.mk
 include scripts/targets.mk
 
 # Model tests

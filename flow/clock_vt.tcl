@@ -70,11 +70,12 @@ proc arrival_window {latency} {
   return $window
 }
 
-# Tree cells above the latest sinks take the SLVT flavor, and those above
-# the earliest the RVT flavor, leaf first, one cell a sink and round, until
-# every sink lies within the target of the others. A cell keeps its flavor
-# where its subtree reaches within the margin of the other edge, so that
-# the change never widens the spread.
+# Tree cells above the latest sinks take the SLVT flavor, one cell a sink
+# and round, leaf first, unless their subtree reaches within the margin of
+# the earliest sink. Then the leaf cells of the earliest sinks take the RVT
+# flavor while their subtree stays within the margin of the latest. A first
+# trial that also slowed cells above the leaves moved whole branches past
+# the latest sink and lost 50 ps of hold.
 set block [ord::get_db_block]
 set sinks {}
 set tree_paths {}
@@ -86,83 +87,91 @@ foreach iterm [tree_sinks [$block findNet core_clk]] {
 puts "clock_vt: [dict size $sinks] core_clk sinks traced"
 
 set balanced {}
-for {set round 0} {$round < $::env(ECO_SKEW_ROUNDS)} {incr round} {
-  set latency [sink_arrivals $sinks]
-  set window [arrival_window $latency]
-  puts [format "clock_vt: round %d, arrivals %.1f to %.1f ps slow, %.1f to %.1f ps fast" $round \
-    {*}[dict get $window slow] {*}[dict get $window fast]]
+foreach side {late early late early} {
+  for {set round 0} {$round < $::env(ECO_SKEW_ROUNDS)} {incr round} {
+    set latency [sink_arrivals $sinks]
+    set window [arrival_window $latency]
+    puts [format "clock_vt: %s sinks, round %d, arrivals %.1f to %.1f ps slow, %.1f to %.1f ps fast" $side $round \
+      {*}[dict get $window slow] {*}[dict get $window fast]]
 
-  # Earliest and latest sink below each tree cell
-  set subtree {}
-  dict for {name cells} $tree_paths {
-    foreach corner {slow fast} {
-      set time [dict get $latency $name $corner]
-      foreach inst $cells {
-        set key [list [$inst getName] $corner]
-        if {![dict exists $subtree $key]} {
-          dict set subtree $key [list $time $time]
-        } else {
-          lassign [dict get $subtree $key] low high
-          dict set subtree $key [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+    # Earliest and latest sink below each tree cell
+    set subtree {}
+    dict for {name cells} $tree_paths {
+      foreach corner {slow fast} {
+        set time [dict get $latency $name $corner]
+        foreach inst $cells {
+          set key [list [$inst getName] $corner]
+          if {![dict exists $subtree $key]} {
+            dict set subtree $key [list $time $time]
+          } else {
+            lassign [dict get $subtree $key] low high
+            dict set subtree $key [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+          }
         }
       }
     }
-  }
 
-  # One cell above each late or early sink, leaf first
-  set chosen {}
-  dict for {name cells} $tree_paths {
-    set late 0
-    set early 0
-    foreach corner {slow fast} {
-      lassign [dict get $window $corner] earliest latest
-      set time [dict get $latency $name $corner]
-      if {$time > $earliest + $::env(ECO_SKEW_TARGET_PS)} {
-        set late 1
-      }
-      if {$time < $latest - $::env(ECO_SKEW_TARGET_PS)} {
-        set early 1
-      }
-    }
-    if {$late == $early} {
-      continue
-    }
-    set flavor [expr {$late ? "SL" : "R"}]
-    foreach inst $cells {
-      if {[dict exists $chosen [$inst getName]]
-          || ![regexp {^(.+_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]
-          || [[ord::get_db] findMaster $stem$flavor] eq "NULL"} {
-        continue
-      }
-      set clear 1
+    # One cell above each sink out of the target
+    set chosen {}
+    dict for {name cells} $tree_paths {
+      set out 0
       foreach corner {slow fast} {
         lassign [dict get $window $corner] earliest latest
-        lassign [dict get $subtree [list [$inst getName] $corner]] low high
-        if {($late && $low < $earliest + $::env(ECO_SKEW_MARGIN_PS))
-            || ($early && $high > $latest - $::env(ECO_SKEW_MARGIN_PS))} {
-          set clear 0
+        set time [dict get $latency $name $corner]
+        if {($side eq "late" && $time > $earliest + $::env(ECO_SKEW_TARGET_PS))
+            || ($side eq "early" && $time < $latest - $::env(ECO_SKEW_TARGET_PS))} {
+          set out 1
         }
       }
-      if {$clear} {
-        dict set chosen [$inst getName] [list $inst $stem$flavor]
-        break
+      if {!$out} {
+        continue
+      }
+      if {$side eq "early"} {
+        set cells [lrange $cells 0 0]
+      }
+      foreach inst $cells {
+        if {[dict exists $chosen [$inst getName]]
+            || ![regexp {^(.+_ASAP7_75t_)L$} [[$inst getMaster] getName] -> stem]} {
+          continue
+        }
+        set clear 1
+        foreach corner {slow fast} {
+          lassign [dict get $window $corner] earliest latest
+          lassign [dict get $subtree [list [$inst getName] $corner]] low high
+          if {($side eq "late" && $low < $earliest + $::env(ECO_SKEW_MARGIN_PS))
+              || ($side eq "early" && $high > $latest - $::env(ECO_SKEW_MARGIN_PS))} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          dict set chosen [$inst getName] [list $inst [expr {$side eq "late" ? "${stem}SL" : "${stem}R"}]]
+          break
+        }
       }
     }
+    if {![dict size $chosen]} {
+      break
+    }
+    dict for {name entry} $chosen {
+      lassign $entry inst master
+      set protected [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setDoNotTouch $protected
+      dict set balanced $name $master
+    }
+    puts "clock_vt: $side sinks, round $round, [dict size $chosen] tree cells swapped"
   }
-  if {![dict size $chosen]} {
-    break
-  }
-  dict for {name entry} $chosen {
-    lassign $entry inst master
-    set protected [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setDoNotTouch $protected
-    dict set balanced $name $master
-  }
-  puts "clock_vt: round $round, [dict size $chosen] tree cells swapped"
 }
+
+# Report the edges and the cells ahead of them
 set latency [sink_arrivals $sinks]
 set window [arrival_window $latency]
 puts [format "clock_vt: %d tree cells swapped, arrivals %.1f to %.1f ps slow, %.1f to %.1f ps fast" \
   [dict size $balanced] {*}[dict get $window slow] {*}[dict get $window fast]]
+set order [lsort -real -index 1 [lmap {name corners} $latency {list $name [dict get $corners slow]}]]
+foreach entry [concat [lrange $order 0 4] [lrange $order end-4 end]] {
+  lassign $entry name time
+  set masters [lmap inst [dict get $tree_paths $name] {[$inst getMaster] getName}]
+  puts [format "clock_vt: %-50s %6.1f ps slow, below %s" $name $time [join [lrange $masters 0 5] " "]]
+}

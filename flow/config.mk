@@ -104,6 +104,14 @@ export GRT_REPAIR_HOLD = 1
 export ECO_SETUP_MARGIN = 10
 export ECO_REPAIR_TNS_PERCENT = 100
 export ECO_CLOCK_PIN_SLEW_PS = 70
+# Tree cells above the sinks farther than the target from the other edge
+# change flavor, up to the rounds given, unless their subtree comes within
+# the margin of the other edge. The target leaves 8 ps of the
+# specification's 80 ps skew for the difference between this session's
+# extraction and the final one.
+export ECO_SKEW_TARGET_PS = 72
+export ECO_SKEW_MARGIN_PS = 15
+export ECO_SKEW_ROUNDS = 6
 
 # LVT cells with more setup slack than each threshold in turn go to RVT,
 # and come back wherever a path then falls below the floor, to cut the
@@ -112,11 +120,3 @@ export ECO_CLOCK_PIN_SLEW_PS = 70
 export ECO_VT_SLACK_PS = 150 90 50
 export ECO_VT_FLOOR_PS = 5
 export ECO_VT_HOLD_SETUP_PS = 60
-# Tree cells above the sinks farther than the target from the other edge
-# change flavor, up to the rounds given, unless their subtree comes within
-# the margin of the other edge. The target leaves 8 ps of the
-# specification's 80 ps skew for the difference between this session's
-# extraction and the final one.
-export ECO_SKEW_TARGET_PS = 72
-export ECO_SKEW_MARGIN_PS = 15
-export ECO_SKEW_ROUNDS = 8

@@ -66,6 +66,7 @@ foreach name [dict keys $drivers] {
   incr clock_swaps
 }
 puts "eco: $clock_swaps clock tree cells given the SLVT flavor"
+source $::env(PROJECT_DIR)/flow/clock_vt.tcl
 
 # Slew and capacitance first: the routed wires left inputs at up to 560 ps
 # of slew against the 320 ps limit, on nets whose routes ran longer than

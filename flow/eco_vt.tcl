@@ -31,25 +31,17 @@ foreach inst [$block getInsts] {
   dict set footprints [$inst getName] [list [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]]
 }
 puts "eco_vt: [protect_clock_trees] clock tree cells marked do-not-touch"
-source $::env(PROJECT_DIR)/flow/clock_vt.tcl
 
-# Speed up the paths that the route left short, by flavor alone
-repair_timing -setup -sequence VTSwapSpeed -setup_margin 0 -repair_tns 100 -skip_last_gasp
-set setup_floor [expr {min($::env(ECO_VT_FLOOR_PS), [sta::worst_slack_cmd max])}]
-puts "eco_vt: setup floor $setup_floor"
-
-# Swap LVT cells to RVT where the slow corner's setup slack through them
-# exceeds the threshold, then put back the swapped cells on every path that
-# falls below the floor. Clock tree cells and clock gates keep their
-# flavor, since their delay is insertion delay. The slower cells only add
-# to hold slack.
+# Cells that may change flavor. Clock tree cells and clock gates keep
+# theirs, since their delay is insertion delay. The slow RVT view of the
+# XOR and XNOR cells lacks the B to Y arcs, so they never become RVT.
 proc vt_stem {cell flavor} {
   set inst [sta::sta_to_db_inst $cell]
   if {[$inst isDoNotTouch] || [$inst isFixed]} {
     return ""
   }
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^ICG} $master_name] || ![regexp "^(.+_ASAP7_75t_)$flavor\$" $master_name -> stem]} {
+  if {[regexp {^(ICG|XOR|XNOR)} $master_name] || ![regexp "^(.+_ASAP7_75t_)$flavor\$" $master_name -> stem]} {
     return ""
   }
   return $stem
@@ -61,18 +53,110 @@ proc cell_slack {cell} {
   }
   return $slack
 }
-proc swapped_on_paths {paths swapped} {
-  set found {}
+# Cells along a list of paths, each once. Gather them all before any swap,
+# since a swap frees the paths that the timer returned.
+proc path_cells {paths} {
+  set cells {}
   foreach path $paths {
     foreach point [get_property $path points] {
-      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
-      if {[dict exists $swapped $name]} {
-        dict set found $name 1
+      set cell [get_cells -of_objects [get_property $point pin]]
+      if {$cell ne ""} {
+        dict set cells [get_full_name $cell] $cell
       }
     }
   }
-  return [dict keys $found]
+  return [dict values $cells]
 }
+
+# Give every RVT XOR and XNOR cell the LVT flavor, since the slow RVT view
+# lacks their B to Y arcs and would leave paths through them untimed
+set arcless 0
+foreach inst [$block getInsts] {
+  if {[regexp {^((XOR|XNOR)[0-9a-z]+_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} {
+    $inst swapMaster [$db findMaster ${stem}L]
+    incr arcless
+  }
+}
+sta::delays_invalid
+puts "eco_vt: $arcless XOR and XNOR cells from RVT to LVT"
+
+# Speed up the paths that the route left short, one flavor step a round.
+# The resizer's own swap-only repair had not ended after 20 minutes on
+# 433 endpoints.
+for {set round 0} {$round < 10} {incr round} {
+  set short [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $short]} {
+    break
+  }
+  set faster {}
+  foreach cell [path_cells $short] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch] || [$inst isFixed] || [regexp {^ICG} [[$inst getMaster] getName]]
+        || ![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
+      continue
+    }
+    set master [$db findMaster $stem[expr {$flavor eq "R" ? "L" : "SL"}]]
+    if {$master ne "NULL"} {
+      dict set faster [$inst getName] [list $inst $master]
+    }
+  }
+  dict for {name entry} $faster {
+    lassign $entry inst master
+    $inst swapMaster $master
+  }
+  sta::delays_invalid
+  puts "eco_vt: round $round, [llength $short] setup paths short, [dict size $faster] cells one flavor faster"
+  if {![dict size $faster]} {
+    break
+  }
+}
+# Give the drivers of pins over the slew limit a faster flavor, which
+# sharpens their edges on the same wires
+for {set round 0} {$round < 3} {incr round} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set faster {}
+  set misses 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    incr misses
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {[$inst isDoNotTouch] || [$inst isFixed] || [regexp {^ICG} [[$inst getMaster] getName]]
+          || ![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
+        continue
+      }
+      set master [$db findMaster $stem[expr {$flavor eq "R" ? "L" : "SL"}]]
+      if {$master ne "NULL"} {
+        dict set faster [$inst getName] [list $inst $master]
+      }
+    }
+  }
+  dict for {name entry} $faster {
+    lassign $entry inst master
+    $inst swapMaster $master
+  }
+  sta::delays_invalid
+  puts "eco_vt: round $round, $misses slew misses, [dict size $faster] drivers one flavor faster"
+  if {![dict size $faster]} {
+    break
+  }
+}
+
+report_worst_slack -max
+set setup_floor [expr {min($::env(ECO_VT_FLOOR_PS), 1e12 * [sta::worst_slack_cmd max])}]
+puts "eco_vt: setup floor $setup_floor"
 
 # Slow down the data paths that the earlier clock edges left short of hold,
 # with RVT cells that have setup slack to spare
@@ -82,18 +166,18 @@ for {set round 0} {$round < 10} {incr round} {
   if {![llength $short]} {
     break
   }
-  set count 0
-  foreach path $short {
-    foreach point [get_property $path points] {
-      set cell [get_cells -of_objects [get_property $point pin]]
-      set stem [vt_stem $cell L]
-      if {$stem eq "" || [cell_slack $cell] <= $::env(ECO_VT_HOLD_SETUP_PS)} {
-        continue
-      }
-      [sta::sta_to_db_inst $cell] swapMaster [$db findMaster ${stem}R]
-      incr count
+  set slower {}
+  foreach cell [path_cells $short] {
+    set stem [vt_stem $cell L]
+    if {$stem ne "" && [cell_slack $cell] > $::env(ECO_VT_HOLD_SETUP_PS)} {
+      lappend slower [sta::sta_to_db_inst $cell] [$db findMaster ${stem}R]
     }
   }
+  foreach {inst master} $slower {
+    $inst swapMaster $master
+  }
+  sta::delays_invalid
+  set count [expr {[llength $slower] / 2}]
   puts "eco_vt: round $round, [llength $short] hold paths short, $count cells to RVT"
   incr held $count
   if {!$count} {
@@ -102,42 +186,53 @@ for {set round 0} {$round < 10} {incr round} {
 }
 puts "eco_vt: $held cells to RVT for hold"
 
+# Move SLVT and LVT cells one flavor slower where the slow corner's setup
+# slack through them exceeds the threshold, then put back the swapped cells
+# on every path that falls below the floor. An SLVT cell leaks about six
+# times as much as an LVT one, and an LVT cell seven times as much as an
+# RVT one. The slower cells only add to hold slack.
 set swapped {}
 foreach threshold $::env(ECO_VT_SLACK_PS) {
-  set count 0
+  set chosen {}
   foreach cell [get_cells *] {
-    set stem [vt_stem $cell L]
-    if {$stem eq "" || [dict exists $swapped [get_full_name $cell]] || [cell_slack $cell] <= $threshold} {
-      continue
+    foreach {flavor slower} {SL L L R} {
+      set stem [vt_stem $cell $flavor]
+      if {$stem ne "" && [$db findMaster $stem$slower] ne "NULL" && [cell_slack $cell] > $threshold} {
+        lappend chosen $cell $stem$flavor $stem$slower
+      }
     }
-    set slower [$db findMaster ${stem}R]
-    if {$slower eq "NULL"} {
-      continue
-    }
-    [sta::sta_to_db_inst $cell] swapMaster $slower
-    dict set swapped [get_full_name $cell] [list $cell $stem]
-    incr count
   }
-  puts "eco_vt: $count cells to RVT above $threshold ps of slack"
+  foreach {cell from to} $chosen {
+    [sta::sta_to_db_inst $cell] swapMaster [$db findMaster $to]
+    dict set swapped [get_full_name $cell] [list $cell $from]
+  }
+  sta::delays_invalid
+  puts "eco_vt: [expr {[llength $chosen] / 3}] cells one flavor slower above $threshold ps of slack"
 
   for {set round 0} {$round < 20} {incr round} {
     set late [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 2000 -endpoint_path_count 1]
-    set back [swapped_on_paths $late $swapped]
+    set back {}
+    foreach cell [path_cells $late] {
+      if {[dict exists $swapped [get_full_name $cell]]} {
+        lappend back [get_full_name $cell]
+      }
+    }
     if {![llength $back]} {
       break
     }
     foreach name $back {
-      lassign [dict get $swapped $name] cell stem
-      [sta::sta_to_db_inst $cell] swapMaster [$db findMaster ${stem}L]
+      lassign [dict get $swapped $name] cell from
+      [sta::sta_to_db_inst $cell] swapMaster [$db findMaster $from]
       dict unset swapped $name
     }
-    puts "eco_vt: round $round, [llength $back] cells put back to LVT"
+    sta::delays_invalid
+    puts "eco_vt: round $round, [llength $back] cells put back"
   }
   if {[llength $back]} {
     error "eco_vt: paths below the floor after 20 rounds"
   }
 }
-puts "eco_vt: [dict size $swapped] cells swapped to RVT"
+puts "eco_vt: [dict size $swapped] cells one flavor slower"
 
 # Confirm that no swap changed a footprint
 foreach inst [$block getInsts] {

@@ -104,6 +104,9 @@ export GRT_REPAIR_HOLD = 1
 export ECO_SETUP_MARGIN = 10
 export ECO_REPAIR_TNS_PERCENT = 100
 export ECO_CLOCK_PIN_SLEW_PS = 70
+# The ECO's router may run past the first route's bound, which once left
+# one violation after its sixth pass
+export ECO_ROUTE_END_ITERATION = 10
 # Tree cells above the sinks farther than the target from the other edge
 # change flavor, up to the rounds given, unless their subtree comes within
 # the margin of the other edge. The target leaves 8 ps of the

@@ -1,6 +1,7 @@
 # KVPF detailed routing after the repair on the routed database
 set route_input 10_eco_repair.odb
 set route_output 10_eco.odb
+set ::env(DETAILED_ROUTE_END_ITERATION) $::env(ECO_ROUTE_END_ITERATION)
 source $::env(PROJECT_DIR)/flow/route.tcl
 
 # Report timing on the new wires

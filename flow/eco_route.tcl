@@ -1,4 +1,5 @@
 # KVPF detailed routing after the repair on the routed database
+source $::env(ORFS_VARS)
 set route_input 10_eco_repair.odb
 set route_output 10_eco.odb
 set ::env(DETAILED_ROUTE_END_ITERATION) $::env(ECO_ROUTE_END_ITERATION)

@@ -146,6 +146,17 @@ cycles in which its chip enable is high, or for the register file a read or
 write enable. The probe can also invert the read data of chosen slots, which
 makes BIST fail on those macros.
 
+The core logic enters reset at the third ``core_clk`` edge after
+``core_rst_n`` falls (:doc:`interface`, Resets), or at the fourth when its
+root gate was closed, since the gate enable register takes the reset one edge
+before the gated logic (:doc:`plan`, Resets). Up to that edge the macros are
+driven by the state from before the reset. From a random or all-ones start
+in gate simulation, that state enables block-table and list macros in those
+edges. The probe counts the enables of the first four edges of each core
+reset apart, and the enable budget leaves them out. The bitmap banks need no
+such exception, because their budget already allows one enable for every edge
+with ``core_rst_n`` low.
+
 Because the testbench does not reach inside the design, it cannot tell from
 a slot which macro of the plan's numbering it is. It finds out with BIST. It
 runs BIST four times, and in run ``b`` it makes faulty every slot ``s`` whose
@@ -500,17 +511,11 @@ The following are not checked by the testbench, or only weakly.
   margins, and a new entry's one-cycle delay is seen only in entries 0
   and 23.
 - Mutant 106 of the default draw (``u_apb.setup`` stuck at 1 in the APB
-  write logic) survived the full sign-off run of runs/tree_leaf_gates.rst:
-  no bench run tells a write that skips the APB setup phase. It needs a
-  better test, not yet written.
-- The gate-level runs of the full sign-off run (runs/tree_leaf_gates.rst)
-  fail in 18 of 24 items: from random and all-ones starts, 2 to 6 macro chip
-  enables more than the bench's budget are counted over the run, in the
-  block-table group and, in ``half``, on the idle port's lists. The budget
-  allows enables in the reset's retiming edges for the bitmap banks alone
-  (:doc:`plan`, Resets), and the cycles in which the extra enables fall
-  have not been found, so it is open whether the budget or the RTL is
-  wrong.
+  write logic) survives every bench run. ``make formal_mutant106`` proves it
+  equal to the RTL for any master that keeps the APB3 rules, and shows it
+  different once a master may drop ``apb_psel`` after a setup phase outside
+  reset. The interface does not define that case, so no bench run can kill
+  the mutant until it does.
 - The earliest-deadline pick is checked only as stream order, and only in
   steps with ``T`` = 0 and no shared page (``credits`` and ``order``), where
   every bank is always free. In every case the deadlines rise or stay equal

@@ -12,7 +12,11 @@ package kvpf_macro_probe;
   int attached = 0;
   int kind [SLOTS];
   longint enables [SLOTS];
+  longint entry_enables [SLOTS];
   logic [SLOTS-1:0] fault = '0;
+
+  // Set by the bench in the edges before a core reset reaches the logic
+  bit reset_entry = 1'b1;
 
   // Give each macro model a slot at time zero
   function automatic int attach(int macro_kind);
@@ -20,12 +24,16 @@ package kvpf_macro_probe;
     slot = attached;
     kind[slot] = macro_kind;
     enables[slot] = 0;
+    entry_enables[slot] = 0;
     attached = attached + 1;
     return slot;
   endfunction
 
   function automatic void count_enable(int slot);
     enables[slot] = enables[slot] + 1;
+    if (reset_entry) begin
+      entry_enables[slot] = entry_enables[slot] + 1;
+    end
   endfunction
 
   function automatic longint total_enables();

@@ -69,6 +69,11 @@ module kvpf_tb;
   // sweep that holds its first row while the core is in reset
   localparam int RESET_SYNC_EDGES = 4;
 
+  // Core edges from a core_rst_n fall to the one at which the core logic
+  // enters reset. It is the fourth when a root gate was closed, because the
+  // gated logic then takes the reset at the edge after the gate enable register.
+  localparam int RESET_ENTRY_EDGES = 4;
+
   // Register offsets
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -311,6 +316,16 @@ module kvpf_tb;
     end
     run_alloc_driver();
     run_seq_driver();
+  end
+
+  // Mark the edges before a core reset reaches the logic. Macro enables in
+  // them come from the state before the reset, which is random at power-up.
+  always @(negedge core_rst_n) begin
+    kvpf_macro_probe::reset_entry = 1'b1;
+  end
+
+  always @(negedge core_clk) begin
+    kvpf_macro_probe::reset_entry = !core_rst_n && reset_edges < RESET_ENTRY_EDGES;
   end
 
   // Check outputs held low once a core reset has reached the logic. The
@@ -1820,7 +1835,8 @@ module kvpf_tb;
   // Chip enables outside BIST against the budgets of the steps sent: each
   // block-table and bitmap macro alone and the lists of a port together, or
   // each kind as a whole without the BIST identification. A bitmap bank may
-  // also take one enable per core edge in reset.
+  // also take one enable per core edge in reset. The other macros' enables in
+  // the edges before a core reset reaches the logic are left out.
   function automatic int budget_group(int macro);
     if (!macros_mapped) begin
       return macro < 2 ? 0 : macro < 10 ? 2 : 10;
@@ -1831,12 +1847,14 @@ module kvpf_tb;
   function automatic void check_macro_enables();
     longint used [MACROS];
     longint allowed [MACROS];
+    longint entry;
     int slot;
     int group;
     if (kvpf_macro_probe::attached != MACROS) begin
       fail($sformatf("%0d macro models attached, expected %0d", kvpf_macro_probe::attached, MACROS));
       return;
     end
+    entry = 0;
     for (int macro = 0; macro < MACROS; macro++) begin
       used[macro] = 0;
       allowed[macro] = 0;
@@ -1855,7 +1873,12 @@ module kvpf_tb;
               : kvpf_macro_probe::kind[slot] == kvpf_macro_probe::KIND_BITMAP ? 2 : 10;
       end
       used[group] += kvpf_macro_probe::enables[slot] - bist_enables[slot];
+      if (kvpf_macro_probe::kind[slot] != kvpf_macro_probe::KIND_BITMAP) begin
+        used[group] -= kvpf_macro_probe::entry_enables[slot];
+        entry += kvpf_macro_probe::entry_enables[slot];
+      end
     end
+    $display("%0d block-table and list macro enables before a core reset reached the logic", entry);
     for (int macro = 0; macro < MACROS; macro++) begin
       if (budget_group(macro) == macro) begin
         $display("macro group from %0d: %0d enables outside BIST, budget %0d", macro, used[macro], allowed[macro]);

@@ -102,6 +102,8 @@ export GRT_REPAIR_HOLD = 1
 # than 70 ps at the slow corner were those over 58 ps at the typical one
 # (runs/eco_routed.rst).
 export ECO_SETUP_MARGIN = 10
+export ECO_SLEW_MARGIN_PCT = 15
+export ECO_CAP_MARGIN_PCT = 30
 export ECO_REPAIR_TNS_PERCENT = 100
 export ECO_CLOCK_PIN_SLEW_PS = 70
 # The ECO's router may run past the first route's bound, which once left

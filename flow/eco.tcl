@@ -70,8 +70,9 @@ source $::env(PROJECT_DIR)/flow/clock_vt.tcl
 
 # Slew and capacitance first: the routed wires left inputs at up to 560 ps
 # of slew against the 320 ps limit, on nets whose routes ran longer than
-# their global route
-repair_design
+# their global route. The margins cover the new route: without them 57
+# pins ended over the slew limit and one output 28% over its capacitance.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin $::env(ECO_CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS_PERCENT) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

@@ -1,8 +1,16 @@
 # KVPF detailed routing after the repair on the routed database
+# Hand route.tcl the flow's settings with the ECO's router bound, since it
+# reads them anew from ORFS_VARS
 source $::env(ORFS_VARS)
+set vars $::env(KVPF_BUILD)/eco_route_vars.tcl
+set out [open $vars w]
+puts $out "source $::env(ORFS_VARS)"
+puts $out "set env(DETAILED_ROUTE_END_ITERATION) $::env(ECO_ROUTE_END_ITERATION)"
+close $out
+set ::env(ORFS_VARS) $vars
+
 set route_input 10_eco_repair.odb
 set route_output 10_eco.odb
-set ::env(DETAILED_ROUTE_END_ITERATION) $::env(ECO_ROUTE_END_ITERATION)
 source $::env(PROJECT_DIR)/flow/route.tcl
 
 # Report timing on the new wires

@@ -80,6 +80,33 @@ foreach inst [$block getInsts] {
 sta::delays_invalid
 puts "eco_vt: $arcless XOR and XNOR cells from RVT to LVT"
 
+# Driver cells of the nets with a pin over its slew or capacitance limit,
+# and the count of such pins
+proc limit_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  set misses 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    incr misses
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      if {$cell ne ""} {
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+  }
+  return [list $misses [dict values $drivers]]
+}
+
 # Speed up the paths that the route left short, one flavor step a round.
 # The resizer's own swap-only repair had not ended after 20 minutes on
 # 433 endpoints.
@@ -113,34 +140,17 @@ for {set round 0} {$round < 10} {incr round} {
 # Give the drivers of pins over the slew limit a faster flavor, which
 # sharpens their edges on the same wires
 for {set round 0} {$round < 3} {incr round} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
+  lassign [limit_drivers] misses drivers
   set faster {}
-  set misses 0
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+  foreach cell $drivers {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch] || [$inst isFixed] || [regexp {^ICG} [[$inst getMaster] getName]]
+        || ![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
       continue
     }
-    incr misses
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      continue
-    }
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      set cell [get_cells -of_objects $driver]
-      if {$cell eq ""} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $cell]
-      if {[$inst isDoNotTouch] || [$inst isFixed] || [regexp {^ICG} [[$inst getMaster] getName]]
-          || ![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
-        continue
-      }
-      set master [$db findMaster $stem[expr {$flavor eq "R" ? "L" : "SL"}]]
-      if {$master ne "NULL"} {
-        dict set faster [$inst getName] [list $inst $master]
-      }
+    set master [$db findMaster $stem[expr {$flavor eq "R" ? "L" : "SL"}]]
+    if {$master ne "NULL"} {
+      dict set faster [$inst getName] [list $inst $master]
     }
   }
   dict for {name entry} $faster {
@@ -148,12 +158,11 @@ for {set round 0} {$round < 3} {incr round} {
     $inst swapMaster $master
   }
   sta::delays_invalid
-  puts "eco_vt: round $round, $misses slew misses, [dict size $faster] drivers one flavor faster"
+  puts "eco_vt: round $round, $misses slew and capacitance misses, [dict size $faster] drivers one flavor faster"
   if {![dict size $faster]} {
     break
   }
 }
-
 report_worst_slack -max
 set setup_floor [expr {min($::env(ECO_VT_FLOOR_PS), 1e12 * [sta::worst_slack_cmd max])}]
 puts "eco_vt: setup floor $setup_floor"
@@ -188,7 +197,8 @@ puts "eco_vt: $held cells to RVT for hold"
 
 # Move SLVT and LVT cells one flavor slower where the slow corner's setup
 # slack through them exceeds the threshold, then put back the swapped cells
-# on every path that falls below the floor. An SLVT cell leaks about six
+# on every path that falls below the floor or drives a pin over its slew
+# or capacitance limit. An SLVT cell leaks about six
 # times as much as an LVT one, and an LVT cell seven times as much as an
 # RVT one. The slower cells only add to hold slack.
 set swapped {}
@@ -212,8 +222,8 @@ foreach threshold $::env(ECO_VT_SLACK_PS) {
   for {set round 0} {$round < 20} {incr round} {
     set late [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 2000 -endpoint_path_count 1]
     set back {}
-    foreach cell [path_cells $late] {
-      if {[dict exists $swapped [get_full_name $cell]]} {
+    foreach cell [concat [path_cells $late] [lindex [limit_drivers] 1]] {
+      if {[dict exists $swapped [get_full_name $cell]] && [get_full_name $cell] ni $back} {
         lappend back [get_full_name $cell]
       }
     }

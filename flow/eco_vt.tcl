@@ -11,12 +11,11 @@ set db [ord::get_db]
 set reports $::env(KVPF_BUILD)/reports
 file mkdir $reports
 
-# Read the routed parasitics for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $reports/eco_vt.spef
-read_spef -corner slow $reports/eco_vt.spef
-read_spef -corner fast $reports/eco_vt.spef
+# Read the parasitics that the ECO's route wrote. An extraction in this
+# session would strip the router's patch shapes from the wires (183,307 in
+# the DEF before, 461 after), and they would be lost with the database.
+read_spef -corner slow $reports/eco_after.spef
+read_spef -corner fast $reports/eco_after.spef
 puts "eco_vt: before the swaps"
 report_worst_slack -max
 report_tns -max

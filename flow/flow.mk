@@ -171,7 +171,7 @@ $(KVPF_BUILD)/10_eco.odb: $(STAMPS)/eco_route.hash
 
 # Threshold-voltage swaps, which keep every wire
 $(STAMPS)/eco_vt.hash: FORCE | $(KVPF_BUILD)/10_eco.odb $(KVPF_BUILD)/orfs_vars.tcl
-	$(call hash_stamp,$(KVPF_BUILD)/10_eco.odb flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/eco_vt.tcl constraints/kvpf_func.sdc,$(VT_SETTINGS))
+	$(call hash_stamp,$(KVPF_BUILD)/10_eco.odb $(KVPF_BUILD)/reports/eco_after.spef flow/views.tcl flow/flow_constraints.tcl flow/clock_tree.tcl flow/eco_vt.tcl constraints/kvpf_func.sdc,$(VT_SETTINGS))
 
 $(KVPF_BUILD)/11_eco_vt.odb: $(STAMPS)/eco_vt.hash
 	$(call run_stage,eco_vt)

@@ -9,7 +9,7 @@ clocks are ideal, so hold is an estimate. The DRC column gives the detailed
 router's own count; :doc:`tree_leaf_gates` is the first run whose routed
 database went through the full sign-off run. ``runs/signoff.csv`` keeps
 the figures of the latest full sign-off run, that of
-:doc:`constraints_ports`.
+the first full rerun of :doc:`eco_routed`.
 
 .. list-table::
    :header-rows: 1
@@ -208,8 +208,27 @@ the figures of the latest full sign-off run, that of
      - 0 after the fourth pass
      - 22,081 (with taps)
 
+   * - :doc:`eco_routed`
+     - e5f6273
+     - ECO after detailed route, flavor swaps, full sign-off run
+     - +1.4 (extracted)
+     - 0
+     - +8.2 (FF)
+     - 0 at global route
+     - 2 after the ECO route's sixth pass
+     - not measured
+   * - :doc:`eco_routed`
+     - 8948d2c
+     - ECO stages again, flavor swaps with limit checks
+     - +5.2 (flow's extraction)
+     - 0
+     - +11.1
+     - 0 at global route
+     - 0 after the ECO route's sixth pass
+     - not measured
+
 The layout picture, ``kvpf_layout.png``, is of the final routed database
-of :doc:`constraints_ports`, made by ``make layout_image
+of the ECO rerun of :doc:`eco_routed`, made by ``make layout_image
 LAYOUT_DB=build/kvpf/final/kvpf.odb``, with the
 cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
 purple, block table red, intake yellow, other logic grey, macros black.

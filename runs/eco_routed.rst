@@ -1,0 +1,182 @@
+Repair on the routed database, grid at the macro halos
+======================================================
+
+The routed database of :doc:`constraints_ports` missed setup by 83.7 ps
+and the slew limit on 314 pins, its VSS drop was 4.01% against 2.4%, and
+its core_clk skew was 101.2 ps at SS. This run adds the repair after
+routing that the ECO stage could not give before, flavor swaps that keep
+every wire, a clock balance by flavor, and a power grid that reaches the
+rails along the macro halos. Every stage ran at 8 threads, the detailed
+router at 13.
+
+The ECO
+-------
+
+The ECO stage used to repair and route in one session. Its incremental
+route, which kept the wires of the untouched nets, stood at 1.7 million
+violations and 40 GB a third of the way through its first pass, on the
+database of :doc:`constraints_ports` too, so the cause is the incremental
+route and not memory alone. The stage is now split:
+
+- ``flow/eco.tcl`` reads the routed database with its extracted parasitics,
+  gives the SLVT flavor to the tree cells ahead of clock pins slower than
+  70 ps at SS, balances the clock arrivals by flavor
+  (``flow/clock_vt.tcl``), repairs slew and capacitance with margins of 15%
+  and 30%, then setup with a 10 ps margin on every endpoint and hold with
+  15 ps. Only the new and resized cells are legalized. It then takes the
+  wires off every signal net and writes the database with the global
+  route's guides.
+- ``flow/eco_route.tcl`` routes that database as ``flow/route.tcl`` does,
+  with its own bound of ten passes.
+- ``flow/eco_vt.tcl`` changes threshold-voltage flavors only, which share
+  one layout: RVT XOR and XNOR cells to LVT, faster flavors on short setup
+  paths and on drivers of pins over the slew limit, RVT on short hold
+  paths, and one flavor slower (SLVT to LVT, LVT to RVT) wherever setup
+  slack exceeds 150, 90 and then 50 ps. Each batch is undone on any path
+  that then falls below the floor and on any driver that then breaks a slew
+  or capacitance limit.
+
+A trial of the first two on the database of :doc:`constraints_ports`
+(flow of commit 9c84959, its own grid) took setup from -83.7 ps to +10.8 ps
+and hold to +15.0 ps in the repair session. The router then took every
+wire again in 46 minutes (36.5 GB at 13 threads: 36,657, 6,428, 4,463,
+137, 3, 3 and 0 violations), and the new wires left -26.9 ps of setup
+(TNS -62 ps) and +3.2 ps of hold.
+
+Two faults of the flavor swaps
+------------------------------
+
+Two faults showed up on the way, and both are fixed in the flow:
+
+- The slow RVT view of the XOR and XNOR cells has no B to Y arcs. The kit
+  prints a warning (STA-1111) when both corners are read, and with the
+  slow corner alone, as sign-off reads it, paths through those pins go
+  untimed. The final database of :doc:`constraints_ports` held 3,001 such
+  cells. ``eco_vt.tcl`` now gives them the LVT flavor, and never makes one
+  RVT.
+- ``extract_parasitics`` strips the detailed router's patch shapes from
+  the wires in memory (183,307 RECT patches in the DEF before, 461 after).
+  The first version of ``eco_vt.tcl`` extracted and then wrote its
+  database, so the GDS of the first full rerun lacked the patches: sign-off
+  found 16 wires missing from the GDS, 21,696 V1 enclosure markers in its
+  sampled windows and 15,078 corner spacing violations in the routing
+  check. The stage now reads the parasitics that ``eco_route.tcl`` wrote
+  before it extracted.
+
+Power grid and bumps
+--------------------
+
+The VSS drop of :doc:`constraints_ports` lay almost all on one M1/M2 rail
+at the bottom edge of the dedup register files' halo: the macro grid used
+the placement halo, so the core grid's M5 straps stopped 0.6 um short of
+that rail and it had no via stack for 37.8 um. The macro grids' halo is
+now one row pair short of the placement halo (1.62 um), which put 5 stacks
+on that rail and 2 to 4 under every other macro's lower edge, and
+``check_power_grid`` still passes. The bump grid's phase now gives each
+rail 15 whole pads (24 VDD and 21 VSS feed points, up from 21 and 12); the
+old phase centered VDD on the die and left VSS 8 whole pads. On the
+constraints_ports database the bump phase alone gave VSS 3.72%, and both
+together 1.72%.
+
+First full rerun
+----------------
+
+The whole flow from the power grid on (synthesis and floorplan unchanged),
+with the grid and bump changes and the ECO of commit 0b9f237 (router bound
+e5f6273). The detailed route of the placed design paused for about 10
+minutes while the trial's route finished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Global route after repair: WNS / TNS / hold
+     - -101.2 ps / -6.52 ns / +9.9 ps (1145 s)
+   * - Detailed route (13 threads)
+     - 36,491, 6,520, 4,665, 136, 2, 1, 1 violations; 36.5 GB
+   * - ECO before repair (extracted): WNS / TNS / hold
+     - -95.4 ps / -12.69 ns / +6.2 ps
+   * - Clock balance, slow and fast arrivals
+     - 400.4-510.4 to 400.4-466.1 ps, and 240.4-317.2 to 240.4-299.9 ps
+       (62 tree cells to SLVT)
+   * - ECO repair
+     - 177 buffers on 111 nets for slew; setup on 722 endpoints to +10.1 ps;
+       364 hold buffers to +15.0 ps
+   * - ECO route
+     - 37,037, 6,138, 4,685, 101, 6, 2, 2 violations (six passes: the
+       ten-pass bound did not reach the router), 45.5 minutes, 36.9 GB
+   * - After the ECO route: WNS / TNS / hold
+     - -90.6 ps / -1.60 ns / +14.2 ps, 57 slew and capacitance misses
+   * - Flavor swaps
+     - 3,000 XOR and XNOR cells to LVT, 49 cells faster, 7 drivers faster;
+       63,281 cells one flavor slower; WNS +1.4 ps, hold +10.7 ps
+
+``signoff run signoff/kvpf.toml -j 10 --record`` on it ended SIGNOFF FAIL
+with 19 checks passed:
+
+.. code-block:: text
+
+   PASS  slack       setup func SS +1.4 ps, hold +8.2 ps at FF, every mode
+                     and corner met (the pending row had to go)
+   PASS  ir          VDD 1.45%, VSS 1.68% (limit 2.4; the pending row had
+                     to go)
+   PASS  gatesim     24 of 24 runs, with the bench's reset-entry budget
+                     (the pending row had to go)
+   OPEN  clocks      port skew passes (42.3 ps at SS); clock pin slew at TT
+                     79.46 ps on 5 pins
+   OPEN  electrical  743 slew pins at SS (worst 458 ps), one output at
+                     29.26 fF
+   FAIL  routing     corner spacing on M2 to M7 (15,078 in all)
+   FAIL  drc, lvs    16 database wires missing from the GDS, 21,696 V1
+                     enclosure markers in the sampled windows
+
+The routing, DRC and LVS failures are the lost patch shapes, and the slew
+failures mostly the leakage swaps without a slew check. The project's own
+checks on the same database: 96.5% gated flip-flops, 2.30% SLVT (2,207 of
+95,826 cells), utilization 61.6%, ``core_clk`` skew 68.4 ps at SS and 59.1
+ps at FF (met), scan shift through all 8 chains, ``check_views`` and
+``xprop`` (27 of 27) passed. ``make power_targets``: standard cells 15.712 mW at
+full load, 1.657 mW idle (10.55%, met) and 12.852 mW with one port idle
+(81.80%, target 60%).
+
+Rerun of the ECO
+----------------
+
+The ECO stages again on the same routed database with the fixes of
+commits 94011d2 and 8948d2c (repair margins, slew and capacitance checks
+on the swaps, the router bound, parasitics read from the ECO route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - ECO repair
+     - 732 buffers on 374 nets for slew and capacitance with the margins;
+       setup +10.1 ps, hold +15.0 ps
+   * - ECO route
+     - 37,178, 6,281, 4,529, 101, 5, 1, 0 violations, 58 minutes (beside
+       the power runs), 36.6 GB
+   * - After the ECO route: WNS / TNS / hold
+     - -101.4 ps / -1.79 ns / +11.9 ps
+   * - Flavor swaps
+     - 63,888 cells one flavor slower; WNS +5.2 ps, hold +11.1 ps, leakage
+       of the session's default activity 3.09 to 2.31 mW (macros included)
+
+The full sign-off run of this database had not ended when the work was
+landed, so the figures above are the flow's own, and the sign-off figures
+in ``runs/signoff.csv`` and in the table of :doc:`index` are those of the
+first full rerun.
+
+What it shows
+-------------
+
+Repair on the routed database works once the router lays every wire
+again: setup and hold close at every corner in both modes, and the clock
+balance by flavor brings the skew within 80 ps at both corners and the
+port registers within 50 ps of their mean. The grid change at the macro
+halos brings both rails well under the drop limit. Flavor swaps after
+routing cut idle power from 15.02% to 10.55% of full load, but only in a
+session that has not extracted. The clock pin slew at TT and the one-port
+idle power remain open.

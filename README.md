@@ -10,17 +10,20 @@ is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ![Routed layout, cells coloured by unit](runs/kvpf_layout.png)
 
-The design is **not signed off**. It is routed with no violation, and its
-GDS, Liberty, LEF, SPEF, netlist and SDC are built, but the timing is not
-closed. On the flow of commit 6edddcb the full `signoff run` ends SIGNOFF
-FAIL with 22 checks passed and 5 failed (slack, electrical, clocks, ir and
-gatesim), each listed in [signoff/pending](signoff/pending)
-(runs/constraints_ports.rst). The leaf clock gates drive their flip-flops directly,
-which took the global route's worst setup from -158.3 to about -90 ps and
-lets the router finish in 44 minutes (runs/tree_leaf_gates.rst). The repair
-stage after routing (`make eco`) runs out of memory in its incremental
-route, so the final database is the routed one without that repair, and
-setup misses by 83.7 ps. Figures below name the run that gave them.
+The design is **not signed off**. The repair after routing now works: the
+ECO stage repairs the extracted routed database, the router lays every wire
+again, and a last stage changes only threshold-voltage flavors. On the first
+full rerun with it (flow of commit e5f6273, runs/eco_routed.rst) the full
+`signoff run` closed setup and hold in both modes at every corner, passed
+the IR drop (VDD 1.45%, VSS 1.68%) and the gate-level bench, and ended
+SIGNOFF FAIL on routing, DRC and LVS, because that run's flavor stage wrote
+its database after an extraction, which strips the router's patch shapes.
+Slew on 743 pins and the clock pin slew at TT stayed open. The flow was then
+fixed (commits 94011d2 and 8948d2c) and its ECO stages rerun, which routed
+with no violation and met setup (+5.2 ps) and hold (+11.1 ps) by the flow's
+own timing; the full sign-off run of that database had not ended when this
+was landed. Open items are in [signoff/pending](signoff/pending). Figures
+below name the run that gave them.
 
 ## Targets
 
@@ -31,26 +34,26 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup, functional mode, SS | WNS >= 0 after routing | -83.7 ps, TNS -9.95 ns (427 endpoints), routed, extracted, no repair after routing; FF met | signoff full run, constraints_ports, 6edddcb |
-| Hold, SS and FF | >= 0 | met but one scan input path at FF, -6.0 ps | signoff full run, constraints_ports, 6edddcb |
-| Setup and hold, shift mode | closed | setup met; hold met but the same scan input path at FF, -6.0 ps | signoff full run, constraints_ports, 6edddcb |
+| Setup, functional mode, SS | WNS >= 0 after routing | +1.4 ps, routed and extracted, every mode and corner met; +5.2 ps by the flow after the ECO rerun | signoff full run, eco_routed first rerun, e5f6273; eco_vt log, 8948d2c |
+| Hold, SS and FF | >= 0 | +8.2 ps (FF); +11.1 ps by the flow after the ECO rerun | signoff full run, eco_routed first rerun, e5f6273 |
+| Setup and hold, shift mode | closed | met | signoff full run, eco_routed first rerun, e5f6273 |
 | Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff full run, 6edddcb |
-| Idle standard-cell power | <= 15% of full load | 15.02% (2.539 of 16.901 mW at SS, extracted), of which leakage 1.575 mW; 14.88% in the run before | power_targets, constraints_ports, 6edddcb |
-| One port idle | <= 60% of full load | 82.65% (13.969 of 16.901 mW); clock 6.73 against 7.40 mW | power_targets, constraints_ports, 6edddcb |
-| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, constraints_ports, 6edddcb |
-| SRAM enables in the idle run | none | none in the idle window on the RTL (bench `idle`); from random and all-ones starts the gate-level runs count 2 to 6 block-table enables over the bench's budget over the whole run | signoff full run, 6edddcb |
-| Idle port's macros in the half-load run | never enabled | never on the RTL (bench `half`); 2 enables in gate-level runs from some random starts | signoff full run, 6edddcb |
-| `core_clk` skew, SRAM clock pins included | <= 80 ps | 101.2 ps SS, 78.7 ps FF, routed and extracted (77.8 and 52.7 ps estimated after the tree) | clock_targets, constraints_ports, 6edddcb |
-| SLVT instances | <= 32% | 9.2% (8,804 of 95,316) | clock_targets, constraints_ports, 6edddcb |
-| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VSS 4.01% at the workload's power, against 2.4% there; VDD met | signoff full run, constraints_ports, 6edddcb |
-| Routed DRC and LVS | clean | router 0 violations; signoff routing clean; DRC deck clean on 80 of 400 windows; LVS by tracing metal (no deck in the kit) clean | signoff full run, constraints_ports, 6edddcb |
-| Placed instances | about 50,000 (estimate) | 95,316 cells with taps, routed | clock_targets, constraints_ports, 6edddcb |
+| Idle standard-cell power | <= 15% of full load | 10.55% (1.657 of 15.712 mW at SS, extracted) | power_targets, eco_routed first rerun, e5f6273 |
+| One port idle | <= 60% of full load | 81.80% (12.852 of 15.712 mW) | power_targets, eco_routed first rerun, e5f6273 |
+| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, eco_routed first rerun, e5f6273 |
+| SRAM enables in the idle run | none | none in the idle window; the gate-level runs pass with the bench counting the enables before reset entry apart | signoff full run, eco_routed first rerun |
+| Idle port's macros in the half-load run | never enabled | never, on RTL and both netlists | signoff full run, eco_routed first rerun |
+| `core_clk` skew, SRAM clock pins included | <= 80 ps | 68.4 ps SS, 59.1 ps FF, routed and extracted | clock_targets, eco_routed first rerun, e5f6273 |
+| SLVT instances | <= 32% | 2.3% (2,207 of 95,826) | clock_targets, eco_routed first rerun, e5f6273 |
+| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VDD 1.45%, VSS 1.68% at the workload's power, against 2.4% there | signoff full run, eco_routed first rerun, e5f6273 |
+| Routed DRC and LVS | clean | first rerun: router 2 violations, GDS without the router's patches (routing, DRC and LVS fail); ECO rerun: router 0 violations, sign-off not finished at landing | signoff full run, eco_routed, e5f6273 and 8948d2c |
+| Placed instances | about 50,000 (estimate) | 95,826 cells with taps, routed | clock_targets, eco_routed first rerun, e5f6273 |
 | Starting utilization | 54% | 54.0% at the floorplan, 61.5% routed | place_depth24, 8c7f953; clock_targets, 6edddcb |
-| Scan shift through every chain | all 8 chains | 8 of 8, lengths 2,163 and 2,164, routed | scan_shift_sim, constraints_ports, 6edddcb |
-| Bench and coverage | pass | bench 16 of 16 items; lines 99.8%, branches 99.1% | signoff full run, e32f682 |
-| Gate-level bench | pass | 6 of 24 items (macro enables over budget from random starts) | signoff full run, 6edddcb |
-| Mutants | 85% of 30 and 70% of 20 caught | 30 of 30 and 19 of 20; mutant 106 (`u_apb.setup` stuck at 1) survives | signoff full run, 6edddcb |
-| No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, e32f682 |
+| Scan shift through every chain | all 8 chains | 8 of 8, routed | scan_shift_sim, eco_routed first rerun, e5f6273 |
+| Bench and coverage | pass | bench 16 of 16 items, coverage passes | signoff full run, eco_routed first rerun |
+| Gate-level bench | pass | 24 of 24 items | signoff full run, eco_routed first rerun, c1dcde1 bench |
+| Mutants | 85% of 30 and 70% of 20 caught | pass; mutant 106 survives and is proved equal to the RTL under APB3 (`make formal_mutant106`) | signoff full run, eco_routed first rerun |
+| No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, eco_routed first rerun |
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about
 twice the plan's estimate, and 24 is the accepted depth nearest it. The
@@ -66,9 +69,8 @@ flow changes, not RTL changes: setup after the tree closed once the tree and
 the flip-flops moved to LVT, and the misses at global route are weak cells
 on long routes, which setup repair there takes up. From this freeze on, an
 RTL change needs a reason from a report, a review or a failing test. The
-gate-level bench of the full sign-off run now fails on a few macro enables
-from random and all-ones starts (signoff/pending); if their cause lies in
-the RTL, that failing test is the reason for the change.
+gate-level failures of the earlier runs were found in the bench's budget, not
+the RTL: the extra enables all fell before the core reset reaches the logic.
 
 ## Documents
 
@@ -98,7 +100,8 @@ command, which is the project's sign-off.
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make place_repair` | Synthesis, floorplan, power grid, placement and timing repair into `build/kvpf/` |
 | `make cts_repair`, `make grt` | The clock tree and its repair, then global routing |
-| `make route`, `make eco`, `make finish` | Detailed routing, repair on the routed database, and the final database |
+| `make route`, `make eco`, `make eco_route`, `make eco_vt`, `make finish` | Detailed routing, repair on the routed database, its routing, flavor swaps, and the final database |
+| `make formal_mutant106` | The formal proof that mutant 106 equals the RTL under APB3 |
 | `make gds`, `make views` | The GDS, and the SS and FF Liberty, SPEF, LEF abstract, netlist and SDC |
 | `make signoff` | Everything to the GDS and views, then the whole `signoff run` and the project's own checks |
 | `make clock_targets`, `make power_targets` | Gated flip-flops, skew, SLVT share and utilization; idle and half-load power |

@@ -165,9 +165,13 @@ on the swaps, the router bound, parasitics read from the ECO route):
        of the session's default activity 3.09 to 2.31 mW (macros included)
 
 The full sign-off run of this database had not ended when the work was
-landed, so the figures above are the flow's own, and the sign-off figures
-in ``runs/signoff.csv`` and in the table of :doc:`index` are those of the
-first full rerun.
+landed. Of the checks it had finished, lvs now passes (the patches are in
+the GDS), slack passes in every mode and corner (only its stale pending
+row was flagged), and electrical passes slew everywhere but has 2 outputs
+over their capacitance limit (28.01 and 24.05 fF at SS against 23.04).
+Routing, DRC, IR, clocks and gatesim had not reported, so the sign-off
+figures in ``runs/signoff.csv`` and in the table of :doc:`index` are
+those of the first full rerun.
 
 What it shows
 -------------

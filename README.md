@@ -21,8 +21,9 @@ its database after an extraction, which strips the router's patch shapes.
 Slew on 743 pins and the clock pin slew at TT stayed open. The flow was then
 fixed (commits 94011d2 and 8948d2c) and its ECO stages rerun, which routed
 with no violation and met setup (+5.2 ps) and hold (+11.1 ps) by the flow's
-own timing; the full sign-off run of that database had not ended when this
-was landed. Open items are in [signoff/pending](signoff/pending). Figures
+own timing. Its full sign-off run had not ended when this was landed; of
+the checks it had finished, lvs and slack pass and electrical passes slew
+but has 2 outputs over their capacitance limit. Open items are in [signoff/pending](signoff/pending). Figures
 below name the run that gave them.
 
 ## Targets
@@ -46,7 +47,7 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 | `core_clk` skew, SRAM clock pins included | <= 80 ps | 68.4 ps SS, 59.1 ps FF, routed and extracted | clock_targets, eco_routed first rerun, e5f6273 |
 | SLVT instances | <= 32% | 2.3% (2,207 of 95,826) | clock_targets, eco_routed first rerun, e5f6273 |
 | Static IR drop at 1.25 x the workload's power | <= 3% per rail | VDD 1.45%, VSS 1.68% at the workload's power, against 2.4% there | signoff full run, eco_routed first rerun, e5f6273 |
-| Routed DRC and LVS | clean | first rerun: router 2 violations, GDS without the router's patches (routing, DRC and LVS fail); ECO rerun: router 0 violations, sign-off not finished at landing | signoff full run, eco_routed, e5f6273 and 8948d2c |
+| Routed DRC and LVS | clean | first rerun: router 2 violations, GDS without the router's patches (routing, DRC and LVS fail); ECO rerun: router 0 violations, LVS passes; routing and DRC checks not finished at landing | signoff full run, eco_routed, e5f6273 and 8948d2c |
 | Placed instances | about 50,000 (estimate) | 95,826 cells with taps, routed | clock_targets, eco_routed first rerun, e5f6273 |
 | Starting utilization | 54% | 54.0% at the floorplan, 61.5% routed | place_depth24, 8c7f953; clock_targets, 6edddcb |
 | Scan shift through every chain | all 8 chains | 8 of 8, routed | scan_shift_sim, eco_routed first rerun, e5f6273 |

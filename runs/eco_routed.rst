@@ -164,23 +164,59 @@ on the swaps, the router bound, parasitics read from the ECO route):
      - 63,888 cells one flavor slower; WNS +5.2 ps, hold +11.1 ps, leakage
        of the session's default activity 3.09 to 2.31 mW (macros included)
 
-The full sign-off run of this database had not ended when the work was
-landed. Of the checks it had finished, lvs now passes (the patches are in
-the GDS), slack passes in every mode and corner (only its stale pending
-row was flagged), and electrical passes slew everywhere but has 2 outputs
-over their capacitance limit (28.01 and 24.05 fF at SS against 23.04).
-Routing, DRC, IR, clocks and gatesim had not reported, so the sign-off
-figures in ``runs/signoff.csv`` and in the table of :doc:`index` are
-those of the first full rerun.
+``signoff run signoff/kvpf.toml -j 8 --record`` on its final database
+(checkout b2b5c6e, whose flow equals 8948d2c) ended SIGNOFF OPEN with 26
+checks passed and two open:
+
+.. code-block:: text
+
+   PASS  slack       setup func SS +5.2 ps, hold +5.5 ps at FF (scan_in[2]
+                     to a scan input), every mode and corner met
+   PASS  routing     0 router violations, no open, no short
+   PASS  drc         0 violations in the 80 sampled windows, the GDS holds
+                     every wire of the database
+   PASS  lvs, equiv, rtl, gatesim (24 of 24), bench, coverage, mutants
+   PASS  ir          VDD 1.45%, VSS 1.68% (limit 2.4)
+   OPEN  clocks      clock pin slew at TT 81.49 ps on 5 of 17,319 pins
+                     (worst u_stage.skid_valid[0]); port skew passes (42.7
+                     ps at SS against 50)
+   OPEN  electrical  slew passes; _102692_/Y 28.01 fF and _102840_/Y
+                     24.05 fF at SS against 23.04
+
+Power at SS on the workload run is 49.85 mW, of which 34.10 mW are the
+macros and 7.46 mW the clock. The project's own checks on the same
+database: ``make clock_targets`` 96.5% gated flip-flops (16,712 of
+17,318), 2.31% SLVT (2,222 of 96,381 cells), utilization 61.7%, and
+``core_clk`` skew 68.2 ps at SS and 60.3 ps at FF (met); ``make
+power_targets`` 15.751 mW of standard-cell power at full load, 1.660 mW
+idle (10.54%, met) and 12.884 mW with one port idle (81.80%, target 60%);
+``make scan_shift_sim`` shifts through all 8 chains (17,310 scan
+flip-flops); ``make xprop`` passes 27 of 27 checks on the RTL.
+
+Both open items have one cause each, read from the database:
+
+- The two outputs over their capacitance limit are AOI21x1 cells whose
+  nets the ECO repair split with a buffer 27 um away. The incremental
+  global route sent the new connection round congested tiles (its guides
+  run down to y = 42 um and back up to y = 93 um), and the detailed route
+  followed: about 130 um over M3 to M7 with heavy coupling. The repair
+  session timed that new net without wires.
+- The five slow clock pins hang on delay pads of the tree that drive 20
+  flip-flops each over 30 to 40 um. Two flip-flops of the worst pad,
+  ``u_stage.skid_valid[0]`` at (78.5, 70.2) um and ``u_stage.wr_valid[0]``
+  at (77.5, 51.0) um, lie about 30 um west of its other 18, near (105 to
+  114, 63 to 75) um, and its net ran about 80 um to reach them. The ECO had
+  given these pads the SLVT flavor, which was not enough.
 
 What it shows
 -------------
 
 Repair on the routed database works once the router lays every wire
-again: setup and hold close at every corner in both modes, and the clock
-balance by flavor brings the skew within 80 ps at both corners and the
-port registers within 50 ps of their mean. The grid change at the macro
-halos brings both rails well under the drop limit. Flavor swaps after
-routing cut idle power from 15.02% to 10.55% of full load, but only in a
-session that has not extracted. The clock pin slew at TT and the one-port
-idle power remain open.
+again: setup and hold close at every corner in both modes, routing, DRC
+and LVS pass, and the clock balance by flavor brings the skew within 80 ps
+at both corners and the port registers within 50 ps of their mean. The
+grid change at the macro halos brings both rails well under the drop
+limit. Flavor swaps after routing cut idle power from 15.02% to 10.55% of
+full load, but only in a session that has not extracted. Two capacitance
+pins, the clock pin slew at TT and the one-port idle power remain open;
+the ECO changes after this run address the first two.

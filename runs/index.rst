@@ -9,7 +9,7 @@ clocks are ideal, so hold is an estimate. The DRC column gives the detailed
 router's own count; :doc:`tree_leaf_gates` is the first run whose routed
 database went through the full sign-off run. ``runs/signoff.csv`` keeps
 the figures of the latest full sign-off run, that of
-the first full rerun of :doc:`eco_routed`.
+the ECO rerun of :doc:`eco_routed`.
 
 .. list-table::
    :header-rows: 1
@@ -219,13 +219,14 @@ the first full rerun of :doc:`eco_routed`.
      - not measured
    * - :doc:`eco_routed`
      - 8948d2c
-     - ECO stages again, flavor swaps with limit checks
-     - +5.2 (flow's extraction)
+     - ECO stages again, flavor swaps with limit checks, full sign-off run
+       (SIGNOFF OPEN: clocks, electrical)
+     - +5.2 (extracted)
      - 0
-     - +11.1
+     - +5.5 (FF)
      - 0 at global route
      - 0 after the ECO route's sixth pass
-     - not measured
+     - 14,177 (with taps)
 
 The layout picture, ``kvpf_layout.png``, is of the final routed database
 of the ECO rerun of :doc:`eco_routed`, made by ``make layout_image

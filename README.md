@@ -10,21 +10,17 @@ is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ![Routed layout, cells coloured by unit](runs/kvpf_layout.png)
 
-The design is **not signed off**. The repair after routing now works: the
-ECO stage repairs the extracted routed database, the router lays every wire
-again, and a last stage changes only threshold-voltage flavors. On the first
-full rerun with it (flow of commit e5f6273, runs/eco_routed.rst) the full
-`signoff run` closed setup and hold in both modes at every corner, passed
-the IR drop (VDD 1.45%, VSS 1.68%) and the gate-level bench, and ended
-SIGNOFF FAIL on routing, DRC and LVS, because that run's flavor stage wrote
-its database after an extraction, which strips the router's patch shapes.
-Slew on 743 pins and the clock pin slew at TT stayed open. The flow was then
-fixed (commits 94011d2 and 8948d2c) and its ECO stages rerun, which routed
-with no violation and met setup (+5.2 ps) and hold (+11.1 ps) by the flow's
-own timing. Its full sign-off run had not ended when this was landed; of
-the checks it had finished, lvs and slack pass and electrical passes slew
-but has 2 outputs over their capacitance limit. Open items are in [signoff/pending](signoff/pending). Figures
-below name the run that gave them.
+The design is **not signed off**. The repair after routing works: the ECO
+stage repairs the extracted routed database, the router lays every wire
+again, and a last stage changes only threshold-voltage flavors. On the ECO
+rerun of runs/eco_routed.rst (flow of commit 8948d2c) the full `signoff
+run` ended SIGNOFF OPEN with 26 checks passed: setup and hold in both modes
+at every corner, routing, DRC, LVS, IR drop, the gate-level bench and the
+rest. Two checks stay open: electrical, with 2 outputs over their
+capacitance limit (28.01 and 24.05 fF against 23.04), and clocks, with the
+clock pin slew at TT at 81.49 ps against 60 on 5 pins. The half-load power
+target is missed. Open items are in [signoff/pending](signoff/pending).
+Figures below name the run that gave them.
 
 ## Targets
 
@@ -35,26 +31,28 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup, functional mode, SS | WNS >= 0 after routing | +1.4 ps, routed and extracted, every mode and corner met; +5.2 ps by the flow after the ECO rerun | signoff full run, eco_routed first rerun, e5f6273; eco_vt log, 8948d2c |
-| Hold, SS and FF | >= 0 | +8.2 ps (FF); +11.1 ps by the flow after the ECO rerun | signoff full run, eco_routed first rerun, e5f6273 |
-| Setup and hold, shift mode | closed | met | signoff full run, eco_routed first rerun, e5f6273 |
-| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff full run, 6edddcb |
-| Idle standard-cell power | <= 15% of full load | 10.55% (1.657 of 15.712 mW at SS, extracted) | power_targets, eco_routed first rerun, e5f6273 |
-| One port idle | <= 60% of full load | 81.80% (12.852 of 15.712 mW) | power_targets, eco_routed first rerun, e5f6273 |
-| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, eco_routed first rerun, e5f6273 |
-| SRAM enables in the idle run | none | none in the idle window; the gate-level runs pass with the bench counting the enables before reset entry apart | signoff full run, eco_routed first rerun |
-| Idle port's macros in the half-load run | never enabled | never, on RTL and both netlists | signoff full run, eco_routed first rerun |
-| `core_clk` skew, SRAM clock pins included | <= 80 ps | 68.4 ps SS, 59.1 ps FF, routed and extracted | clock_targets, eco_routed first rerun, e5f6273 |
-| SLVT instances | <= 32% | 2.3% (2,207 of 95,826) | clock_targets, eco_routed first rerun, e5f6273 |
-| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VDD 1.45%, VSS 1.68% at the workload's power, against 2.4% there | signoff full run, eco_routed first rerun, e5f6273 |
-| Routed DRC and LVS | clean | first rerun: router 2 violations, GDS without the router's patches (routing, DRC and LVS fail); ECO rerun: router 0 violations, LVS passes; routing and DRC checks not finished at landing | signoff full run, eco_routed, e5f6273 and 8948d2c |
-| Placed instances | about 50,000 (estimate) | 95,826 cells with taps, routed | clock_targets, eco_routed first rerun, e5f6273 |
-| Starting utilization | 54% | 54.0% at the floorplan, 61.5% routed | place_depth24, 8c7f953; clock_targets, 6edddcb |
-| Scan shift through every chain | all 8 chains | 8 of 8, routed | scan_shift_sim, eco_routed first rerun, e5f6273 |
-| Bench and coverage | pass | bench 16 of 16 items, coverage passes | signoff full run, eco_routed first rerun |
-| Gate-level bench | pass | 24 of 24 items | signoff full run, eco_routed first rerun, c1dcde1 bench |
-| Mutants | 85% of 30 and 70% of 20 caught | pass; mutant 106 survives and is proved equal to the RTL under APB3 (`make formal_mutant106`) | signoff full run, eco_routed first rerun |
-| No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, eco_routed first rerun |
+| Setup, functional mode, SS | WNS >= 0 after routing | +5.2 ps, routed and extracted, every mode and corner met | signoff full run, eco_routed ECO rerun, 8948d2c |
+| Hold, SS and FF | >= 0 | +5.5 ps (FF) | signoff full run, eco_routed ECO rerun, 8948d2c |
+| Setup and hold, shift mode | closed | met | signoff full run, eco_routed ECO rerun, 8948d2c |
+| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff full run, eco_routed ECO rerun (RTL b2dc4ab) |
+| Idle standard-cell power | <= 15% of full load | 10.54% (1.660 of 15.751 mW at SS, extracted) | power_targets, eco_routed ECO rerun, 8948d2c |
+| One port idle | <= 60% of full load | 81.80% (12.884 of 15.751 mW) | power_targets, eco_routed ECO rerun, 8948d2c |
+| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, eco_routed ECO rerun, 8948d2c |
+| SRAM enables in the idle run | none | none in the idle window; the gate-level runs pass with the bench counting the enables before reset entry apart | signoff full run, eco_routed ECO rerun, 8948d2c |
+| Idle port's macros in the half-load run | never enabled | never, on RTL and both netlists | signoff full run, eco_routed ECO rerun, 8948d2c |
+| `core_clk` skew, SRAM clock pins included | <= 80 ps | 68.2 ps SS, 60.3 ps FF, routed and extracted | clock_targets, eco_routed ECO rerun, 8948d2c |
+| Clock pin slew at TT (sign-off clocks check) | <= 60 ps | 81.49 ps on 5 of 17,319 pins | signoff full run, eco_routed ECO rerun, 8948d2c |
+| SLVT instances | <= 32% | 2.31% (2,222 of 96,381) | clock_targets, eco_routed ECO rerun, 8948d2c |
+| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VDD 1.45%, VSS 1.68% at the workload's power, against 2.4% there | signoff full run, eco_routed ECO rerun, 8948d2c |
+| Routed DRC and LVS | clean | router 0 violations; routing, DRC (80 sampled windows) and LVS pass | signoff full run, eco_routed ECO rerun, 8948d2c |
+| Slew and capacitance | within Liberty's limits | slew met; 2 outputs over capacitance (28.01 and 24.05 fF against 23.04) | signoff full run, eco_routed ECO rerun, 8948d2c |
+| Placed instances | about 50,000 (estimate) | 96,381 cells with taps, routed | clock_targets, eco_routed ECO rerun, 8948d2c |
+| Starting utilization | 54% | 54.0% at the floorplan, 61.7% routed | place_depth24, 8c7f953; clock_targets, eco_routed ECO rerun, 8948d2c |
+| Scan shift through every chain | all 8 chains | 8 of 8, routed | scan_shift_sim, eco_routed ECO rerun, 8948d2c |
+| Bench and coverage | pass | bench 16 of 16 items, coverage passes | signoff full run, eco_routed ECO rerun, 8948d2c |
+| Gate-level bench | pass | 24 of 24 items | signoff full run, eco_routed ECO rerun, 8948d2c |
+| Mutants | 85% of 30 and 70% of 20 caught | pass; mutant 106 survives and is proved equal to the RTL under APB3 (`make formal_mutant106`) | signoff full run, eco_routed ECO rerun, 8948d2c |
+| No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, RTL b2dc4ab |
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about
 twice the plan's estimate, and 24 is the accepted depth nearest it. The

@@ -104,8 +104,14 @@ export GRT_REPAIR_HOLD = 1
 export ECO_SETUP_MARGIN = 10
 export ECO_SLEW_MARGIN_PCT = 15
 export ECO_CAP_MARGIN_PCT = 30
+# Buffer beside a driver whose changed net runs over its capacitance limit
+export ECO_CAP_BUFFER = BUFx4_ASAP7_75t_R
 export ECO_REPAIR_TNS_PERCENT = 100
 export ECO_CLOCK_PIN_SLEW_PS = 70
+# Rounds of flavor and size changes on the drivers of slow clock pins,
+# and the fewest sinks of a tree buffer that is split for them
+export ECO_CLOCK_SIZE_ROUNDS = 4
+export ECO_CLOCK_SPLIT_SINKS = 8
 # The ECO's router may run past the first route's bound, which once left
 # one violation after its sixth pass
 export ECO_ROUTE_END_ITERATION = 10

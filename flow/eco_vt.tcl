@@ -106,6 +106,44 @@ proc limit_drivers {} {
   return [list $misses [dict values $drivers]]
 }
 
+# Clock pins still over the limit on the new wires: their tree drivers take
+# the SLVT flavor, on the same layout. The limit is judged at the typical
+# corner, and ECO_CLOCK_PIN_SLEW_PS at the slow corner stands for it as in
+# the ECO. The setup and hold rounds below take up the earlier edges.
+proc slow_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_PIN_SLEW_PS)} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+for {set round 0} {$round < 2} {incr round} {
+  set slow [slow_clock_pins]
+  set faster {}
+  foreach pin $slow {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[regexp {^(.+_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> stem flavor]} {
+        dict set faster [$inst getName] [list $inst [$db findMaster ${stem}SL]]
+      }
+    }
+  }
+  dict for {name entry} $faster {
+    lassign $entry inst master
+    set protected [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $protected
+  }
+  sta::delays_invalid
+  puts "eco_vt: round $round, [llength $slow] clock pins over $::env(ECO_CLOCK_PIN_SLEW_PS) ps, [dict size $faster] drivers to SLVT"
+  if {![dict size $faster]} {
+    break
+  }
+}
+
 # Speed up the paths that the route left short, one flavor step a round.
 # The resizer's own swap-only repair had not ended after 20 minutes on
 # 433 endpoints.
@@ -252,7 +290,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "eco_vt: after the swaps"
+puts "eco_vt: after the swaps, [llength [slow_clock_pins]] clock pins over $::env(ECO_CLOCK_PIN_SLEW_PS) ps"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -208,6 +208,36 @@ Both open items have one cause each, read from the database:
   114, 63 to 75) um, and its net ran about 80 um to reach them. The ECO had
   given these pads the SLVT flavor, which was not enough.
 
+Where the power goes
+--------------------
+
+``python3 scripts/power_groups.py`` groups the per-instance power of the
+three power runs above (mW at SS, standard cells only):
+
+.. code-block:: text
+
+   group                          full load   one port idle   idle
+   cells without hierarchy           4.955        3.609        0.687
+   clock: delay pads                 2.662        2.489        0.068
+   clock: leaf buffers               2.066        1.803        0.259
+   u_issue0                          1.240        1.810        0.034
+   u_issue1                          1.198        0.030        0.030
+   clock: dummy loads                0.832        0.800        0.053
+   clock: gates                      0.824        0.701        0.092
+   clock: other tree buffers         0.588        0.517        0.099
+   u_dedup, u_btc, u_stage, ...      1.386        1.125        0.338
+   standard cells                   15.751       12.884        1.660
+
+The clock tree's cells draw 6.97 mW of the full load and 6.31 mW with one
+port idle (91%). Its delay pads, which hold the skew on the early branches, and the
+tree's dummy loads draw 3.49 mW at full load and 3.29 mW with one port
+idle, so they barely scale with load. The idle port's own cells fall to
+almost nothing (u_issue1 1.198 to 0.030 mW), but the busy port's rise by
+as much (u_issue0 1.240 to 1.810 mW): in the full-load window each port is
+clocked for under half of the time. Cutting the same power from both runs
+lowers the ratio only slowly: meeting 60% this way would take 8.6 mW out
+of both, more than the whole tree.
+
 What it shows
 -------------
 

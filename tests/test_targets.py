@@ -130,3 +130,48 @@ def test_clock_fails_on_a_free_running_late_flip_flop(tmp_path):
     assert "FAIL  gated_flop_pct 50.00" in result.stdout
     assert "FAIL  clock_skew_slow_ps" in result.stdout
     assert "latest sink u_right.q/CLK" in result.stdout
+
+
+# Per-instance power tables as the sign-off power check writes them
+def write_instances(folder, run, rows, header="instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"):
+    table = folder / run / "power" / "instances.tsv"
+    table.parent.mkdir(parents=True, exist_ok=True)
+    table.write_text(header + "\n" + "".join(f"{name}\t{cell}\t0\t0\t0\t{watts}\n" for name, cell, watts in rows))
+
+
+def power_groups(folder, *runs):
+    command = [sys.executable, str(PROJECT / "scripts" / "power_groups.py"), "--power", str(folder), *runs]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_power_groups_sums_by_group(tmp_path):
+    write_instances(tmp_path, "workload", [
+        ("clock_pad_0_1", "BUFx4_ASAP7_75t_SL", 2e-3),
+        ("clkload3", "INVx2_ASAP7_75t_R", 1e-3),
+        ("u_issue0.gate\\[1\\]", "ICGx1_ASAP7_75t_L", 5e-4),
+        ("u_issue1.word\\[3\\]$_DFF_P_", "DFFHQNx1_ASAP7_75t_R", 2.5e-4),
+        ("u_issue1.word\\[4\\]$_DFF_P_", "DFFHQNx1_ASAP7_75t_R", 2.5e-4),
+        ("u_btc.u_even.g_256x128.u_mem", "fakeram_256x128", 4e-3),
+    ])
+    result = power_groups(tmp_path, "workload")
+    print(result.stdout, result.stderr)
+    assert result.returncode == 0
+    lines = {line[:44].strip(): line[44:].split() for line in result.stdout.splitlines()}
+    assert lines["clock: delay pads"] == ["2.000"]
+    assert lines["clock: dummy loads"] == ["1.000"]
+    assert lines["clock: gates"] == ["0.500"]
+    assert lines["u_issue1"] == ["0.500"]
+    assert lines["standard cells"] == ["4.000"]
+
+
+def test_power_groups_fails_without_a_table(tmp_path):
+    result = power_groups(tmp_path, "workload")
+    assert result.returncode != 0
+    assert "no table" in result.stderr
+
+
+def test_power_groups_fails_on_a_table_without_its_columns(tmp_path):
+    write_instances(tmp_path, "workload", [("a", "INVx1_ASAP7_75t_R", 1e-3)], header="instance\tcell\tpower")
+    result = power_groups(tmp_path, "workload")
+    assert result.returncode != 0
+    assert "lacks the columns" in result.stderr

@@ -90,8 +90,8 @@ proc slow_clock_drivers {} {
 # drove 20 flip-flops over 30 to 40 um, one of them with a flip-flop 30 um
 # from the rest, and their clock pins stayed at 72 to 98 ps at the slow
 # corner even at BUFx8. A buffer over the limit with enough sinks is
-# therefore split in two groups by location (two-means, from the two sinks
-# furthest apart), and a clone on the same input takes the group whose
+# therefore split in two groups by location (two-means, seeded with two
+# sinks far apart), and a clone on the same input takes the group whose
 # center lies further from the buffer.
 proc split_clock_buffer {inst} {
   set block [ord::get_db_block]
@@ -313,30 +313,18 @@ global_route -end_incremental -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $reports/eco_congestion.rpt
 
 # The repair above timed the nets that it made without their wires, and the
-# incremental global route took some of them round congested regions: in
-# the ECO rerun of runs/eco_routed.rst, a 27 um connection from an AOI21x1
-# to a repair buffer ran about 130 um over M4 to M7 and reached 28.0 fF
-# against 23.04. So the nets of new and changed cells are checked on the
-# global route's parasitics, with the layers' capacitance raised by the
-# capacitance margin, and each driver over its limit gets a buffer beside
-# it that takes the whole net. (repair_design on these parasitics stopped
-# at RSZ-0074 on a net whose pins share one tile.)
-proc changed_nets {before} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_signature $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set nets [string map {\\ {}} [$net getName]] 1
-      }
-    }
-  }
-  return $nets
-}
+# incremental global route took some of them round congested tiles: in the
+# ECO rerun of runs/eco_routed.rst, a 27 um connection from an AOI21x1 to a
+# repair buffer ran about 130 um over M4 to M7 and reached 28.0 fF against
+# 23.04. Every net is also routed anew, and in the run of runs/eco_split.rst
+# an OAI21x1 driving two gates 68 um away, untouched by the repair, went
+# from 193 ps before the ECO to 329 ps against the 320 ps slew limit on its
+# new route. So every net is checked on the global route's parasitics,
+# with the layers' capacitance raised by the capacitance margin, and the
+# driver of each net with a pin over its slew or capacitance limit gets a
+# buffer beside it that takes the whole net. (repair_design on these
+# parasitics stopped at RSZ-0074: it found the global route of a net to one
+# of its six pins only.)
 set scale [expr {1.0 / (1.0 - $::env(ECO_CAP_MARGIN_PCT) / 100.0)}]
 set rc_file [open $::env(SET_RC_TCL)]
 foreach line [split [read $rc_file] "\n"] {
@@ -347,29 +335,36 @@ foreach line [split [read $rc_file] "\n"] {
 close $rc_file
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_grt_drv.rpt
-set changed [changed_nets $before]
 set over {}
+set kept {}
 set rpt [open $reports/eco_grt_drv.rpt]
-set section ""
 foreach line [split [read $rpt] "\n"] {
-  if {[regexp {^max (slew|capacitance)} $line -> section]} {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> cell port]} {
     continue
   }
-  if {$section eq "capacitance" && [regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> cell port]} {
-    set pin [get_pins $cell/$port]
-    if {[get_property $pin direction] ne "output"} {
+  set pin [get_pins -quiet $cell/$port]
+  if {$pin eq ""} {
+    error "eco: no pin $cell/$port of the report"
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set driver_cell [get_full_name [get_cells -of_objects $driver]]
+    set inst [$block findInst $driver_cell]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $driver_cell]]
+    }
+    # A strong buffer already drives the net, or the net is the tree's
+    if {[regexp {^BUFx([4-9]|1[0-9]|24)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      dict set kept [get_full_name $net] 1
       continue
     }
-    set net [get_nets -of_objects $pin]
-    if {[dict exists $changed [string map {\\ {}} [get_full_name $net]]]} {
-      dict set over [get_full_name $net] $cell
-    }
+    dict set over [get_full_name $net] $inst
   }
 }
 close $rpt
 source $::env(SET_RC_TCL)
 estimate_parasitics -placement
-puts "eco: [dict size $changed] nets of new and changed cells, [dict size $over] of them over the capacitance limit on the global route's parasitics with $::env(ECO_CAP_MARGIN_PCT)% margin"
+puts "eco: [dict size $over] nets over their slew or capacitance limit on the global route's parasitics with $::env(ECO_CAP_MARGIN_PCT)% margin, [dict size $kept] more with a strong or protected driver"
 
 if {[dict size $over]} {
   set before {}
@@ -378,17 +373,13 @@ if {[dict size $over]} {
   }
   global_route -start_incremental
   set count 0
-  dict for {net cell} $over {
-    set inst [$block findInst $cell]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $cell]]
-    }
+  dict for {net inst} $over {
     incr count
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $::env(ECO_CAP_BUFFER) -net [get_nets $net] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_cap_buf_$count -net_name eco_cap_net_$count
-    puts "eco: $cell drives $net through eco_cap_buf_$count"
+    puts "eco: [$inst getName] drives $net through eco_cap_buf_$count"
   }
   legalize_changed $before
   global_route -end_incremental -congestion_iterations 10 -allow_congestion \

@@ -9,7 +9,7 @@ clocks are ideal, so hold is an estimate. The DRC column gives the detailed
 router's own count; :doc:`tree_leaf_gates` is the first run whose routed
 database went through the full sign-off run. ``runs/signoff.csv`` keeps
 the figures of the latest full sign-off run, that of
-the ECO rerun of :doc:`eco_routed`.
+the first run of :doc:`eco_split`.
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +228,19 @@ the ECO rerun of :doc:`eco_routed`.
      - 0 after the ECO route's sixth pass
      - 14,177 (with taps)
 
+   * - :doc:`eco_split`
+     - cd927d4
+     - ECO with split clock pads and buffered changed nets, full sign-off
+       run (26 passed; electrical open on 2 slew pins)
+     - +2.3 (extracted)
+     - 0
+     - +7.4 (FF)
+     - 0 at global route
+     - 0 after the ECO route's seventh pass
+     - 14,177 (with taps)
+
 The layout picture, ``kvpf_layout.png``, is of the final routed database
-of the ECO rerun of :doc:`eco_routed`, made by ``make layout_image
+of the first run of :doc:`eco_split`, made by ``make layout_image
 LAYOUT_DB=build/kvpf/final/kvpf.odb``, with the
 cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
 purple, block table red, intake yellow, other logic grey, macros black.

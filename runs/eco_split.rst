@@ -104,3 +104,62 @@ ps at TT without moving the skew, and the check on the global route's
 parasitics catches the detoured nets before the router lays them. The
 check has to cover every net, since the ECO routes every net anew; the
 flow now does (commit 8489142), and its run follows.
+
+Second run: every net checked
+-----------------------------
+
+The same stages with the ECO of commit 8489142, on the same routed
+database. The repair up to the global route is the first run's, to the
+cell (the clock pads, 732 repair and 357 hold buffers). The check on the
+global route's parasitics then found 14 nets over a limit, among them the
+OAI21x1 net above and the five of the first run, and put a BUFx4 beside
+each driver; no net was left to a strong or protected driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - ECO route (13 threads)
+     - 37,625, 6,191, 4,601, 93, 17, 14, 14 and 0 violations, 59 minutes,
+       36.6 GB
+   * - After the ECO route: WNS / TNS / hold
+     - -43.8 ps / -0.94 ns / +13.0 ps; no slew or capacitance miss
+   * - Flavor swaps
+     - 0 clock pins over 70 ps at SS; 3,001 XOR and XNOR cells to LVT; 559
+       cells faster for setup; 64,579 cells one flavor slower; WNS +2.09
+       ps, hold +10.7 ps by the flow's extraction
+
+
+``signoff run signoff/kvpf.toml -j 8 --record`` on its final database
+passed 27 checks, electrical among them, and failed only on the pending
+row of electrical, which had nothing left to hold and was removed:
+
+.. code-block:: text
+
+   PASS  electrical  slew at SS: worst _113844_/A 319.4 ps against 320;
+                     capacitance: worst _102842_/Y 18.39 fF against 23.04
+   PASS  clocks      clock pin slew at TT 51.40 ps on its worst pin (limit
+                     60), port skew 34.1 ps at SS
+   PASS  slack       setup func SS +2.7 ps, hold +4.6 ps at FF, every mode
+                     and corner met
+   PASS  routing     0 router violations, no open, no short
+   PASS  drc, lvs, ir (VDD 1.45%, VSS 1.68%), gatesim (24 of 24), rtl,
+                     equiv, bench, coverage, mutants and the rest
+
+Power at SS on the workload run is 49.91 mW, 7.53 mW of it the clock.
+``make clock_targets``: 96.5% gated flip-flops, 2.35% SLVT (2,266 of
+96,391 cells), utilization 61.7%, ``core_clk`` skew 63.2 ps at SS and
+60.9 ps at FF. ``make power_targets``: 15.810 mW of standard-cell power at
+full load, 1.674 mW idle (10.59%, met) and 12.942 mW with one port idle
+(81.86%, target 60%). ``make scan_shift_sim`` shifts through all 8 chains
+and ``make check_views`` passed.
+
+With the row removed, ``signoff run signoff/kvpf.toml -j 12 --record`` on
+the same database, from the checkout of that change, ended **SIGNOFF
+PASS** with 28 checks passed (frozen, antenna, rebuilt, levels, faults and
+record not applicable) and the same figures.
+
+The worst slew is 0.6 ps inside its limit: the margins hold, but thinly.
+Sign-off does not judge the project's own power targets, and the
+half-load one is still missed, as signoff/pending says.

@@ -9,7 +9,7 @@ clocks are ideal, so hold is an estimate. The DRC column gives the detailed
 router's own count; :doc:`tree_leaf_gates` is the first run whose routed
 database went through the full sign-off run. ``runs/signoff.csv`` keeps
 the figures of the latest full sign-off run, that of
-the first run of :doc:`eco_split`.
+the second run of :doc:`eco_split`, which ended SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -239,8 +239,19 @@ the first run of :doc:`eco_split`.
      - 0 after the ECO route's seventh pass
      - 14,177 (with taps)
 
+   * - :doc:`eco_split`
+     - 8489142
+     - ECO buffering every net over a limit on global-route parasitics,
+       full sign-off run: SIGNOFF PASS
+     - +2.7 (extracted)
+     - 0
+     - +4.6 (FF)
+     - 0 at global route
+     - 0 after the ECO route's eighth pass
+     - 14,178 (with taps)
+
 The layout picture, ``kvpf_layout.png``, is of the final routed database
-of the first run of :doc:`eco_split`, made by ``make layout_image
+of the second run of :doc:`eco_split`, made by ``make layout_image
 LAYOUT_DB=build/kvpf/final/kvpf.odb``, with the
 cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
 purple, block table red, intake yellow, other logic grey, macros black.

@@ -10,18 +10,18 @@ is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ![Routed layout, cells coloured by unit](runs/kvpf_layout.png)
 
-The design is **not signed off**. The repair after routing works: the ECO
-stage repairs the extracted routed database, splits slow clock pads,
-buffers nets that the new global route sends round congested tiles, the
-router lays every wire again, and a last stage changes only
-threshold-voltage flavors. On the first run of runs/eco_split.rst (flow of
-commit cd927d4) the full `signoff run` passed 26 checks, among them setup
-and hold in both modes at every corner, clocks, routing, DRC, LVS, IR drop
-and the gate-level bench. Electrical stayed open on 2 pins at 329.4 ps
-against the 320 ps slew limit at SS, and the run failed on a pending row
-that had nothing left to hold, since removed. The ECO of commit 8489142
-addresses those two pins; its run was under way at landing. The half-load
-power target is missed. Open items are in
+The full `signoff run` on the final database of the second run of
+runs/eco_split.rst (flow of commit 8489142) ended **SIGNOFF PASS**, with
+28 checks passed: setup and hold in both modes at every corner, slew and
+capacitance, clocks, routing, DRC, LVS, IR drop, the gate-level bench and
+the rest. The ECO stage repairs the extracted routed database, splits slow
+clock pads, buffers every net that its new global route takes over a slew
+or capacitance limit, the router lays every wire again, and a last stage
+changes only threshold-voltage flavors.
+
+Sign-off does not judge the project's power targets, and one of them is
+**missed**: with one port idle the standard cells draw 81.86% of full-load
+power, against 60%. A surviving mutant is listed too. Both are in
 [signoff/pending](signoff/pending). Figures below name the run that gave
 them.
 
@@ -34,27 +34,27 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup, functional mode, SS | WNS >= 0 after routing | +2.3 ps, routed and extracted, every mode and corner met | signoff full run, eco_split first run, cd927d4 |
-| Hold, SS and FF | >= 0 | +7.4 ps (FF) | signoff full run, eco_split first run, cd927d4 |
-| Setup and hold, shift mode | closed | met | signoff full run, eco_split first run, cd927d4 |
-| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff full run, eco_split first run (RTL b2dc4ab) |
-| Idle standard-cell power | <= 15% of full load | 10.59% (1.674 of 15.809 mW at SS, extracted) | power_targets, eco_split first run, cd927d4 |
-| One port idle | <= 60% of full load | 81.86% (12.941 of 15.809 mW) | power_targets, eco_split first run, cd927d4 |
-| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, eco_split first run, cd927d4 |
-| SRAM enables in the idle run | none | none in the idle window; the gate-level runs pass with the bench counting the enables before reset entry apart | signoff full run, eco_split first run, cd927d4 |
-| Idle port's macros in the half-load run | never enabled | never, on RTL and both netlists | signoff full run, eco_split first run, cd927d4 |
-| `core_clk` skew, SRAM clock pins included | <= 80 ps | 65.0 ps SS, 59.9 ps FF, routed and extracted | clock_targets, eco_split first run, cd927d4 |
-| Clock pin slew at TT (sign-off clocks check) | <= 60 ps | 50.76 ps on the worst of 17,319 pins | signoff full run, eco_split first run, cd927d4 |
-| SLVT instances | <= 32% | 2.37% (2,284 of 96,382) | clock_targets, eco_split first run, cd927d4 |
-| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VDD 1.45%, VSS 1.68% at the workload's power, against 2.4% there | signoff full run, eco_split first run, cd927d4 |
-| Routed DRC and LVS | clean | router 0 violations; routing, DRC (80 sampled windows) and LVS pass | signoff full run, eco_split first run, cd927d4 |
-| Slew and capacitance | within Liberty's limits | capacitance met (worst 17.42 fF against 23.04); slew 329.4 ps on 2 pins against 320 at SS | signoff full run, eco_split first run, cd927d4 |
-| Placed instances | about 50,000 (estimate) | 96,382 cells with taps, routed | clock_targets, eco_split first run, cd927d4 |
-| Starting utilization | 54% | 54.0% at the floorplan, 61.7% routed | place_depth24, 8c7f953; clock_targets, eco_split first run, cd927d4 |
-| Scan shift through every chain | all 8 chains | 8 of 8, routed | scan_shift_sim, eco_split first run, cd927d4 |
-| Bench and coverage | pass | bench 16 of 16 items, coverage passes | signoff full run, eco_split first run, cd927d4 |
-| Gate-level bench | pass | 24 of 24 items | signoff full run, eco_split first run, cd927d4 |
-| Mutants | 85% of 30 and 70% of 20 caught | pass; mutant 106 survives and is proved equal to the RTL under APB3 (`make formal_mutant106`) | signoff full run, eco_split first run, cd927d4 |
+| Setup, functional mode, SS | WNS >= 0 after routing | +2.7 ps, routed and extracted, every mode and corner met | signoff full run, eco_split second run, 8489142 |
+| Hold, SS and FF | >= 0 | +4.6 ps (FF) | signoff full run, eco_split second run, 8489142 |
+| Setup and hold, shift mode | closed | met | signoff full run, eco_split second run, 8489142 |
+| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff full run, eco_split second run (RTL b2dc4ab) |
+| Idle standard-cell power | <= 15% of full load | 10.59% (1.674 of 15.810 mW at SS, extracted) | power_targets, eco_split second run, 8489142 |
+| One port idle | <= 60% of full load | **missed**: 81.86% (12.942 of 15.810 mW) | power_targets, eco_split second run, 8489142 |
+| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, eco_split second run, 8489142 |
+| SRAM enables in the idle run | none | none in the idle window; the gate-level runs pass with the bench counting the enables before reset entry apart | signoff full run, eco_split second run, 8489142 |
+| Idle port's macros in the half-load run | never enabled | never, on RTL and both netlists | signoff full run, eco_split second run, 8489142 |
+| `core_clk` skew, SRAM clock pins included | <= 80 ps | 63.2 ps SS, 60.9 ps FF, routed and extracted | clock_targets, eco_split second run, 8489142 |
+| Clock pin slew at TT (sign-off clocks check) | <= 60 ps | 51.40 ps on the worst of 17,319 pins | signoff full run, eco_split second run, 8489142 |
+| SLVT instances | <= 32% | 2.35% (2,266 of 96,391) | clock_targets, eco_split second run, 8489142 |
+| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VDD 1.45%, VSS 1.68% at the workload's power, against 2.4% there | signoff full run, eco_split second run, 8489142 |
+| Routed DRC and LVS | clean | router 0 violations; routing, DRC (80 sampled windows) and LVS pass | signoff full run, eco_split second run, 8489142 |
+| Slew and capacitance | within Liberty's limits | met; worst slew 319.4 ps against 320 at SS, worst load 18.39 fF against 23.04 | signoff full run, eco_split second run, 8489142 |
+| Placed instances | about 50,000 (estimate) | 96,391 cells with taps, routed | clock_targets, eco_split second run, 8489142 |
+| Starting utilization | 54% | 54.0% at the floorplan, 61.7% routed | place_depth24, 8c7f953; clock_targets, eco_split second run, 8489142 |
+| Scan shift through every chain | all 8 chains | 8 of 8, routed | scan_shift_sim, eco_split second run, 8489142 |
+| Bench and coverage | pass | bench 16 of 16 items, coverage passes | signoff full run, eco_split second run, 8489142 |
+| Gate-level bench | pass | 24 of 24 items | signoff full run, eco_split second run, 8489142 |
+| Mutants | 85% of 30 and 70% of 20 caught | pass; mutant 106 survives and is proved equal to the RTL under APB3 (`make formal_mutant106`) | signoff full run, eco_split second run, 8489142 |
 | No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, RTL b2dc4ab |
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about

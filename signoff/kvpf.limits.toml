@@ -95,3 +95,9 @@ top_supply_layer = "M9"
 figure = "step_drain_slack_cycles"
 value = "0.6 * bench_step_pages + 300 - bench_step_cycles"
 min = 0
+
+# Outline at RTL freeze: 54% starting utilization gives a die of
+# 245.376 x 153.360 um (37,631 um2); one placement row is left for a late change
+[[goal]]
+figure = "die_area_um2"
+max = 37700

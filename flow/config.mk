@@ -104,6 +104,9 @@ export GRT_REPAIR_HOLD = 1
 export ECO_SETUP_MARGIN = 10
 export ECO_SLEW_MARGIN_PCT = 15
 export ECO_CAP_MARGIN_PCT = 30
+# Slew bound of the last checks and swaps: 300 ps is 6% inside the
+# Liberty's 320 ps, for a signed-off margin of 5% and 1% for the new route
+export ECO_SLEW_TARGET_PS = 300
 # Buffer beside a driver whose changed net runs over its capacitance limit
 export ECO_CAP_BUFFER = BUFx4_ASAP7_75t_R
 export ECO_REPAIR_TNS_PERCENT = 100

@@ -324,7 +324,8 @@ global_route -end_incremental -congestion_iterations 10 -allow_congestion \
 # driver of each net with a pin over its slew or capacitance limit gets a
 # buffer beside it that takes the whole net. (repair_design on these
 # parasitics stopped at RSZ-0074: it found the global route of a net to one
-# of its six pins only.)
+# of its six pins only.) Slew is judged against ECO_SLEW_TARGET_PS rather
+# than the Liberty limit, so that the signed-off wires keep a margin.
 set scale [expr {1.0 / (1.0 - $::env(ECO_CAP_MARGIN_PCT) / 100.0)}]
 set rc_file [open $::env(SET_RC_TCL)]
 foreach line [split [read $rc_file] "\n"] {
@@ -334,6 +335,7 @@ foreach line [split [read $rc_file] "\n"] {
 }
 close $rc_file
 estimate_parasitics -global_routing
+set_max_transition $::env(ECO_SLEW_TARGET_PS) [current_design]
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_grt_drv.rpt
 set over {}
 set kept {}

@@ -31,6 +31,10 @@ foreach inst [$block getInsts] {
 }
 puts "eco_vt: [protect_clock_trees] clock tree cells marked do-not-touch"
 
+# Hold every slew inside ECO_SLEW_TARGET_PS, below the Liberty limit, so
+# that the swaps below keep the signed-off margin
+set_max_transition $::env(ECO_SLEW_TARGET_PS) [current_design]
+
 # Cells that may change flavor. Clock tree cells and clock gates keep
 # theirs, since their delay is insertion delay. The slow RVT view of the
 # XOR and XNOR cells lacks the B to Y arcs, so they never become RVT.
@@ -291,6 +295,7 @@ foreach inst [$block getInsts] {
 }
 
 puts "eco_vt: after the swaps, [llength [slow_clock_pins]] clock pins over $::env(ECO_CLOCK_PIN_SLEW_PS) ps"
+puts "eco_vt: after the swaps, [lindex [limit_drivers] 0] pins over $::env(ECO_SLEW_TARGET_PS) ps of slew or their capacitance limit"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

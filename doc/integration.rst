@@ -1,56 +1,293 @@
 Integration notes
 =================
 
-KVPF is delivered as a hardened block with its GDS, a LEF abstract, Liberty
-timing views at the slow and fast corners, the final netlist, its parasitics
-and the constraints of both modes. This page tells you what the chip around
-it must provide. The ports and registers are specified in :doc:`interface`.
+KVPF is one flat hardened block in ASAP7, 245.376 x 153.360 um, that runs at
+1.0 GHz with 14 SRAM macros. The chip carries eight copies, one beside each
+HBM3E stack. This page tells you what the chip around a copy must provide
+and what you can rely on. The ports and registers are specified in
+:doc:`interface`.
+
+Hand-off views
+--------------
+
+Every view is built from the final database ``build/kvpf/final/kvpf.odb``,
+which ``make finish`` writes from the last ECO stage. ``make gds`` and
+``make views`` build any stage that is missing, from synthesis on, and write
+the views under ``build/kvpf/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 24 12
+
+   * - File
+     - Contents
+     - Built by
+     - Command
+   * - ``final/kvpf.gds``
+     - Layout with the one top cell ``kvpf``, merged with the kit's standard
+       cells (the 7.5-track L, R and SL libraries). The three macro masters
+       are empty cells, because the kit has only abstracts for its SRAMs.
+     - ``flow/final_def.tcl`` writes the DEF, and the stock flow's KLayout
+       merge streams it
+     - ``make gds``
+   * - ``views/kvpf.lef``
+     - Abstract of class BLOCK, size 245.376 by 153.360 um. Signal pins on
+       the edges, ``VDD`` and ``VSS`` as the M9 straps, and one obstruction
+       over each layer that the block uses.
+     - ``write_abstract_lef -bloat_occupied_layers`` in
+       ``flow/views_extract.tcl``
+     - ``make views``
+   * - ``views/kvpf_ss.lib``
+     - Timing model ``kvpf_ss`` at SS, 0.63 V, 100 C.
+     - ``write_timing_model`` in ``flow/views_timing.tcl``
+     - ``make views``
+   * - ``views/kvpf_ff.lib``
+     - Timing model ``kvpf_ff`` at FF, 0.77 V, 0 C.
+     - As for SS, in a session of its own
+     - ``make views``
+   * - ``views/kvpf.v``
+     - Final netlist, without taps, fillers and decaps.
+     - ``write_verilog`` in ``flow/views_extract.tcl``
+     - ``make views``
+   * - ``views/kvpf.spef``
+     - Parasitics of every routed net. The kit has one set of extraction
+       rules, so this file serves both models.
+     - ``extract_parasitics`` in ``flow/views_extract.tcl``
+     - ``make views``
+   * - ``views/kvpf.sdc``
+     - Functional constraints with propagated clocks. Each port delay refers
+       to a register clock pin at the mean arrival of its clock.
+     - ``constraints/kvpf_func.sdc`` read on the final database and written
+       with ``write_sdc``
+     - ``make views``
+   * - ``constraints/kvpf_shift.sdc``
+     - Scan shift constraints. No view is written for this mode. The file
+       takes its port reference from the ``signoff`` command's SDC
+       procedures.
+     - Source file
+     - none
+
+The timing models are written from the functional constraints with the
+SPEF, without the input drivers of the constraints, because your own
+drivers add their delay. ``make check_views`` compares every view with the
+RTL's ports and with the layout, and ``make check_views_self_test`` shows
+that it refuses broken copies. It passed on the views of the sign-off run
+below.
+
+The kit's SRAMs have one typical view, which serves both corners with a
+derate of 10% (5% on every other cell). These figures therefore rest on
+that view and are estimates:
+
+- the slack of paths to and from the macros, and the clock arrival at
+  their clock pins, which sets the latest insertion delay in the models,
+- every power figure and the drop, because each macro counts at the
+  specification's power (2.0 mW for a 128x64, 2.5 mW for a 256x64 and
+  4.0 mW for a 256x128, 34 mW in all) whatever its activity.
+
+The power figures also leave out glitch power, since the activity comes
+from a simulation without cell delays. The macros are empty cells in the
+GDS, so DRC and LVS do not look inside them. Once real memories with the
+same abstracts are merged in, timing, power and the drop must be run again.
 
 Neighbours
 ----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 65
+   :widths: 15 10 38 37
 
    * - Neighbour
      - Edge
      - What it must do
+     - What the testbench does
    * - Batch sequencer
      - north, west half
      - Send one beat per sequence in deadline order and end each step with
        ``seq_tlast``. Keep the deadlines of the beats that can be in flight
        together within the 24-bit range without wrapping.
+     - Offers beats in any cycle, also during a core reset, and holds each
+       beat until it is taken.
    * - Page allocator
      - north, east half
-     - End the writes meant for each step with an ``alloc_tlast`` beat. After a
-       core reset or a BIST run, resend every entry that the next step will
-       read, then an ``alloc_tlast`` beat. When a page's share count rises
-       above 1, rewrite every entry that names the page before that step's
-       ``alloc_tlast``.
+     - End the writes meant for each step with an ``alloc_tlast`` beat.
+       After a core reset or a BIST run, resend every entry that the next
+       step will read, then an ``alloc_tlast`` beat. When a page's share
+       count rises above 1, rewrite every entry that names the page before
+       that step's ``alloc_tlast``.
+     - Ends each step's writes with a beat that carries only
+       ``alloc_tlast`` (bit 63 low). Sends the next step's whole table
+       again after every core reset and BIST run. Rewrites all three
+       entries of a page that becomes shared, with a count of 3, in the
+       step that first shares it. Entries left with a count of 1 fetch the
+       page once per reference, and the testbench checks that too.
    * - Controller halves
      - south
-     - Return one ``credit`` pulse for each queue entry after reset and one for
-       each descriptor taken. Keep the issue queues in reset whenever
-       ``core_rst_n`` is low, and send no credit before the eighth
-       ``core_clk`` edge after it rises.
+     - Keep the issue queue in reset whenever ``core_rst_n`` is low. After
+       it rises, send no credit before the eighth rising edge of
+       ``core_clk``, then one credit for each queue entry and one for each
+       descriptor taken. Never return more credits than the queue has
+       entries (at most 255).
+     - Empties its queue and holds ``issN_credit`` low while
+       ``core_rst_n`` is low. Raises the first credit after the seventh
+       edge, so the block samples it first at the eighth, and sends one a
+       cycle until it has sent one for each of its 8, 32 or 64 entries. Then
+       returns one for each descriptor that it drains, one every 1 to 4
+       cycles, or withholds them. Descriptors that it holds at a core reset
+       (0 to 8) are dropped, and their credits come back after the reset.
    * - Control processor
      - west
-     - Program the registers, then write CTRL.COMMIT. Commit again after an
-       APB reset before relying on new values.
+     - Program the registers, then write CTRL.COMMIT. STATUS.SEND_BUSY falls
+       once the core has taken the set. After an APB reset, write the set
+       and commit again, because the reset returns the registers to their
+       reset values and cancels a commit that the core has not taken. Keep
+       the APB3 rules, because a transfer abandoned after its setup phase
+       decides the outcome of the next one (:doc:`interface`, Registers).
+     - Polls STATUS.SEND_BUSY after each commit. After an APB reset in
+       mid-step it reads ID in the first cycle, finds the reset values,
+       writes a new set, checks that the core keeps its running set until
+       the next commit, and commits. It checks that a commit still waiting
+       when an APB reset arrives is never applied, and accepts either
+       outcome for a commit written just before the reset.
 
-Clocks and resets
------------------
+A core reset alone needs no commit, because the core fetches the current
+register set itself after the reset.
 
-``core_clk`` and ``pclk`` enter on the west edge and are unrelated. Drive each
-reset low for at least 50 ns. The block synchronizes both resets itself, so
-they can be released in any order and at any time. In scan shift both clocks
-run at 100 MHz from the tester, in phase, with ``scan_en`` high.
+Resets
+------
 
-The root clock gates of the block keep its clock tree quiet between steps,
-so the block draws mostly leakage when no step is in flight. The enable of
-a port's gate includes its registered credit input, so a credit wakes an idle
-port without any action from you.
+Each reset is asserted asynchronously and released through a synchronizer
+in the block, so you can release the two in any order and at any time.
+Drive each reset low for at least 50 ns, which is five ``pclk`` cycles.
+The testbench holds every reset for the following times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Length
+     - Where
+   * - 50 ns
+     - Each reset alone, in mid-step and in idle, and both together, the APB
+       reset starting or ending up to 7.7 ns after the core reset. The
+       ``reset_sweep`` run starts them at 1.5 ns steps over the 60 ns after
+       a commit, 120 resets in all.
+   * - 50 to 210 ns
+     - Core resets with 0 to 8 descriptors held by the controller, 20 ns
+       longer for each (``credits`` run).
+   * - 100 ns
+     - A core reset before the ``half`` run's window. At start-up both
+       resets are low together, ``presetn`` for 100 ns and ``core_rst_n``
+       for 107.3 ns.
+   * - 1,000 and 2,000 ns
+     - A core reset during allocator beats (``reset_core`` run) and one in
+       the ``apb`` run, with counter reads while each is held.
+
+The APB access in the first cycle after an APB reset completes, with wait
+states while the APB logic is still in reset.
+
+Clocks
+------
+
+``core_clk`` is the clock of the copy's memory controller, 1.0 GHz, one
+eighth of the HBM3E pin rate of 8.0 Gb/s. ``pclk`` is the control
+processor's APB clock, 100 MHz and unrelated to ``core_clk``. Both enter on
+the west edge. In scan shift both run at 100 MHz from the tester, in phase
+at the block's pins, with ``scan_en`` high. The constraints assume a 50%
+duty cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Derate
+   * - ``core_clk``
+     - 1 ns, 10 ns in shift
+     - 30 ps
+     - 8 ps
+     - 5%, macros 10%
+   * - ``pclk``
+     - 10 ns
+     - 300 ps
+     - 8 ps
+     - 5%, macros 10%
+
+The block was closed with these figures. Your clock's jitter must fit in
+the uncertainty.
+
+The arrivals below count from the block's clock pin. They come from the
+latest full sign-off run, the second run in the run record *Split clock
+pads and buffered long nets in the ECO* (flow of commit 8489142), which
+ended SIGNOFF PASS. The port-register figures come from the ``signoff``
+port-skew items, and the range over every register and SRAM clock pin from
+``make clock_targets``. Both take each pin midway between its early and late
+arrival, with the constraints' BUFx4 driving the clock pin.
+The Liberty models carry the earliest and latest arrival without that
+driver and without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 16 16 24 24
+
+   * - Clock
+     - Corner
+     - Port registers, mean (ps)
+     - Farthest port register from the mean (ps)
+     - Registers and SRAM clock pins (ps)
+     - Liberty clock tree path, min to max (ps)
+   * - ``core_clk``
+     - SS
+     - 427.6
+     - 34.1
+     - 400.2 to 463.3
+     - 372.7 to 445.3
+   * - ``core_clk``
+     - TT
+     - 323.5
+     - 28.5
+     - not measured
+     - no model
+   * - ``core_clk``
+     - FF
+     - 265.5
+     - 26.6
+     - 242.5 to 303.4
+     - 230.7 to 298.6
+   * - ``pclk``
+     - SS
+     - 130.7
+     - 35.1
+     - not measured
+     - 65.8 to 107.9
+   * - ``pclk``
+     - TT
+     - 94.8
+     - 25.7
+     - not measured
+     - no model
+   * - ``pclk``
+     - FF
+     - 75.2
+     - 20.3
+     - not measured
+     - 44.5 to 69.5
+
+The spread of the fifth column is the skew of ``core_clk`` inside the
+block, which is within the specification's 80 ps, so your tree treats the
+block's clock pin as one sink.
+
+Balance that sink against the mean at the port registers. The port budgets
+below count from that mean, so a neighbour's interface registers must see
+their edge when the block's port registers do. Your tree therefore reaches
+the block's clock pin earlier than the neighbours' registers by the mean of
+the table, at each corner, and any difference comes out of the neighbour's
+side of the budget. Inputs and outputs also have a minimum delay of 0 from
+the same mean, so each neighbour must meet hold across the boundary with its
+own clock arrival and path. The sequencer's and
+allocator's interfaces of a copy must run on that copy's ``core_clk``.
 
 Timing at the boundary
 ----------------------
@@ -74,15 +311,159 @@ Timing at the boundary
    * - ``apb_*``
      - 5 ns each way
      - Read data is registered in the setup phase.
+   * - ``scan_*``
+     - 400 ps, 4 ns in shift
+     - ``scan_in[0]`` is timed against ``pclk``, the others against
+       ``core_clk``.
 
-The budgets count from the mean clock arrival at the block's port registers.
 Every output is driven from a flip-flop and no input reaches an output
-through logic.
+through logic. The block was closed with a BUFx4_ASAP7_75t_R driving every
+input and 10 fF on every output.
 
 Power
 -----
 
-The grid uses M1 and M2 rails and straps on M5 to M9. The block expects
-50 um bumps over it on M9, each rail's bumps on a 50 um grid with VSS offset
-from VDD by half a pitch in both directions. The sign-off drop figure counts
-the 14 macros at their stated power, 34 mW in all.
+The table gives the power at SS, 0.63 V and 100 C, with extracted
+parasitics, from ``make power_targets`` on the sign-off run's database.
+Each row is the ``signoff`` power run of one testbench run over its window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 14 16 18
+
+   * - Load
+     - Window
+     - Standard cells, clock tree included (mW)
+     - Of it, clock tree (mW)
+     - Macros, estimate (mW)
+     - Total, estimate (mW)
+   * - Full
+     - ``workload``, 241 to 22,350 ns
+     - 15.810
+     - 7.535
+     - 34.098
+     - 49.907
+   * - Half (port 1 idle)
+     - ``half``, 16,333 to 25,866 ns
+     - 12.942 (81.86%)
+     - 6.860
+     - 34.046
+     - 46.988
+   * - Idle
+     - ``idle``, 808 to 4,808 ns
+     - 1.674 (10.59%)
+     - 0.833
+     - 34.000
+     - 35.674
+
+Full load is today the whole ``workload`` run, with its pipeline fill,
+step ends and drains. It is being changed to the steady state of the
+sustained run, in which the two ports together issue at least 1.8
+descriptors a cycle, and this table and the drop below will be refreshed
+from that run. The macros count at their stated power in every run, which
+overstates the idle total, since no macro is enabled in the idle window.
+At full load a copy draws about 79 mA at 0.63 V.
+
+Bumps and drop
+~~~~~~~~~~~~~~
+
+The grid uses M1 and M2 rails and straps on M5 to M9. ``VDD`` and ``VSS``
+leave the block as M9 straps, 1.6 um wide, that run north to south at a
+pitch of 10.8 um for each net. The block expects bumps over it with 16 um
+pads, each rail on a 50 um grid, ``VSS`` offset from ``VDD`` by half a
+pitch in both directions. The pad centres count from the block's lower-left
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 30 14
+
+   * - Rail
+     - x (um)
+     - y (um)
+     - Pads
+   * - ``VDD``
+     - 10.188, 60.188, 110.188, 160.188, 210.188
+     - 14.18, 64.18, 114.18
+     - 15
+   * - ``VSS``
+     - 35.188, 85.188, 135.188, 185.188, 235.188
+     - 39.18, 89.18, 139.18
+     - 15
+
+``flow/bumps.tcl`` computes these pads in the power grid stage and writes
+the feed points of the drop analysis, which are the centres of the M9 straps
+of the pad's net under each pad, on the pad's centre line. That gives 24
+points for ``VDD`` and 21 for ``VSS``, listed in ``signoff/kvpf.bumps.toml``,
+and the stage fails if the grid gives any other. The analysis holds each
+feed point at its ideal supply, so the drop below is the block's own grid
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 22 32
+
+   * - Rail
+     - Static drop at the workload's power (49.91 mW)
+     - At 1.25 times
+     - Block's limit at 1.25 times
+   * - ``VDD``
+     - 1.45% (9.2 mV)
+     - 1.82%
+     - 3%
+   * - ``VSS``
+     - 1.68% (10.6 mV)
+     - 2.10%
+     - 3%
+
+The block is signed off against the specification's limit of 2.4% at the
+workload's power, which is the specification's 3% at 1.25 times that power.
+The drops of the bumps, the package and the chip's grid add to the block's,
+so they get what the block leaves of your chip's limit. At the block's
+limit it takes the whole 3%. As measured, it takes 2.10 points on ``VSS``
+and 1.82 on ``VDD``, which leaves 0.90 and 1.18 points for those levels at
+today's full load. Both figures are estimates and will grow with the new
+full-load window.
+
+Eight copies
+------------
+
+All eight copies use the same GDS and views. No strap, parameter or
+register differs between them, and ID reads the same in each, so give each
+copy its own ``apb_psel`` and address range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Rule
+   * - Orientation
+     - Never rotate a copy, because ASAP7 gates, the block's routing
+       directions and its M9 straps run one way only. A flip keeps the
+       timing and the drop by symmetry, but moves the edges with it. A flip
+       about the vertical axis puts the APB, clock, reset and scan pins on
+       the east edge and swaps the halves of the north and south edges
+       (``seq_`` with ``alloc_``, ``iss0_`` with ``iss1_``). A flip about
+       the horizontal axis puts the issue ports on the north edge, where the
+       controller must then abut. A flipped copy's pads flip with it, so on
+       one chip bump grid its origin lies 25 um (half a pitch, modulo the
+       pitch) off an unflipped copy's in the direction that the flip
+       reverses. No run has checked a flipped copy, and the LEF abstract
+       declares no symmetry.
+   * - Clocks
+     - Each copy takes its own stack's controller clock as ``core_clk``,
+       balanced as in `Clocks`_. ``pclk`` can be shared, since every copy
+       synchronizes its own crossings.
+   * - Resets
+     - Each copy has its own ``core_rst_n`` and ``presetn``, with the
+       rules of `Resets`_. A reset of one copy touches no other.
+   * - Configuration
+     - Each copy has its own registers, counters and BIST. Program and
+       commit every copy on its own.
+   * - Scan
+     - Eight chains per copy, 64 for the chip. ``scan_en`` is low in
+       functional mode.
+   * - Power
+     - Each copy needs its own 15 ``VDD`` and 15 ``VSS`` pads at the
+       positions above.

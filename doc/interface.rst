@@ -463,6 +463,45 @@ the APB logic is in reset, when ``apb_pready`` stays low.
 The counters wrap at 2\ :sup:`32` and count from the core's reset. Their APB
 copies are refreshed from the core continuously and lag it by less than 1 us.
 
+Abandoned transfers
+~~~~~~~~~~~~~~~~~~~
+
+APB3 does not allow a master to drop ``apb_psel`` after a setup phase, but
+the block's response is defined, so that a testbench can check it. The
+block takes every cycle with ``apb_psel`` high and ``apb_pready`` low as a
+setup phase. At the end of that cycle it registers the address, the
+direction, the read data and the error response, and raises
+``apb_pready``. ``apb_pready`` falls only after a cycle in which
+``apb_psel``, ``apb_penable`` and ``apb_pready`` are all high.
+
+After an abandoned setup phase ``apb_pready`` therefore stays high, also in
+the setup phase of the next transfer to the block, which is not taken as
+one. That transfer completes in its first access cycle, without a wait
+state, and its own address and direction are ignored. Its outcome depends
+on the abandoned transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Abandoned setup phase
+     - Next transfer to the block
+   * - Read of a listed register
+     - Returns the value that the register had in the abandoned setup
+       phase, with ``apb_pslverr`` low, and writes nothing. A write is lost.
+   * - Write to a configuration register or CTRL
+     - Writes its own ``apb_pwdata`` to the abandoned register, whether it is
+       a write or a read, and returns 0 with ``apb_pslverr`` low. On CTRL,
+       bit 0 of that data commits and bit 1 starts BIST.
+   * - Access to an unlisted address, or write to a read-only register
+     - Returns 0 with ``apb_pslverr`` high and writes nothing.
+
+The transfers after it are normal. A master that keeps ``apb_psel`` high with
+``apb_penable`` low for a second cycle gets the same outcome, with the first
+of the two cycles as the setup phase. An APB reset clears an abandoned setup
+phase with the registers, so the first transfer after the reset is answered
+as usual. A core reset does not clear it.
+
 Configuration and commit
 ------------------------
 

@@ -97,7 +97,10 @@ proc core_branches {} {
   return $branches
 }
 
-# Latency of every core_clk sink at each corner, in ps, by pin name
+# Latency of every core_clk sink at each corner, in ps, by pin name. The
+# SRAM clock pins are taken at their own rising edge, because the timer
+# counts a register file's wclk, which launches nothing, as no register
+# clock pin.
 proc sink_latency {} {
   set by_pin {}
   dict for {clock pins} [::clock_arrival::latencies] {
@@ -112,6 +115,23 @@ proc sink_latency {} {
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       dict for {corner seconds} $corners {
         dict set by_pin $name $corner [expr {1e12 * $seconds}]
+      }
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [macro_clock_iterms $inst] {
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set vertex [lindex [[get_pins $name] vertices] 0]
+      dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+        if {$clock ne "core_clk"} {
+          continue
+        }
+        dict for {corner seconds} $corners {
+          dict set by_pin $name $corner [expr {1e12 * $seconds}]
+        }
       }
     }
   }

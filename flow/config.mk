@@ -59,11 +59,13 @@ export CTS_CLUSTER_DIAMETER = 50
 # flip-flops within the span, and take the leaf size; they drive their
 # flip-flops without buffers. The builder clusters the SRAM clock pins by
 # the macro settings, and each SRAM then gets a buffer of its own beside its
-# clock pins. A root gate branch more than the tolerance above the median
-# loses delay buffers of about the step ahead of its gate. Then each group
-# of registers on one clock net, and each SRAM, whose mean slow-corner
-# latency lies more than the window below the registers' late edge (the
-# percentile) gets one buffer a round.
+# clock pins. After the tree the builder's dummy loads come off core_clk, and
+# a root gate branch more than the tolerance above the median loses delay
+# buffers of about the step ahead of its gate. A group of sinks (the
+# registers on one net, or one SRAM's clock pins) is early when its mean
+# slow-corner latency lies more than the window below the registers' late
+# edge (the percentile). Each round puts one buffer ahead of the highest
+# tree node whose groups are all early, up to the round limit.
 export CTS_MACRO_CLUSTER_SIZE = 8
 export CTS_MACRO_CLUSTER_DIAMETER = 50
 export CTS_MACRO_BUF = BUFx12_ASAP7_75t_L

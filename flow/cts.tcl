@@ -1,6 +1,4 @@
-# KVPF clock tree: the root gate cluster at the die center, leaf gates that
-# drive their flip-flops directly, one tree run for every branch of
-# core_clk with the SRAM clock pins, and the pclk tree on its own
+# KVPF clock tree
 source $::env(PROJECT_DIR)/flow/views.tcl
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 read_db $::env(KVPF_BUILD)/5_place_repair.odb
@@ -37,10 +35,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $swapped clock gates swapped to flavor $clock_flavor"
 
-# The cluster: the four gates side by side on the row through the center.
-# The tree builder drives them and the free-running branch from one tree,
-# which does not recognize a buffer placed ahead of the free-running loads
-# as a root of its own (it skips a net that already has a buffer).
+# Start the four gates side by side on the row through the center. The
+# tree builder then moves each to the middle of its region. It drives them
+# and the free-running branch from one tree, and does not recognize a
+# buffer placed ahead of the free-running loads as a root of its own (it
+# skips a net that already has a buffer).
 set row_height [expr {round(0.27 * $dbu)}]
 set site [expr {round(0.054 * $dbu)}]
 set core [$block getCoreArea]

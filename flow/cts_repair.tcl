@@ -1,5 +1,4 @@
-# KVPF timing repair after the clock tree: early branches padded first, then
-# setup and hold repair with propagated clocks at both corners
+# KVPF clock tree padding and timing repair
 source $::env(PROJECT_DIR)/flow/views.tcl
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 read_db $::env(KVPF_BUILD)/6_cts.odb
@@ -12,83 +11,7 @@ set block [ord::get_db_block]
 set reports $::env(KVPF_BUILD)/reports
 file mkdir $reports
 set out [open $reports/cts_repair_branches.txt w]
-puts $out "Insertion delay of each core_clk branch before and after padding, estimated parasitics"
-
-# The leaf gate that drives a net, directly or through buffers, or NULL
-proc leaf_gate_above {net} {
-  while {1} {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      return "NULL"
-    }
-    set master [[$driver getMaster] getName]
-    if {$master eq $::env(CTS_LEAF_GATE_CELL)} {
-      return $driver
-    }
-    if {![string match "BUF*" $master]} {
-      return "NULL"
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-proc dict_get_or {groups key index} {
-  if {[dict exists $groups $key]} {
-    return [lindex [dict get $groups $key] $index]
-  }
-  return {}
-}
-
-# Sink groups of the core_clk tree: the registers on each net of the tree,
-# and each macro clock pin alone. Returns {key {net {load pins} {sink pins}}}:
-# a buffer goes on the net ahead of the load pins, and the sinks' latency
-# decides.
-proc sink_groups {} {
-  set groups {}
-  set pending [list [[ord::get_db_block] findNet core_clk]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set name "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[[$inst getMaster] isBlock]} {
-        dict set groups $name [list [$net getName] [list $name] [list $name]]
-      } elseif {[is_tree_cell $inst]} {
-        # The tree builder's dummy loads have no output net
-        set next [output_net $inst]
-        if {$next ne "NULL"} {
-          lappend pending $next
-        }
-      } else {
-        lappend registers $name
-      }
-    }
-    # Registers behind a leaf gate, directly or through the gate's own
-    # buffers, are padded ahead of the gate, so that the gate's clock moves
-    # with them
-    if {[llength $registers]} {
-      set gate [leaf_gate_above $net]
-      if {$gate ne "NULL"} {
-        set clock_pin [$gate findITerm CLK]
-        dict set groups "[$gate getName]/CLK" [list [[$clock_pin getNet] getName] [list "[$gate getName]/CLK"] \
-          [concat [dict_get_or $groups "[$gate getName]/CLK" 2] $registers]]
-      } else {
-        dict set groups [$net getName] [list [$net getName] $registers $registers]
-      }
-    }
-  }
-  return $groups
-}
+puts $out "Insertion delay of each core_clk branch as built, without dummy loads, trimmed and padded, estimated parasitics"
 
 proc percentile {values fraction} {
   set sorted [lsort -real $values]
@@ -141,11 +64,98 @@ proc trim_late_branches {tolerance step} {
   }
 }
 
-# Pad each sink group whose mean slow-corner latency lies more than the
-# window below the late edge of the registers, one buffer a round at the
-# group's net. The late edge is a high percentile of the registers'
-# latency, taken once before padding.
-proc pad_early_groups {window rounds} {
+# Remove the tree builder's dummy loads from core_clk. They even out the
+# loads of the builder's own tree model, and the padding measures the tree
+# without them and brings up whatever they leave early. The pclk tree is
+# not padded, so its dummy loads stay.
+proc remove_dummy_loads {} {
+  set removed 0
+  set pending [list [[ord::get_db_block] findNet core_clk]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![is_tree_cell $inst] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set next [output_net $inst]
+      if {$next eq "NULL"} {
+        odb::dbInst_destroy $inst
+        incr removed
+      } else {
+        lappend pending $next
+      }
+    }
+  }
+  return $removed
+}
+
+# Padding sites below a net. The nodes of a net are its tree cells, its
+# registers as one group and each SRAM's clock pins as another. A group is
+# early when its mean slow-corner latency lies below the threshold, and a
+# tree cell is early when every group below it is. Returns {early sites},
+# where early tells whether every node of the net is early, and each site
+# {net {load pins}} is an early node whose parent is not, so that one
+# buffer there delays the whole early subtree.
+proc padding_sites {net latency threshold} {
+  set nodes {}
+  set registers {}
+  set macros {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend macros [$inst getName] $name
+    } elseif {[is_tree_cell $inst]} {
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        lappend nodes [list [list $name] {*}[padding_sites $next $latency $threshold]]
+      }
+    } else {
+      lappend registers $name
+    }
+  }
+
+  # Registers and SRAMs of this net, by their mean latency
+  foreach pins [concat [list $registers] [dict values $macros]] {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      if {[dict exists $latency $pin slow]} {
+        set sum [expr {$sum + [dict get $latency $pin slow]}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      lappend nodes [list $pins [expr {$sum / $count < $threshold}] {}]
+    } elseif {[llength $pins]} {
+      lappend nodes [list $pins 0 {}]
+    }
+  }
+
+  set early [expr {[llength $nodes] > 0}]
+  set sites {}
+  foreach node $nodes {
+    lassign $node pins node_early below
+    if {$node_early} {
+      lappend sites [list [$net getName] $pins]
+    } else {
+      set early 0
+      lappend sites {*}$below
+    }
+  }
+  return [list $early $sites]
+}
+
+# Pad the early nodes, one buffer a round ahead of each highest one, until
+# none is early. The late edge is a high percentile of the registers'
+# latency, taken once before padding, and the threshold lies the window
+# below it.
+proc pad_early_nodes {window rounds} {
   set registers {}
   dict for {name corners} [sink_latency] {
     if {![string match "*/clk" $name] && ![string match "*/?clk" $name]} {
@@ -154,47 +164,47 @@ proc pad_early_groups {window rounds} {
   }
   set late [percentile $registers $::env(CTS_PAD_PERCENTILE)]
   set threshold [expr {$late - $window}]
-  puts [format "cts_repair: late edge %.1f ps, groups below %.1f ps are padded" $late $threshold]
+  puts [format "cts_repair: late edge %.1f ps, groups below %.1f ps are early" $late $threshold]
+  set total 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set latency [sink_latency]
+    set sites [lindex [padding_sites [[ord::get_db_block] findNet core_clk] [sink_latency] $threshold] 1]
     set padded 0
-    dict for {key group} [sink_groups] {
-      lassign $group net_name load_pins pins
-      set sum 0.0
-      set count 0
-      foreach pin $pins {
-        if {[dict exists $latency $pin slow]} {
-          set sum [expr {$sum + [dict get $latency $pin slow]}]
-          incr count
-        }
-      }
-      if {$count == 0 || $sum / $count >= $threshold} {
-        continue
-      }
+    foreach site $sites {
+      lassign $site net_name pins
       set loads {}
-      foreach pin $load_pins {
+      foreach pin $pins {
         lappend loads [get_pins $pin]
       }
       insert_buffer -buffer_cell $::env(CTS_PAD_CELL) -net $net_name -load_pins $loads \
         -buffer_name clock_pad_${round}_$padded -net_name clock_pad_${round}_$padded
       incr padded
     }
-    puts [format "cts_repair: round %d, %d groups padded" $round $padded]
+    puts [format "cts_repair: round %d, %d early nodes padded" $round $padded]
     if {$padded == 0} {
       break
     }
+    incr total $padded
     detailed_placement
     estimate_parasitics -placement
   }
+  return $total
 }
 
-set tolerance $::env(CTS_PAD_TOLERANCE_PS)
 set branches [core_branches]
 report_branches $branches $out before
-trim_late_branches $tolerance $::env(CTS_PAD_STEP_PS)
+
+# Take off the dummy loads
+puts "cts_repair: [remove_dummy_loads] dummy loads removed from core_clk"
+estimate_parasitics -placement
+report_branches $branches $out unloaded
+
+# Trim late root branches
+trim_late_branches $::env(CTS_PAD_TOLERANCE_PS) $::env(CTS_PAD_STEP_PS)
 estimate_parasitics -placement
 report_branches $branches $out trimmed
-pad_early_groups $::env(CTS_PAD_WINDOW_PS) $::env(CTS_PAD_MAX_BUFFERS)
+
+# Pad early subtrees
+puts "cts_repair: [pad_early_nodes $::env(CTS_PAD_WINDOW_PS) $::env(CTS_PAD_MAX_BUFFERS)] delay pads"
 report_branches [core_branches] $out padded
 close $out
 write_db $::env(KVPF_BUILD)/7_cts_padded.odb

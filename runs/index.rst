@@ -250,6 +250,16 @@ the second run of :doc:`eco_split`, which ended SIGNOFF PASS.
      - 0 after the ECO route's eighth pass
      - 14,178 (with taps)
 
+   * - :doc:`tree_pads`
+     - after d261f86
+     - clock tree with repair, pads at the highest early node, no dummy loads
+     - +2.3
+     - 0
+     - +14.7
+     - n/a
+     - not run
+     - 13,993 (with taps)
+
 The layout picture, ``kvpf_layout.png``, is of the final routed database
 of the second run of :doc:`eco_split`, made by ``make layout_image
 LAYOUT_DB=build/kvpf/final/kvpf.odb``, with the

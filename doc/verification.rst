@@ -129,6 +129,10 @@ and a watchdog ends it after 400 us of simulated time.
    * - Drain bound
      - A measured step of N pages that takes more than 0.6N + 300 cycles from
        its first accepted beat to its last issue.
+   * - Full-load rate
+     - Both ports together issuing fewer descriptors a cycle in the full-load
+       window than the rate in :doc:`plan` (Full load), or a load window that
+       never opens.
    * - Macro activity
      - A macro enable or an issue in the idle window, an enable of a port 1
        list macro in the half-load run, or an issue on a port that gets no
@@ -199,8 +203,40 @@ path. ``TB_PERIOD_NS`` sets the ``core_clk`` period. ``pclk`` is always 10 ns.
 The ``workload`` run prints ``FIGURE step_pages`` and ``FIGURE step_cycles``
 for its step with the least slack, which sign-off turns into
 ``bench_step_pages`` and ``bench_step_cycles`` for the locked goal
-``step_drain_slack_cycles``. The ``idle`` run prints ``FIGURE idle_from_ns``
-and ``FIGURE idle_to_ns`` for its idle window.
+``step_drain_slack_cycles``.
+
+Power windows
+~~~~~~~~~~~~~
+
+The runs print the bounds of their power windows as FIGURE lines in
+nanoseconds. Sign-off's power run and IR drop use the ``workload`` window,
+and ``scripts/power_targets.py`` names the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - Run
+     - FIGURE lines
+     - Window
+   * - ``workload``
+     - ``workload_from_ns``, ``workload_to_ns``, ``full_load_issue_rate``
+     - The full-load steady state, and the issues a cycle of both ports in it
+   * - ``workload``
+     - ``workload_all_from_ns``, ``workload_all_to_ns``
+     - The twelve measured steps and their drain, the full-load window of
+       earlier runs. It is printed for comparison only.
+   * - ``half``
+     - ``half_from_ns``, ``half_to_ns``, ``half_load_issue_rate``
+     - The half-load steady state, and port 0's issues a cycle in it
+   * - ``idle``
+     - ``idle_from_ns``, ``idle_to_ns``
+     - The idle window
+
+A load window opens at the edge at which every port that gets pages is first
+seen issuing, and closes at the edge of the last issue before the drain. The
+rate is the issues of the edges after the opening one, divided by the cycles
+between the two edges.
 
 Runs
 ----
@@ -223,21 +259,27 @@ table above apply to every run. The table lists what each run adds.
        and 3. Steps 4 to 6 have 16 sequences of 128 entries in which 512 pages
        are each named by two entries. Steps 7 to 9 have 10 sequences of a
        108-page shared prefix and 80 own pages. Steps 10 to 12 have 32
-       sequences of a 32-page shared prefix and 32 own pages.
-     - Every word once, counters, and each step from step 2 on within
-       0.6N + 300 cycles.
+       sequences of a 32-page shared prefix and 32 own pages. After a drain,
+       four full-load steps of 16 sequences of 128 unshared pages, all from
+       one table written ahead of the first. Their pages take the two ports
+       in turn in stream order, and each port walks its 256 banks in a fixed
+       order.
+     - Every word once, counters, each step from step 2 to step 12 within
+       0.6N + 300 cycles, and the full-load rate.
    * - ``idle``
      - Commits a configuration (``T`` = 20), waits 300 cycles, then holds the
        streams idle for 4,000 cycles. Then runs one step of 32 pages.
      - No macro enable and no issue in the idle window. The step after it
        enables a macro and issues every word.
    * - ``half``
-     - Identifies the macros by BIST, applies a 100 ns core reset, then runs
-       three steps of 2,032 to 2,048 pages that all map to port 0 with
-       PORT_ENABLE = 1 and ``T`` = 24, then a fourth with port 0's credits
-       throttled so that its lists fill.
+     - Identifies the macros by BIST, applies a 100 ns core reset, commits
+       PORT_ENABLE = 1 with ``T`` = 32, then runs the four full-load steps with
+       every page on port 0, which walks its 256 banks in turn. A fifth step
+       of the same pages follows with port 0's credits throttled so that its
+       lists fill.
      - No issue on port 1, no enable of list macros 12 and 13, at least one
-       enable of list macro 10 or 11 in the throttled step, counters.
+       enable of list macro 10 or 11 in the throttled step, counters. Port 0's
+       rate in the half-load window is printed.
    * - ``reset_core``
      - Commits POOL_SIZE = 0xF000, KEY = 0x1C7 and ``T`` = 8, then runs two
        sequences of 512 pages sharing a 64-page prefix. A 50 ns core reset
@@ -453,6 +495,47 @@ because nothing precedes it.
      - 933.6
      - 328.6
 
+The load windows below come from the bench with the full-load steps, run on
+the RTL of commit 65fb369 at 1.0 ns. The measured steps above gave the same
+cycles in that run. The last row is the whole-workload window that earlier
+power runs took as full load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 26 20 18
+
+   * - Window
+     - Cycles
+     - From, to (ns)
+     - Issues (port 0, 1)
+     - Issues a cycle
+   * - Full load (``workload``)
+     - 4,131
+     - 25,444.5, 29,575.5
+     - 4,095, 4,095
+     - 1.983
+   * - Half load (``half``)
+     - 8,191
+     - 19,653.5, 27,844.5
+     - 8,191, 0
+     - 1.000
+   * - Whole workload
+     - 22,109
+     - 241, 22,350
+     - 8,532, 8,081
+     - 0.751
+
+At full load both ports issue in every cycle except for 12 cycles at each of
+the three boundaries between steps, where the next step's pages are still on
+their way to the ports. These 36 cycles account for the whole shortfall from
+two issues a cycle. At half load port 0's FIFO holds enough pages to cover
+those cycles, so port 0 issues in every cycle of the window.
+
+The full-load floor and the window were each seen to fail once on cases from
+a changed copy of the generator. With three pages of four on port 0 in the
+full-load steps, the run failed at 1.331 issues a cycle. With no page on
+port 1, it failed because the window never opened.
+
 Four-state reset simulation
 ---------------------------
 
@@ -536,6 +619,9 @@ The following are not checked by the testbench, or only weakly.
 - The ``idle`` window follows reset and one commit, not a step.
 - The drain bound is measured only at 1.0 ns, with credits always available,
   and no run reports the pages a cycle into staging or the stall cycles.
+- The full-load steps use one table and one bank order on each port, so no
+  page waits for a bank in the full-load window. Port 0's rate at half load
+  is printed and not held to a floor.
 - The testbench does not exercise scan: ``scan_en`` and ``scan_in`` are
   tied low and ``scan_out`` is not read. The scan shift simulation covers the
   shift on the layout.

@@ -29,6 +29,7 @@ TIGHT_BANKS = 1 << 12
 LATENCY = 1 << 13
 LATENCY_FIRST = 1 << 14
 REFILL = 1 << 15
+LOAD = 1 << 16
 
 # Window entries of each issue port, WINDOW_DEPTH in the plan
 WINDOW_DEPTH = 24
@@ -226,6 +227,42 @@ def steps_of(case, layout, table, steps, flags=0, first_writes=None, cfg=None, n
     return records
 
 
+# Full-load steps, as many pages as the table holds
+LOAD_STEPS = 4
+LOAD_SEQUENCES = 16
+LOAD_PAGES = 128
+BANKS = 256
+
+
+def load_table(rng, cfg, ports):
+    """Table entries whose pages take the ports in turn in stream order, each port walking all of its banks in turn."""
+    orders = [rng.sample(range(BANKS), BANKS) for _ in ports]
+    highs = {}
+    table = {}
+    for index in range(LOAD_SEQUENCES * LOAD_PAGES):
+        slot = index % len(ports)
+        port = ports[slot]
+        bank = orders[slot][(index // len(ports)) % BANKS]
+
+        # Pick unused high bits for the bank, then the low bits that hash to it
+        high = highs.setdefault((port, bank), rng.sample(range(128), 128)).pop()
+        fold = high if cfg.hash_fold else 0
+        page = ((port | (bank << 1)) ^ cfg.hash_key ^ fold) & 0x1FF | (high << 9)
+        assert map_page(page, cfg) == (port, bank & 0xF, bank >> 4)
+        table[index] = table_entry(page, 1)
+    return table
+
+
+def load_steps(case, cfg, ports):
+    """Back-to-back steps of distinct unshared pages on one table, which the testbench runs as its load window."""
+    table = load_table(case.random, cfg, ports)
+    layout = Layout([i * LOAD_PAGES for i in range(LOAD_SEQUENCES)], [LOAD_PAGES] * LOAD_SEQUENCES, [0] * LOAD_SEQUENCES)
+    for number in range(LOAD_STEPS):
+        writes = list(table.items()) if number == 0 else []
+        case.add(writes, layout.sequences(case.deadline_base()), cfg if number == 0 else None, LOAD)
+    return layout
+
+
 # Sustained workload
 def workload():
     case = Case("workload", 1)
@@ -269,6 +306,9 @@ def workload():
             table[i * 64 + k] = table_entry(prefix[k], 32) if k < 32 else table_entry(next(pool), 1)
     layout = Layout([i * 64 for i in range(32)], [64] * 32, [1] * 32)
     steps_of(case, layout, table, 3, MEASURE, new_page=lambda: next(pool))
+
+    # Full load on both ports, after a drain
+    load_steps(case, RESET_CONFIG, (0, 1))
     return case
 
 
@@ -322,14 +362,11 @@ def latency(case):
 # One port idle
 def half():
     case = Case("half", 3)
-    cfg = Config(port_enable=1, bank_time=24)
-    pool = iter(distinct_pages(case.random, 6000, keep=lambda page: map_page(page, cfg)[0] == 0))
-    bases = [i * 128 for i in range(16)]
-    table = {base + k: table_entry(next(pool), 1) for base in bases for k in range(127)}
-    layout = Layout(bases, [127] * 16, [15] * 16)
+    cfg = Config(port_enable=1)
 
-    # Three steps with credits always available, and one with throttled credits that fills the lists
-    steps_of(case, layout, table, 4, cfg=cfg, new_page=lambda: next(pool))
+    # The full-load steps with every page on port 0, then one with throttled credits that fills the lists
+    layout = load_steps(case, cfg, (0,))
+    case.add([], layout.sequences(case.deadline_base()))
     return case
 
 

@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -14,8 +15,13 @@ RUNS = {
     "workload": ("test=workload", "workload_from_ns", "workload_to_ns"),
     "idle": ("test=idle", "idle_from_ns", "idle_to_ns"),
     "half": ("test=half", "half_from_ns", "half_to_ns"),
+    "workload_all": ("test=workload", "workload_all_from_ns", "workload_all_to_ns"),
 }
 FAILURES = []
+
+# Pin activity lines of the power run, and the front end's gate enable register among them
+ACTIVITY = re.compile(r'set "::so::activity\((.*)\)" \{(.*)\}')
+FRONT_ENABLE = re.compile(r"(.*(?:^|\.)u_gate_ctrl\.front_en(?:\$[^.]*|_reg[^.]*)?)\.(QN?)")
 
 
 def check(ok, what):
@@ -71,17 +77,65 @@ def standard_cell_power(args, name):
     return cells
 
 
+def window_ns(args, name):
+    """Length of a run's power window, from a report that standard_cell_power has read."""
+    return json.loads((args.out / name / "report.json").read_text())["figures"].get("workload_ns")
+
+
+def front_open_share(args):
+    """Share of the half-load window in which the front end's root gate is open, from its enable register."""
+    path = args.out / "half" / "activity" / "activity.tcl"
+    progress(f"half: front-end gate enable in {path}")
+    if not path.is_file():
+        check(False, f"half: no activity file at {path}")
+        return None
+
+    # Collect the duty of each output pin of the enable register
+    duties = {}
+    for line in path.read_text().splitlines():
+        found = ACTIVITY.fullmatch(line.strip())
+        if not found:
+            continue
+        pin = FRONT_ENABLE.fullmatch(re.sub(r"\\(.)", r"\1", found[1]))
+        if not pin:
+            continue
+        values = found[2].split()
+        try:
+            duty = float(values[1]) if len(values) == 2 else None
+        except ValueError:
+            duty = None
+        if duty is None or not 0.0 <= duty <= 1.0:
+            check(False, f"half: activity of {pin[0]} unreadable in {path}: {line.strip()!r}")
+            return None
+        duties.setdefault(pin[1], {})[pin[2]] = duty
+
+    # Take Q where it is present, else the complement of QN
+    if len(duties) != 1:
+        check(False, f"half: {len(duties)} front-end gate enable registers in {path} ({', '.join(sorted(duties)) or 'none'}), "
+                     "expected one")
+        return None
+    register, pins = next(iter(duties.items()))
+    pin = "Q" if "Q" in pins else "QN"
+    share = pins[pin] if pin == "Q" else 1.0 - pins[pin]
+    print(f"figure front_gate_open_half_pct {100.0 * share:.2f}: {register} {pin} at 1 for {100.0 * pins[pin]:.2f}% "
+          "of the half-load window", flush=True)
+    return share
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the idle and half-load power of KVPF with its full-load power")
     parser.add_argument("--config", type=Path, default=Path("signoff/kvpf.toml"))
     parser.add_argument("--out", type=Path, default=Path("build/power"))
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--reports-only", action="store_true", help="read the reports of earlier runs in place of running signoff")
+    parser.add_argument("--whole-workload", action="store_true",
+                        help="also take full load over the whole workload, the window of earlier runs, for comparison")
     args = parser.parse_args()
 
     # Power of each run
+    names = ["workload", "idle", "half"] + (["workload_all"] if args.whole_workload else [])
     power = {}
-    for name in RUNS:
+    for name in names:
         if not args.reports_only:
             run_signoff(args, name)
         power[name] = standard_cell_power(args, name)
@@ -96,6 +150,24 @@ def main():
             if power[name] is not None:
                 share = 100.0 * power[name] / full
                 check(share <= limit, f"{key} {share:.2f}: {power[name]:.3f} of {full:.3f} mW (at most {limit:g})")
+
+    # Same ratios against the whole workload, not judged
+    whole = power.get("workload_all")
+    if args.whole_workload and whole is not None and whole <= 0:
+        check(False, f"workload_all: standard-cell power of {whole:.3f} mW")
+    elif args.whole_workload and whole is not None and full is not None and window_ns(args, "workload_all") == window_ns(args, "workload"):
+        check(False, f"workload_all: its window of {window_ns(args, 'workload'):.0f} ns is the full-load window's")
+    elif args.whole_workload and whole is not None:
+        print(f"{'reference':<20}{'mW':>10}{'idle %':>10}{'half %':>10}", flush=True)
+        for label, reference in (("full-load window", full), ("whole workload", whole)):
+            if reference is None:
+                continue
+            ratios = [f"{100.0 * power[name] / reference:10.2f}" if power[name] is not None else f"{'-':>10}"
+                      for name in ("idle", "half")]
+            print(f"{label:<20}{reference:10.3f}{''.join(ratios)}", flush=True)
+
+    # Front end's clock at half load, not judged
+    front_open_share(args)
 
     if FAILURES:
         progress(f"FAILED, {len(FAILURES)} problems")

@@ -45,6 +45,7 @@ module kvpf_tb;
   localparam int FLAG_LATENCY = 1 << 13;
   localparam int FLAG_LATENCY_FIRST = 1 << 14;
   localparam int FLAG_REFILL = 1 << 15;
+  localparam int FLAG_LOAD = 1 << 16;
 
   // Issue latency L of the specification, and the slack of the bound on a step's pages
   localparam int ISSUE_LATENCY = 24;
@@ -55,6 +56,9 @@ module kvpf_tb;
 
   // Cycles from an issue out of a full window to the issue of the descriptor that took its entry
   localparam int REFILL_CYCLES = 2;
+
+  // Least issues a cycle of both ports together in the full-load window
+  localparam real FULL_LOAD_RATE = 1.8;
 
   // Macro enables per bitmap bank sweep
   localparam int SWEEP_ROWS = 128;
@@ -310,6 +314,7 @@ module kvpf_tb;
     check_reset_outputs();
     monitor_port(0, iss0_valid, iss0_data);
     monitor_port(1, iss1_valid, iss1_data);
+    track_load();
     check_single_credit();
     for (int port = 0; port < 2; port++) begin
       run_controller(port);
@@ -345,6 +350,43 @@ module kvpf_tb;
     end
     if (core_reset_seen && core_rst_n && seq_tready && seq_tlast_previous) begin
       fail("seq_tready high in the cycle after a seq_tlast beat");
+    end
+  endfunction
+
+  // Steady-state window of the load steps. It opens at the first edge at
+  // which every loaded port issues, and closes at the last issue.
+  bit load_armed = 1'b0;
+  bit load_open = 1'b0;
+  bit [1:0] load_ports = 2'b11;
+  longint load_from_cycle = 0;
+  longint load_to_cycle = 0;
+  realtime load_from_ns = 0.0;
+  realtime load_to_ns = 0.0;
+  longint load_issued [2] = '{0, 0};
+
+  // Count the issues of the load window
+  function automatic void track_load();
+    logic [1:0] issued;
+    if (!load_armed || !core_reset_seen || (!core_rst_n && reset_edges >= 4)) begin
+      return;
+    end
+    issued = {iss1_valid, iss0_valid};
+    if (!load_open) begin
+      if ((issued & load_ports) == load_ports) begin
+        load_open = 1'b1;
+        load_from_cycle = cycle;
+        load_from_ns = $realtime;
+        load_to_cycle = cycle;
+        load_to_ns = $realtime;
+      end
+      return;
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (issued[port]) begin
+        load_issued[port]++;
+        load_to_cycle = cycle;
+        load_to_ns = $realtime;
+      end
     end
   endfunction
 
@@ -1256,16 +1298,67 @@ module kvpf_tb;
     return 1'b1;
   endfunction
 
-  // Sustained workload over the sharing profiles
+  // First record of the load steps
+  function automatic int first_load_record();
+    for (int record = 1; record <= records; record++) begin
+      if (field(record, F_FLAGS) & FLAG_LOAD) begin
+        return record;
+      end
+    end
+    return records + 1;
+  endfunction
+
+  // Run the load steps and measure their steady-state window
+  task automatic play_load(int first, int last, logic [1:0] ports, output real rate);
+    load_ports = ports;
+    load_open = 1'b0;
+    load_issued = '{0, 0};
+    load_armed = 1'b1;
+    play(first, last);
+    drain(40000);
+    load_armed = 1'b0;
+    rate = 0.0;
+    if (first > last) begin
+      fail("the case has no load steps");
+    end else if (!load_open || load_to_cycle <= load_from_cycle) begin
+      fail($sformatf("the load window never opened on ports %02b", ports));
+    end else begin
+      rate = real'(load_issued[0] + load_issued[1]) / real'(load_to_cycle - load_from_cycle);
+      for (int record = first; record <= last; record++) begin
+        $display("load step record %0d: %0d pages from cycle %0d to %0d", record, field(record, F_ISSUE_COUNT),
+                 step_start[record], step_end[record]);
+      end
+      $display("load window: cycles %0d to %0d, %0d cycles, %0d and %0d issues, %0.3f and %0.3f a cycle", load_from_cycle,
+               load_to_cycle, load_to_cycle - load_from_cycle, load_issued[0], load_issued[1],
+               real'(load_issued[0]) / real'(load_to_cycle - load_from_cycle),
+               real'(load_issued[1]) / real'(load_to_cycle - load_from_cycle));
+    end
+  endtask
+
+  // Sustained workload: the sharing profiles, then full load
   task automatic test_workload();
     realtime from_ns;
+    real rate;
+    int load_first;
     ctl_depth = '{64, 64};
     start_up();
+    load_first = first_load_record();
+
+    // Measured steps, as in the whole-workload window of earlier runs
     from_ns = $realtime;
-    play(1, records);
+    play(1, load_first - 1);
     drain(40000);
-    $display("FIGURE workload_from_ns %0d", longint'(from_ns));
-    $display("FIGURE workload_to_ns %0d", longint'($realtime));
+    $display("FIGURE workload_all_from_ns %0d", longint'(from_ns));
+    $display("FIGURE workload_all_to_ns %0d", longint'($realtime));
+
+    // Full-load window
+    play_load(load_first, records, 2'b11, rate);
+    $display("FIGURE workload_from_ns %0.1f", load_from_ns);
+    $display("FIGURE workload_to_ns %0.1f", load_to_ns);
+    $display("FIGURE full_load_issue_rate %0.3f", rate);
+    if (rate < FULL_LOAD_RATE) begin
+      fail($sformatf("both ports issued %0.3f descriptors a cycle at full load, below %0.1f", rate, FULL_LOAD_RATE));
+    end
     check_counters();
     report_steps();
   endtask
@@ -1306,8 +1399,16 @@ module kvpf_tb;
   task automatic test_half();
     longint enables [MACROS];
     longint throttled [MACROS];
-    realtime from_ns;
+    real rate;
+    int first_throttled;
     start_up();
+    first_throttled = first_load_record();
+    while (first_throttled <= records && (field(first_throttled, F_FLAGS) & FLAG_LOAD)) begin
+      first_throttled++;
+    end
+    if (first_throttled != records) begin
+      fail($sformatf("the half case has %0d records after its load steps, not one", records - first_throttled + 1));
+    end
     map_macros();
     core_reset_pulse(100.0);
     for (int macro = 0; macro < MACROS; macro++) begin
@@ -1315,11 +1416,10 @@ module kvpf_tb;
     end
     port_forbidden[1] = 1'b1;
     wait_alloc_ready(3000);
-    from_ns = $realtime;
-    play(1, records - 1);
-    drain(20000);
-    $display("FIGURE half_from_ns %0d", longint'(from_ns));
-    $display("FIGURE half_to_ns %0d", longint'($realtime));
+    play_load(1, first_throttled - 1, 2'b01, rate);
+    $display("FIGURE half_from_ns %0.1f", load_from_ns);
+    $display("FIGURE half_to_ns %0.1f", load_to_ns);
+    $display("FIGURE half_load_issue_rate %0.3f", rate);
     for (int macro = 0; macro < MACROS; macro++) begin
       throttled[macro] = macros_mapped ? kvpf_macro_probe::enables[macro_slot[macro]] : 0;
     end

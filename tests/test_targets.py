@@ -2,6 +2,7 @@
 
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -28,8 +29,25 @@ def write_report(folder, run, power_mw=None, macro_mw=None):
     (folder / "report.json").write_text(json.dumps(report))
 
 
-def power_targets(out):
-    command = [sys.executable, str(PROJECT / "scripts" / "power_targets.py"), "--reports-only", "--out", str(out)]
+# Pin activity of the half-load run, as the sign-off power check writes it
+FRONT_QN = "u_gate_ctrl.front_en$_SDFF_PN1_.QN"
+
+
+def write_activity(folder, pins):
+    path = folder / "half" / "activity" / "activity.tcl"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    lines = ['set "::so::activity(u_gate_ctrl.front_en$_SDFF_PN1_.CLK)" {2e+09 0.5}',
+             'set "::so::activity(u_gate_ctrl.front_en$_SDFF_PN1_.D)" {419595 0.965383}']
+    lines = [line.replace("$", "\\$") for line in lines]
+    for pin, value in pins.items():
+        quoted = re.sub(r'([\\"$\[\]{}])', r"\\\1", f"::so::activity({pin})")
+        lines.append(f'set "{quoted}" {{{value}}}')
+    lines.append("foreach {objects setter} [list [get_pins -hierarchical *] sta::set_power_pin_activity] {}")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def power_targets(out, *options):
+    command = [sys.executable, str(PROJECT / "scripts" / "power_targets.py"), "--reports-only", "--out", str(out), *options]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -38,6 +56,7 @@ def reports(tmp_path):
     write_report(tmp_path / "workload", "test=workload", 100.0, 40.0)
     write_report(tmp_path / "idle", "test=idle", 46.0, 40.0)
     write_report(tmp_path / "half", "test=half", 70.0, 40.0)
+    write_activity(tmp_path, {FRONT_QN: "524494 0.0345641"})
     return tmp_path
 
 
@@ -79,6 +98,82 @@ def test_power_fails_on_the_report_of_another_run(reports):
     print(result.stdout)
     assert result.returncode != 0
     assert "is not a power report of the run test=idle" in result.stdout
+
+
+def test_power_reads_the_front_gate_from_qn(reports):
+    result = power_targets(reports)
+    print(result.stdout)
+    assert result.returncode == 0
+    assert "figure front_gate_open_half_pct 96.54: u_gate_ctrl.front_en$_SDFF_PN1_ QN at 1 for 3.46%" in result.stdout
+
+
+def test_power_reads_the_front_gate_from_q(reports):
+    write_activity(reports, {"u_gate_ctrl.front_en_reg.Q": "100000 0.5125"})
+    result = power_targets(reports)
+    print(result.stdout)
+    assert result.returncode == 0
+    assert "figure front_gate_open_half_pct 51.25: u_gate_ctrl.front_en_reg Q" in result.stdout
+
+
+def test_power_fails_without_an_activity_file(reports):
+    shutil.rmtree(reports / "half" / "activity")
+    result = power_targets(reports)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "half: no activity file" in result.stdout
+
+
+def test_power_fails_without_the_front_gate_enable(reports):
+    write_activity(reports, {"u_gate_ctrl.port_en$_SDFF_PN1_.QN": "0 1", "u_gate_ctrl.front_enable_q.QN": "0 1"})
+    result = power_targets(reports)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "half: 0 front-end gate enable registers" in result.stdout
+
+
+def test_power_fails_on_two_front_gate_enables(reports):
+    write_activity(reports, {FRONT_QN: "524494 0.0345641", "u_gate_ctrl.front_en$_SDFF_PN1__1.QN": "0 1"})
+    result = power_targets(reports)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "half: 2 front-end gate enable registers" in result.stdout
+
+
+@pytest.mark.parametrize("value", ["524494", "524494 high", "524494 1.5"])
+def test_power_fails_on_an_unreadable_front_gate_activity(reports, value):
+    write_activity(reports, {FRONT_QN: value})
+    result = power_targets(reports)
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "half: activity of u_gate_ctrl.front_en$_SDFF_PN1_.QN unreadable" in result.stdout
+
+
+def test_power_compares_with_the_whole_workload(reports):
+    write_report(reports / "workload_all", "test=workload", 80.0, 40.0)
+    report = json.loads((reports / "workload_all" / "report.json").read_text())
+    report["figures"]["workload_ns"] = 22109.0
+    (reports / "workload_all" / "report.json").write_text(json.dumps(report))
+    result = power_targets(reports, "--whole-workload")
+    print(result.stdout)
+    assert result.returncode == 0
+    lines = {line[:20].strip(): line[20:].split() for line in result.stdout.splitlines()}
+    assert lines["full-load window"] == ["60.000", "10.00", "50.00"]
+    assert lines["whole workload"] == ["40.000", "15.00", "75.00"]
+
+
+def test_power_fails_without_the_whole_workload_report(reports):
+    result = power_targets(reports, "--whole-workload")
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "workload_all: no report" in result.stdout
+
+
+def test_power_fails_on_a_whole_workload_report_of_the_full_load_window(reports):
+    write_report(reports / "workload_all", "test=workload", 80.0, 40.0)
+    result = power_targets(reports, "--whole-workload")
+    print(result.stdout)
+    assert result.returncode != 0
+    assert "workload_all: its window of 4000 ns is the full-load window's" in result.stdout
 
 
 # Clock targets on a design of three or fifteen cells

@@ -14,6 +14,7 @@
     "rtl/kvpf_dedup_queue.sv",
     "rtl/kvpf_dedup.sv",
     "rtl/kvpf_stage_fifo.sv",
+    "rtl/kvpf_port_list.sv",
     "rtl/kvpf_stage.sv",
     "rtl/kvpf_issue.sv",
     "rtl/kvpf_apb.sv",

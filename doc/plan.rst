@@ -122,13 +122,45 @@ Stage
 ~~~~~
 
 Each of the two lanes is checked against POOL_SIZE and PORT_ENABLE, hashed to
-its port, pseudo-channel and bank, and written into its port's FIFO of 16
-descriptors. Each FIFO writes one descriptor a cycle into the port's filled
-list. The port's window reads one descriptor a cycle from its drained list.
-The two lists swap only when the drained list is empty, including reads in
-flight, and the filled list holds at least one descriptor. A full filled list
-stops the FIFO, and through it the filter and the generator. A port's list
-macros are never enabled while no page maps to that port.
+its port, pseudo-channel and bank, registered in the hash stage, and written
+into its port's FIFO of 16 descriptors at the next edge. The hash stage is the
+register that the stage has always had between the checks and the FIFO, so the
+first-issue bounds are unchanged. Each FIFO writes one descriptor a cycle into
+the port's filled list. The port's window reads one descriptor a cycle from its
+drained list. The two lists swap only when the drained list is empty, including
+reads in flight, and the filled list holds at least one descriptor. A full
+filled list stops the FIFO, and through it the stage. A port's list macros are
+never enabled while no page maps to that port.
+
+Each FIFO is the boundary between two clock regions. The hash, the hash stage,
+the FIFO entries, the write pointer and the claim pointer belong to the front
+end (``kvpf_stage_fifo``). The read pointer, the two lists with their counts,
+the drain pointer and the swap, and the hand-off register to the window belong
+to the port (``kvpf_port_list``). Each side keeps its own FIFO pointers of five
+bits (entry and wrap), and the number of entries held is ``write_ptr -
+read_ptr`` modulo 32, computed by the port from both pointers. There is no
+shared count, because no register may change at the edges of two regions. The
+claim pointer is the write pointer plus the hash stage's pages for the port.
+It moves when the stage takes a pair, so the front end finds the room with one
+subtraction.
+
+The stage takes a pair from the filter (``st_ready``) at an edge where both
+ports are ready. For port ``p``, with ``q`` the other port:
+
+.. code-block:: text
+
+   room[p]     = 16 - (claim_ptr[p] - read_ptr[p]) mod 32
+   pair_has[q] = the pair holds a page that passes the checks and maps to q
+   ready[p]    = room[p] >= 2 && (fill[p] || room[p] >= 12 || port_en[q] || pair_has[q])
+   fill[p]    <= ready[p]                      at every front-end edge
+
+So once a FIFO has run out of room for a pair, the stage waits until it holds
+at most four entries, unless the other port's gate is open or the pair carries
+a page for the other port. This hold-back lets the front end run in long
+bursts at half load (see `Stall and reopen`_). At full load both port gates
+are open and the stage takes pairs as soon as there is room for them, as it
+did before. A pair with a page for the other port is never held back, because
+holding it would also delay that port, which may be about to run dry.
 
 Issue
 ~~~~~
@@ -233,12 +265,29 @@ Clocks and clock gating
 -----------------------
 
 ``core_clk`` enters on the west edge and a trunk carries it to a root point at
-the die center. Four root clock gates sit there as one cluster: the front end
-(intake, block table, filter, stage), port 0, port 1, and BIST. Each gate's
-enable is a flip-flop beside the gate in ``kvpf_gate_ctrl``. Its input is
-computed one cycle ahead, because the gate's latch samples it before the
-leaves see the edge. The region clock passes edge ``k + 1`` exactly when the
-enable register was loaded with 1 at edge ``k``.
+the die center. Four root clock gates sit there as one cluster, one for each
+region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - Front end
+     - Intake, block table, filter, and the stage's hash, hash stage and FIFO
+       write side (entries and write pointer)
+   * - Port 0, port 1
+     - The port's FIFO read pointer, lists, list pointers, swap and hand-off
+       register, its list macros, and its window, timers, SECDED and issue
+       register
+   * - BIST
+     - The March sequencer
+
+Each gate's enable is a flip-flop beside the gate in ``kvpf_gate_ctrl``. Its
+input is computed one cycle ahead, because the gate's latch samples it before
+the leaves see the edge. The region clock passes edge ``k + 1`` exactly when
+the enable register was loaded with 1 at edge ``k``.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -246,15 +295,24 @@ Clock gating
 Every region obeys one contract.
 
 - ``busy`` is high in every cycle in which the region holds state that needs
-  a later edge: valid data, a running count or timer, a sweep, or an output
-  strobe that must fall.
+  a later edge: data that can move, a running count or timer, a sweep, or an
+  output strobe that must fall.
 - ``wake`` from a producer in another region is high in the cycle before it
   first presents valid data to that region and in every cycle in which it
-  presents it.
+  presents it. The wake may be masked by the consumer's ready, when that
+  ready changes only at the consumer's own edges. A ready that rises at such
+  an edge raises the wake in the next cycle, and the producer hands the data
+  over only in a cycle in which the consumer's enable register is 1.
 - The enable is ``rst | bist_busy | busy | wake`` of the region, and for the
   ports also the registered credit pulse.
 - A free-running register that takes data or a strobe from a gated region
   qualifies it with that region's enable register.
+
+A register that is loaded by a move needs no term for the edge after it,
+because the move held the enable input high one cycle earlier, so that edge
+passes. The hash stage relies on this, since it is always written into its
+FIFO at the next edge. So do registered readies such as the filter's
+``rf_ready`` and the stage's ``fill``, which settle at that edge.
 
 The free-running branch holds only the stream input registers, the credit
 counts, the enable registers and the crossing receivers, under 8% of the
@@ -263,36 +321,311 @@ register enables of the RTL.
 
 ``pclk`` drives only the APB registers.
 
+Front-end gate
+~~~~~~~~~~~~~~
+
+The front end's enable input is ``rst | bist_busy | set_pending | seq_wake |
+alloc_wake`` and the busy flags of its four units. A stream's wake is
+``(head_valid | accept) & m_ready``, so a beat that its consumer cannot take
+waits in the stream input register without clocking the front end. Each busy
+flag keeps every other reason that it had and counts a page only where it can
+move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Unit
+     - Other reasons
+     - Pages that can move
+   * - Intake
+     - ``resume``, ``step_inc``, ``wait_resume & fence_open``
+     - ``load`` (``decode_valid & group_free``), ``send`` (``lk_valid &
+       lk_ready``)
+   * - Block table
+     - ``fetch_valid``, ``store_valid``, ``a_resume``, ``need_resume``
+     - ``read_valid``, ``word_move`` (``word_valid & out_count != 3``),
+       ``rf_valid & rf_ready``
+   * - Filter
+     - ``sweeping``, ``step_done``, ``dup_inc != 0``, the sweep start
+       (``closing & !swept & !sweeping & tests_idle``) and the step end
+       (``closing & swept & outputs_idle``)
+     - ``shared_pop != 0``, ``take0`` (``head_valid[0] & owner_room``),
+       ``read_valid[0]``, ``set_valid[0]``, and ``!st_valid[0] &
+       (owner_count != 0 | bypass_count != 0)``
+   * - Stage
+     - ``drop_inc != 0``
+     - ``st_valid[0] & st_ready``
+
+Each entry is a move at the next edge. Three of them need no condition,
+because their room was reserved when the page entered. The block table takes
+a lookup only while its read register, word register and output queue hold
+at most three groups together, so the read register always empties into the
+word register at the next edge. The filter starts a test only while the owner
+queue has room for every test in flight, so its read and set stages always
+move. Lane 1 of the filter never holds a reference without lane 0, because
+the head pair refills from lane 0 and moves lane 1 down when only lane 0 is
+taken, so the ``[0]`` terms cover both lanes. The filter's last term counts
+only a load into an empty pair register (``st_valid``). A full pair register
+moves with ``st_ready``, which the stage's own term counts, so ``st_ready``
+reaches the enable through one term only.
+
+A group that waits for the fence (``group_valid & !fence_open``) does not
+count. The fence opens at an edge of the block table's store stage, whose
+``store_valid`` term keeps the next edge, and ``send`` counts from then on. In
+normal operation the generator is empty whenever the fence is closed, because
+the fence closes with the step's last lookup and the sequence stream resumes
+only once the next step's fence is open.
+
+The filter's ``closing`` counts only at its two transitions, because between
+them it waits for its pages, which count themselves. A pair waits for FIFO
+room when ``st_valid[0] & !st_ready``. A page that waits only because the
+stage ahead of it is full, in a chain that ends at such a pair, counts
+nowhere. The gate therefore closes when the front end holds nothing else, no
+stream beat can be taken and no other reason holds. It reopens through the
+stage's own term: ``room`` is computed from the port's read pointer, so the
+term rises in the cycle after the pop that gives the waiting pair room.
+
+A registered ready, such as the filter's ``rf_ready``, is loaded at the edge
+after a move and can rise there while the gate closes. The move that it
+allows then opens the gate a cycle later, so the gate skips one edge and no
+page is lost.
+
+The other reasons must stay. After a core reset every stage is empty and both
+``tready`` are low, so with pages alone the gate would close as the reset
+ends, the sweep would stop at its first rows and ``tready`` would never rise.
+The other events that need the front end reach it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Event
+     - Term that clocks the front end
+   * - Core reset
+     - ``rst`` loads 1 into every enable register, so every region sees the
+       reset from its second edge. The filter's sweep and ``need_resume``,
+       which waits for the configuration, then keep the front end clocked
+       until ``alloc_tready`` rises. ``seq_tready`` follows the first
+       ``alloc_tlast`` beat through ``wait_resume & fence_open``.
+   * - Configuration commit
+     - ``set_pending``, until the set is applied.
+   * - BIST request
+     - None. ``kvpf_csr_core`` runs on the free-running clock, so it sees the
+       request in idle. The request raises ``hold`` and ``alloc_hold``. The
+       front end reads ``hold`` only while another reason clocks it
+       (``wait_resume & fence_open``, ``need_resume``), and ``alloc_hold``
+       goes to the free-running stream input. The run starts from the BIST
+       region once the block is idle, and ``bist_busy`` opens every gate.
+   * - BIST end
+     - ``need_resume``, which the block table sets while BIST owns the
+       macros. It keeps the front end clocked after ``bist_busy`` falls until
+       ``a_resume`` restarts the allocator stream, which a ``tlast`` beat
+       before the run had stopped. The next ``alloc_tlast`` beat then opens
+       the fence.
+   * - Filter sweep
+     - ``sweeping``, set by the reset itself or by the sweep start term.
+   * - Stream beat
+     - ``seq_wake`` or ``alloc_wake``.
+   * - FIFO room
+     - ``st_valid[0] & st_ready``.
+
+``kvpf_csr_core`` holds the running configuration, ``set_pending``, the BIST
+request and the counters on the free-running clock. It counts the front end's
+strobes (``step_inc``, ``dup_inc``, ``drop_inc``) only in cycles in which
+``front_en`` is 1, so each is counted once. ISSUED0 and ISSUED1 count
+``iss_valid`` directly. It is one of the port's busy terms, so the port's next
+edge always lowers it.
+
+A step's last descriptors leave with both streams idle. The ports stay
+clocked on their own terms, swap their lists and drain, while the front end
+closes once its sweep and strobes have passed. With the allocator idle, the
+next step's ``alloc_tlast`` beat is accepted after the step's last lookup and
+waits in the stream input register, without a wake, while the block table's
+read and word registers still hold the step's last groups. Its wake rises
+once they are empty. The start of the next step (``wait_resume &
+fence_open``) then clocks the front end until ``resume``.
+
+Stall and reopen
+~~~~~~~~~~~~~~~~
+
+At half load the stage writes two pages an edge into port 0's FIFO and the
+port takes one, so the FIFO fills and the hold-back in `Stage`_ stops the
+stage. The filter, block table and intake fill up behind it, and the front
+end's gate closes. The reopen threshold of 12 free entries
+follows from the enable latency. The pop at edge ``c`` that makes the room 12
+is seen in the next cycle, the enable register is loaded at ``c + 1``, the
+stage takes the pair at ``c + 2`` and writes it at ``c + 3``. The port pops at
+``c + 1``, ``c + 2`` and ``c + 3``, so the four entries held at ``c`` cover
+those pops with one to spare. At 13 none is spare, and at 14 the port finds
+the FIFO empty.
+
+Once the gate is open, the FIFO gains one entry an edge. The room falls from
+13 to 2 in 12 edges that move 24 pages, which the port takes in 24 cycles.
+The spare entry of the threshold allows for a filter that cannot present a
+pair at every edge of a burst. After the stage takes the first pair of a
+burst, the filter must present the following pairs with at most two empty
+edges before the FIFO is back above four entries. A third empty edge lets
+the port find the FIFO empty, which costs about 3% of its rate. The filter's
+bypass queue, which is full when the gate closes, holds more than the 24
+pages of a burst, and the block table refills it at up to four pages an edge,
+so unshared pages meet this. First copies can miss it, because the owner
+queue holds at most eight of them when the gate closes, the test lanes restart
+only once it holds two or fewer, and their results land two edges later, at
+about 1.8 pages an edge.
+
+The front end is clocked for the 12 edges of a burst and the one after the
+last move, so at half load the stage alone keeps it open for ``(T + 1) /
+(2T)`` = 13/24 = 54% of the cycles, with ``T`` = 12. After each burst the
+filter, the block table and the generator refill their queues while the stage
+already waits, and each such edge adds 1/24, about 4 points. With ``r``
+refill edges a burst, the front end is open for ``(T + 1 + r) / (2T)`` of the
+half-load window, 58% at one and 62% at two. The half-load window is the
+steady state of the steps, as for full load, so it holds no step end. A
+window that spans step ends also counts each end's sweep of 128 edges and the
+wait from ``wait_resume & fence_open`` to ``resume``, about 3 to 6 points
+more. If the share is still well above 60%, deeper FIFOs are the lever: with
+``T`` about the FIFO depth less 4, 32 entries give ``(29 + r) / 56``.
+
+At full load both ports are clocked, so the hold-back is off, and the gate
+closes only while a FIFO is full and the filter, block table and intake are
+full behind it. The stage's rate and the drain bound are unchanged.
+
+``model/kvpf_gate_model.py`` models this cycle by cycle: the stream input, a
+stage pair, the hash stage, both FIFOs with their two pointers, the lists
+drained at one a cycle, the hand-off registers and the three enable registers,
+with pairs of pages arriving one a cycle. It leaves out the filter and block
+table, and the window. It gives 54.1% open at half load with 1.000 page a
+cycle issued. At full load it gives 1.918 to 1.925 pages a cycle over three
+seeds, within 0.004 of the rate without the hold-back (1.922 to 1.925).
+Without the exemption for a pair that carries a page for the other port, the
+rate falls to 1.909, because the held pair also delays the other port until
+it runs dry and closes its gate. ``tests/test_model.py`` holds the model to
+these figures and to the delivery of every page exactly once and in order,
+under random backpressure and gate closings.
+
+Port gates
+~~~~~~~~~~
+
+A port's enable input is ``rst | bist_busy | credit_q`` and its issue unit's
+``busy``, as before, and two new terms.
+
+- ``list_busy`` is ``write_ptr != read_ptr``, a list that is not empty
+  (``filled_count != 0``, ``drain_ptr != drain_count`` or ``drain_pending``),
+  or ``wr_valid`` of the hand-off register. It has no credit term, so the FIFO and the lists drain into
+  the window whatever the credit count. The window's own term keeps its
+  credit qualification, because a window without credit changes only when a
+  credit returns, and ``credit_q`` then opens the gate.
+- ``map_wake`` is high while the hash stage holds a page for the port that
+  passed the pool and port checks. It opens the gate one cycle ahead of the
+  FIFO write, so the port's first edge is the one after the write, the edge
+  at which the pass path moved the head before. The first-issue bounds in
+  :doc:`interface` are therefore unchanged.
+
+Region crossings
+~~~~~~~~~~~~~~~~
+
+Both sides of a crossing run on gated copies of ``core_clk``, so every path
+is synchronous, but each side changes only at its own edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 48
+
+   * - Signal
+     - Owner
+     - Read by
+     - Why the reader's value is correct
+   * - ``write_ptr``, FIFO entries
+     - front end
+     - port
+     - The pointer only moves forward, and an entry is written at the edge
+       that moves the pointer past it, so every entry below the pointer that
+       the port sees is stable. A write at an edge that both regions share is
+       seen at the next edge, as from any flip-flop.
+   * - ``read_ptr``
+     - port
+     - front end
+     - It only moves forward, so the front end never sees more room than
+       there is. A stopped port shows the room that it left.
+   * - ``map_wake``
+     - front end
+     - port's enable
+     - The hash stage was loaded by a move, so the front end's next edge
+       passes and writes it.
+   * - ``port_en``
+     - enable registers
+     - stage (``ready``)
+     - It sets only how long the stage waits, never whether a write fits,
+       because ``room[p] >= 2`` is always required.
+   * - ``list_busy``, lists empty
+     - port
+     - enables, BIST
+     - Stable while the port is stopped.
+
+``wr_valid``, ``wr_ready`` and ``wr_desc`` now sit in one region with the
+window, so a descriptor is taken exactly once. Had the lists stayed under the
+front end's gate while the stall took them out of its enable, the window
+would take the hand-off register again at each of its own edges while the list
+side stood still, taking one descriptor twice and losing the next, and the
+last swap of a step would wait for a front-end edge that never comes.
+
+The two pointers of a FIFO reset in different regions and may differ at the
+first edge of a core reset, so the port side qualifies its pops and its list
+macro enables with ``!rst``.
+
+The stream input registers and ``tready`` do not change. A beat offered in
+the cycle in which the front end's gate closes is accepted into the head or
+spare entry if ``tready`` is high, and ``tready`` falls at the edge that fills
+the spare entry. A beat leaves the stream input only in a
+cycle in which ``m_ready`` and the front end's enable register are both high,
+and the consumer registers it at the edge that ends that cycle, so no beat is
+taken twice or lost. At half load ``seq_tready`` is low while the intake is
+full, as before.
+
 Clock tree
 ~~~~~~~~~~
 
 The flow builds the tree in two stages, ``cts`` and ``cts_repair``.
 
-1. The four root gates are placed side by side on the row through the die
-   center and fixed while the placement is legalized.
-2. Each leaf gate that clocks more than 16 flip-flops is cloned. The clones
-   share its clock, enable and test enable, and each clocks the flip-flops of
-   one part of its area. A wide leaf gate otherwise gets a tree of its own
-   below it, so that its clock pin arrives that tree's delay, up to 260 ps at
-   the slow corner, ahead of the registers that launch its enable.
-3. The SRAM clock pins are taken off their nets, so that the tree builder
-   does not give them a separate macro tree.
-4. One tree run builds ``core_clk`` from the port through the root gates and
+1. Each leaf gate that clocks more than 16 flip-flops, or flip-flops more
+   than 30 um apart, is cloned. The clones share its clock, enable and test
+   enable, and each clocks the flip-flops of one part of its area. A wide
+   leaf gate otherwise gets a tree of its own below it, so that its clock pin
+   arrives that tree's delay, up to 260 ps at the slow corner, ahead of the
+   registers that launch its enable. Every leaf gate is an ``ICGx5`` and
+   drives its flip-flops directly, without buffers below it.
+2. One tree run builds ``core_clk`` from the port through the root gates and
    every leaf gate, and ``pclk`` on its own. Clock wires are estimated on M5.
-   The tree builder balances the gated branches by delay buffers ahead of the
-   earlier ones. It skips a net that already carries a buffer, so the
-   free-running branch starts at the tree's own root buffer rather than at a
-   cell placed beside the gates.
-5. Each SRAM's clock pins are hung on the nearest leaf net of its region's
-   register tree, never below a leaf gate, through a buffer of its own beside
-   the pins.
-6. In ``cts_repair``, a root branch whose mean latency lies well above the
-   median loses delay buffers ahead of its gate. Then every group of
-   registers on one clock net, and every SRAM, whose mean slow-corner latency
-   lies more than a window below the registers' late edge gets one buffer a
-   round at its net (``insert_buffer -load_pins``), until none is early.
-   Registers behind a leaf gate are padded ahead of the gate, so that the
-   gate's clock moves with them.
+   The leaf gates' output nets are marked special for the run, so that the
+   tree builder puts no buffer below a leaf gate. The builder balances the
+   gated branches by delay buffers ahead of the earlier ones. It skips a net
+   that already carries a buffer, so the free-running branch starts at the
+   tree's own root buffer.
+3. The tree builder places each root gate in the middle of its region, so
+   the four gates do not form a cluster at the die center. The stage starts
+   them side by side at the center, and the builder moves the front end's
+   gate to (123, 89) um, port 0's to (55, 47) um, port 1's to (174, 37) um
+   and BIST's to (48, 110) um.
+4. The SRAM clock pins stay on their nets. The builder clusters them by
+   place, at most 8 pins within 50 um, so that their 25 fF pins do not load
+   the register leaves. Each SRAM then gets a ``BUFx12`` of its own beside its
+   clock pins, one for each clock net of its pins, so that the long wire to
+   the SRAM carries one buffer input.
+5. In ``cts_repair`` the builder's dummy loads are removed from ``core_clk``.
+   They even out the builder's own model of the tree, and the padding below
+   measures the tree without them. A root branch whose mean latency lies well
+   above the median then loses delay buffers ahead of its gate.
+6. Early subtrees are padded. The late edge is the 99.9th percentile of the
+   registers' slow-corner latency, and the threshold lies 55 ps below it. A
+   group of sinks (the registers on one net, or the clock pins of one SRAM)
+   is early when its mean latency lies below the threshold, and a tree node
+   is early when every group below it is. Each round puts one ``BUFx4`` ahead
+   of every early node whose parent is not early, and the rounds repeat until
+   no node is early, eight rounds at most. A branch that is early as a whole therefore takes one
+   pad ahead of its root gate or tree buffer, not one pad for each leaf
+   gate. The SRAM clock pins are timed at their own rising edge, because the
+   timer does not count a register file's ``wclk`` as a register clock pin.
 7. Setup and hold are repaired with propagated clocks at both corners.
 
 The settings (``CTS_*`` in ``flow/config.mk``) give the window, the late
@@ -377,6 +710,31 @@ The bound therefore holds while the shared references stay at or below 1.2N,
 so that S / 2 does not exceed 0.6N. The 64-entry queue ahead of the lanes
 keeps the generator and the stage busy while a long shared prefix drains,
 because the prefix and the unshared pages then overlap.
+
+Full load
+~~~~~~~~~
+
+Full load is the steady state of the sustained run. Its steps are long and
+hold only distinct, unshared pages, spread evenly over both ports and all of
+their banks, and credits are always available, so both ports issue in nearly
+every cycle. The idle and half-load targets are ratios to full load, so the
+full-load window holds this steady state alone. A window over a whole mixed
+workload also holds pipeline fills, drains and shared-prefix steps, in which
+the two ports issue about 0.75 descriptors a cycle together, and a ratio to it
+measures the pace of the workload rather than the clock gating.
+
+The full-load window begins in the cycle after the first cycle in which both
+ports issue, once the pipeline has filled, and ends with the last issue before
+the block drains. In it the two ports must issue at least 1.8 descriptors a
+cycle together. That is 90% of the rate of two ports, and above the 1.67 pages
+a cycle (1 / 0.6) that the drain bound allows a long step. The power run of
+sign-off takes its activity from this window, so the static IR drop is also
+taken at full load.
+
+Half load runs the same steps with the same bank time, with every page mapped
+to port 0 and port 1's half-stack in self-refresh (PORT_ENABLE = 1), so port 1
+gets no page. Its window is the steady state of those steps, in which port 0
+issues in nearly every cycle. The idle window is unchanged.
 
 Window depth and size
 ---------------------

@@ -128,7 +128,8 @@ module kvpf
   logic [1:0] wr_valid;
   logic [1:0] wr_ready;
   desc_t [1:0] wr_desc;
-  logic [1:0] stage_wake;
+  logic [1:0] map_wake;
+  logic [1:0] list_busy;
   logic [1:0] drop_inc;
   logic map_idle;
   logic stage_empty;
@@ -209,7 +210,8 @@ module kvpf
     .alloc_wake(alloc_wake),
     .set_pending(set_pending),
     .port_busy(port_busy),
-    .port_wake(stage_wake),
+    .list_busy(list_busy),
+    .map_wake(map_wake),
     .credit_q(credit_q),
     .front_en(front_en),
     .port_en(port_en),
@@ -409,8 +411,10 @@ module kvpf
 
   kvpf_stage u_stage (
     .clk(front_clk),
+    .port_clk(port_clk),
     .rst(rst),
     .cfg(cfg),
+    .port_en(port_en),
     .st_valid(st_valid),
     .st_ready(st_ready),
     .st_page(st_page),
@@ -419,7 +423,8 @@ module kvpf
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr_desc(wr_desc),
-    .wake(stage_wake),
+    .map_wake(map_wake),
+    .list_busy(list_busy),
     .drop_inc(drop_inc),
     .map_idle(map_idle),
     .empty(stage_empty),

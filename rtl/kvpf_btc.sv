@@ -378,6 +378,8 @@ module kvpf_btc
   end
 
   assign idle = !read_valid && !word_valid && (out_count == 2'd0) && !fetch_valid && !store_valid;
-  assign busy = !idle || a_resume || need_resume;
+  // The read register always moves, because a lookup is taken only while
+  // every group in flight fits the output queue
+  assign busy = read_valid || word_move || pop || fetch_valid || store_valid || a_resume || need_resume;
 
 endmodule

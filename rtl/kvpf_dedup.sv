@@ -97,6 +97,9 @@ module kvpf_dedup
   logic                          tests_idle;
   logic                          outputs_idle;
   logic                          output_free;
+  logic                          refill;
+  logic                          sweep_start;
+  logic                          step_end;
 
   // Input split
   assign accept = rf_valid & rf_ready;
@@ -405,6 +408,8 @@ module kvpf_dedup
   // Step end and sweeps
   assign tests_idle = (shared_count == 0) && !head_valid[0] && !read_valid[0] && !set_valid[0];
   assign outputs_idle = (owner_count == 0) && (bypass_count == 0) && !st_valid[0];
+  assign sweep_start = closing && !swept && !sweeping && tests_idle;
+  assign step_end = closing && swept && outputs_idle;
 
   // Sweep all banks after reset, because their contents are unknown
   always_ff @(posedge clk) begin
@@ -428,7 +433,7 @@ module kvpf_dedup
       end
 
       // Start the step's sweep once every test has finished
-      if (closing && !swept && !sweeping && tests_idle) begin
+      if (sweep_start) begin
         if (dirty != 8'h00) begin
           sweeping <= 1'b1;
           sweep_banks <= dirty;
@@ -447,7 +452,7 @@ module kvpf_dedup
       end
 
       // End the step when its last page has left
-      if (closing && swept && outputs_idle) begin
+      if (step_end) begin
         step_done <= 1'b1;
         closing <= 1'b0;
         swept <= 1'b0;
@@ -459,6 +464,12 @@ module kvpf_dedup
 
   // Activity
   assign idle = tests_idle && outputs_idle && !sweeping && !closing;
-  assign busy = !idle || step_done || (dup_inc != 2'd0);
+
+  // Count a reference only where it moves. The read and set stages always
+  // move, and lane 1 never holds a reference without lane 0. A full output
+  // register moves with st_ready, which the stage counts.
+  assign refill = !st_valid[0] && ((owner_count != 0) || (bypass_count != 0));
+  assign busy = (shared_pop != 2'd0) || take0 || read_valid[0] || set_valid[0] || refill
+                || sweeping || sweep_start || step_end || step_done || (dup_inc != 2'd0);
 
 endmodule

@@ -10,7 +10,8 @@ module kvpf_gate_ctrl (
   input  logic       alloc_wake,
   input  logic       set_pending,
   input  logic [1:0] port_busy,
-  input  logic [1:0] port_wake,
+  input  logic [1:0] list_busy,
+  input  logic [1:0] map_wake,
   input  logic [1:0] credit_q,
   output logic       front_en,
   output logic [1:0] port_en,
@@ -31,7 +32,7 @@ module kvpf_gate_ctrl (
     if (rst) begin
       port_en <= 2'b11;
     end else begin
-      port_en <= {2{bist_busy}} | port_busy | port_wake | credit_q;
+      port_en <= {2{bist_busy}} | port_busy | list_busy | map_wake | credit_q;
     end
   end
 

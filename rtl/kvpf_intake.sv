@@ -184,7 +184,8 @@ module kvpf_intake
 
   assign between_steps = !in_step;
 
-  // Stay clocked while only a free-running input can start the step
-  assign busy = decode_valid | group_valid | resume | step_inc | (wait_resume & fence_open);
+  // Count a beat or group only where it moves. A group that waits for the
+  // fence is clocked again by the block table's allocator stages.
+  assign busy = load | send | resume | step_inc | (wait_resume & fence_open);
 
 endmodule

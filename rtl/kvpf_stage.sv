@@ -4,8 +4,10 @@ module kvpf_stage
   import kvpf_pkg::*;
 (
   input  logic                         clk,
+  input  logic [1:0]                   port_clk,
   input  logic                         rst,
   input  cfg_t                         cfg,
+  input  logic [1:0]                   port_en,
   input  logic [1:0]                   st_valid,
   output logic                         st_ready,
   input  logic [1:0][PAGE_W-1:0]       st_page,
@@ -14,7 +16,8 @@ module kvpf_stage
   output logic [1:0]                   wr_valid,
   input  logic [1:0]                   wr_ready,
   output desc_t [1:0]                  wr_desc,
-  output logic [1:0]                   wake,
+  output logic [1:0]                   map_wake,
+  output logic [1:0]                   list_busy,
   output logic [1:0]                   drop_inc,
   output logic                         map_idle,
   output logic                         empty,
@@ -24,45 +27,38 @@ module kvpf_stage
 );
 
   localparam int FIFO_DEPTH = 16;
+  localparam int PTR_W = $clog2(FIFO_DEPTH) + 1;
 
-  logic [1:0][8:0]      hash;
-  logic [1:0]           keep;
-  logic [1:0]           accept;
-  desc_t [1:0]          new_desc;
+  // Room thresholds in entries claimed of the FIFO: room for a pair, and the
+  // reopen room of 12 after the stage has stopped
+  localparam int PAIR_CLAIM = FIFO_DEPTH - 2;
+  localparam int REOPEN_CLAIM = FIFO_DEPTH - 12;
 
-  logic [1:0]           map_taken;
-  logic [1:0]           map_keep;
-  logic [1:0]           map_valid;
-  logic [1:0]           map_port;
-  desc_t [1:0]          map_desc;
-  logic [1:0][1:0]      map_count;
-  logic [1:0]           room;
+  logic [1:0][8:0]       hash;
+  logic [1:0]            keep;
+  logic [1:0]            accept;
+  desc_t [1:0]           new_desc;
 
-  logic [1:0][1:0]      fifo_push;
-  logic [1:0]           fifo_pop;
-  desc_t [1:0]          fifo_head;
-  logic [1:0][4:0]      fifo_count;
+  logic [1:0]            map_taken;
+  logic [1:0]            map_keep;
+  logic [1:0]            map_valid;
+  logic [1:0]            map_port;
+  desc_t [1:0]           map_desc;
 
-  logic [1:0]           filled_sel;
-  logic [1:0][8:0]      filled_count;
-  logic [1:0][8:0]      drain_count;
-  logic [1:0][8:0]      read_ptr;
-  logic [1:0]           read_pending;
-  logic [1:0]           lists_empty;
-  logic [1:0]           list_write;
-  logic [1:0]           list_read;
-  logic [1:0]           swap;
-  logic [1:0]           pass;
-  logic [1:0]           take;
-  logic [1:0]           out_push;
-  desc_t [1:0]          out_data;
-  logic [1:0]           skid_valid;
-  desc_t [1:0]          skid_desc;
-  logic [1:0][1:0]      out_count;
+  logic [1:0][1:0]       fifo_push;
+  logic [1:0][1:0]       lane_claim;
+  logic [1:0][PTR_W-1:0] claim_ptr;
+  logic [1:0][PTR_W-1:0] claimed;
+  logic [1:0][PTR_W-1:0] write_ptr;
+  logic [1:0][PTR_W-1:0] read_ptr;
+  desc_t [1:0]           fifo_head;
+  logic [1:0]            pair_for;
+  logic [1:0]            fill;
+  logic [1:0]            ready;
 
-  logic [1:0][1:0]      mem_ce;
-  logic [1:0][1:0]      mem_we;
-  logic [1:0][1:0][7:0] mem_addr;
+  logic [1:0][1:0]       mem_ce;
+  logic [1:0][1:0]       mem_we;
+  logic [1:0][1:0][7:0]  mem_addr;
   logic [1:0][1:0][63:0] mem_rdata;
 
   // Pool and port checks and the hash
@@ -102,20 +98,46 @@ module kvpf_stage
 
   assign map_valid = map_taken & map_keep;
 
-  // Take both lanes only while both FIFOs have room for them and for the
-  // pages already in the hash stage.
-  for (genvar p = 0; p < 2; p++) begin : g_room
+  // Claim FIFO entries as the pair is taken. The claim pointer runs ahead of
+  // the write pointer by the hash stage's pages, so room is one subtraction.
+  for (genvar p = 0; p < 2; p++) begin : g_claim
     always_comb begin
       fifo_push[p][0] = map_valid[0] && (map_port[0] == 1'(p));
       fifo_push[p][1] = map_valid[1] && (map_port[1] == 1'(p));
-      map_count[p] = 2'(fifo_push[p][0]) + 2'(fifo_push[p][1]);
-      room[p] = (fifo_count[p] + 5'(map_count[p])) <= 5'(FIFO_DEPTH - 2);
+      lane_claim[p][0] = keep[0] && (hash[0][0] == 1'(p));
+      lane_claim[p][1] = keep[1] && (hash[1][0] == 1'(p));
+      pair_for[p] = (st_valid[0] && lane_claim[p][0]) || (st_valid[1] && lane_claim[p][1]);
+      claimed[p] = claim_ptr[p] - read_ptr[p];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        claim_ptr[p] <= '0;
+      end else begin
+        claim_ptr[p] <= claim_ptr[p] + PTR_W'(accept[0] & lane_claim[p][0]) + PTR_W'(accept[1] & lane_claim[p][1]);
+      end
     end
   end
 
-  assign st_ready = &room;
+  // Take a pair while both FIFOs have room for it. Once a FIFO has been too
+  // full, wait for the reopen room, unless the other port is clocked anyway
+  // or the pair has a page for it.
+  for (genvar p = 0; p < 2; p++) begin : g_ready
+    assign ready[p] = (claimed[p] <= PTR_W'(PAIR_CLAIM))
+                      && (fill[p] || (claimed[p] <= PTR_W'(REOPEN_CLAIM)) || port_en[1 - p] || pair_for[1 - p]);
+  end
 
-  // Per-port FIFO, lists and output register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill <= 2'b00;
+    end else begin
+      fill <= ready;
+    end
+  end
+
+  assign st_ready = &ready;
+
+  // Per-port FIFO, lists and hand-off
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic [1:0]  push_valid;
     desc_t [1:0] push_data;
@@ -126,6 +148,7 @@ module kvpf_stage
     assign push_data[0] = fifo_push[p][0] ? map_desc[0] : map_desc[1];
     assign push_data[1] = map_desc[1];
 
+    // Write side on the front-end clock
     kvpf_stage_fifo #(
       .DEPTH(FIFO_DEPTH)
     ) u_fifo (
@@ -133,70 +156,35 @@ module kvpf_stage
       .rst(rst),
       .push_valid(push_valid),
       .push_data(push_data),
-      .pop(fifo_pop[p]),
+      .read_ptr(read_ptr[p]),
       .head_data(fifo_head[p]),
-      .count(fifo_count[p])
+      .write_ptr(write_ptr[p])
     );
 
-    // List state
-    assign take[p] = wr_valid[p] & wr_ready[p];
-    assign lists_empty[p] = (filled_count[p] == 9'd0) && (read_ptr[p] == drain_count[p]) && !read_pending[p];
-    assign out_count[p] = 2'(wr_valid[p]) + 2'(skid_valid[p]);
-
-    // Pass the FIFO head straight to the output while both lists are empty
-    assign pass[p] = (fifo_count[p] != 5'd0) && lists_empty[p] && ((out_count[p] - 2'(take[p])) <= 2'd1);
-    assign list_write[p] = (fifo_count[p] != 5'd0) && !pass[p] && (filled_count[p] != 9'd256);
-    assign fifo_pop[p] = pass[p] | list_write[p];
-
-    // Read the drained list while the output has room for the read in flight
-    assign list_read[p] = (read_ptr[p] != drain_count[p])
-                          && ((out_count[p] + 2'(read_pending[p]) - 2'(take[p])) <= 2'd1);
-
-    // Swap when every read of the drained list has been made. A read still
-    // pending lands at the swap edge with the old selection, so it is safe.
-    assign swap[p] = (read_ptr[p] == drain_count[p]) && (filled_count[p] != 9'd0);
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        filled_sel[p] <= 1'b0;
-        filled_count[p] <= 9'd0;
-        drain_count[p] <= 9'd0;
-        read_ptr[p] <= 9'd0;
-        read_pending[p] <= 1'b0;
-      end else begin
-        read_pending[p] <= list_read[p];
-        if (swap[p]) begin
-          filled_sel[p] <= !filled_sel[p];
-          drain_count[p] <= filled_count[p] + 9'(list_write[p]);
-          filled_count[p] <= 9'd0;
-          read_ptr[p] <= 9'd0;
-        end else begin
-          filled_count[p] <= filled_count[p] + 9'(list_write[p]);
-          read_ptr[p] <= read_ptr[p] + 9'(list_read[p]);
-        end
-      end
-    end
-
-    // List macros: ping is index 0, pong index 1
-    always_comb begin
-      for (int m = 0; m < 2; m++) begin
-        if (filled_sel[p] == 1'(m)) begin
-          mem_ce[p][m] = list_write[p];
-          mem_we[p][m] = list_write[p];
-          mem_addr[p][m] = filled_count[p][7:0];
-        end else begin
-          mem_ce[p][m] = list_read[p];
-          mem_we[p][m] = 1'b0;
-          mem_addr[p][m] = read_ptr[p][7:0];
-        end
-      end
-    end
+    // Read side, lists and hand-off on the port's clock
+    kvpf_port_list #(
+      .FIFO_DEPTH(FIFO_DEPTH)
+    ) u_port_list (
+      .clk(port_clk[p]),
+      .rst(rst),
+      .write_ptr(write_ptr[p]),
+      .read_ptr(read_ptr[p]),
+      .fifo_head(fifo_head[p]),
+      .mem_ce(mem_ce[p]),
+      .mem_we(mem_we[p]),
+      .mem_addr(mem_addr[p]),
+      .mem_rdata(mem_rdata[p]),
+      .wr_valid(wr_valid[p]),
+      .wr_ready(wr_ready[p]),
+      .wr_desc(wr_desc[p]),
+      .busy(list_busy[p])
+    );
 
     for (genvar m = 0; m < 2; m++) begin : g_list
       kvpf_sram_sp #(
         .WIDTH(64)
       ) u_list (
-        .clk(clk),
+        .clk(port_clk[p]),
         .ce(mem_ce[p][m]),
         .we(mem_we[p][m]),
         .addr(mem_addr[p][m]),
@@ -207,44 +195,14 @@ module kvpf_stage
       );
     end
 
-    // Output register and skid entry
-    assign out_push[p] = read_pending[p] | pass[p];
-    assign out_data[p] = read_pending[p] ? mem_rdata[p][!filled_sel[p]] : fifo_head[p];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        wr_valid[p] <= 1'b0;
-        skid_valid[p] <= 1'b0;
-      end else begin
-        if (take[p] || !wr_valid[p]) begin
-          wr_valid[p] <= skid_valid[p] | out_push[p];
-          skid_valid[p] <= skid_valid[p] & out_push[p];
-        end else begin
-          skid_valid[p] <= skid_valid[p] | out_push[p];
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (take[p] || !wr_valid[p]) begin
-        if (skid_valid[p]) begin
-          wr_desc[p] <= skid_desc[p];
-        end else if (out_push[p]) begin
-          wr_desc[p] <= out_data[p];
-        end
-      end
-      if (out_push[p] && (skid_valid[p] || (wr_valid[p] && !take[p]))) begin
-        skid_desc[p] <= out_data[p];
-      end
-    end
-
-    // Wake the port while anything for it is on the way
-    assign wake[p] = (fifo_count[p] != 5'd0) || !lists_empty[p] || wr_valid[p];
+    // Open the port's gate one edge ahead of the FIFO write
+    assign map_wake[p] = |fifo_push[p];
   end
 
-  // Activity
+  // Activity. The hash stage needs no term, because the move that loaded it
+  // kept the next edge, which writes it into the FIFO.
   assign map_idle = !(|st_valid) && !(|map_taken);
-  assign empty = !(|map_taken) && !(|wake);
-  assign busy = !empty || (drop_inc != 2'd0);
+  assign empty = !(|map_taken) && !(|list_busy);
+  assign busy = (st_valid[0] & st_ready) || (drop_inc != 2'd0);
 
 endmodule

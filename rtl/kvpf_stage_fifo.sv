@@ -1,4 +1,4 @@
-// Port FIFO with two writes a cycle
+// Port FIFO write side with two writes a cycle
 
 module kvpf_stage_fifo
   import kvpf_pkg::*;
@@ -9,17 +9,15 @@ module kvpf_stage_fifo
   input  logic                   rst,
   input  logic [1:0]             push_valid,
   input  desc_t [1:0]            push_data,
-  input  logic                   pop,
+  input  logic [$clog2(DEPTH):0] read_ptr,
   output desc_t                  head_data,
-  output logic [$clog2(DEPTH):0] count
+  output logic [$clog2(DEPTH):0] write_ptr
 );
 
   localparam int ADDR_W = $clog2(DEPTH);
   localparam int ROWS = DEPTH / 2;
 
   desc_t             entry [DEPTH];
-  logic [ADDR_W-1:0] write_ptr;
-  logic [ADDR_W-1:0] read_ptr;
   logic [1:0]        push_count;
   desc_t [1:0]       column_data;
   logic [1:0]        column_en;
@@ -53,19 +51,16 @@ module kvpf_stage_fifo
     end
   end
 
-  // Pointers and count
+  // Entry and wrap bit. The read pointer belongs to the port's clock region,
+  // so neither side keeps a count.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
-      read_ptr <= '0;
-      count <= '0;
     end else begin
-      write_ptr <= write_ptr + ADDR_W'(push_count);
-      read_ptr <= read_ptr + ADDR_W'(pop);
-      count <= count + (ADDR_W+1)'(push_count) - (ADDR_W+1)'(pop);
+      write_ptr <= write_ptr + (ADDR_W+1)'(push_count);
     end
   end
 
-  assign head_data = entry[read_ptr];
+  assign head_data = entry[read_ptr[ADDR_W-1:0]];
 
 endmodule

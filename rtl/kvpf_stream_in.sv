@@ -96,7 +96,8 @@ module kvpf_stream_in #(
   assign m_data = head_data;
   assign m_last = head_last;
 
-  // Clock the consumer while a beat waits or arrives
-  assign wake = head_valid | accept;
+  // Clock the consumer while a beat that it can take waits or arrives. Its
+  // ready changes only at its own edges, so a masked beat is seen after one.
+  assign wake = (head_valid | accept) & m_ready;
 
 endmodule

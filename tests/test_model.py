@@ -1,5 +1,6 @@
 """Reference model against worked examples"""
 
+import random
 import sys
 from pathlib import Path
 
@@ -7,6 +8,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
+from kvpf_gate_model import SWEEP_ROWS, GateModel, Source, run, steady_figures
 from kvpf_model import (Config, FenceError, Kvpf, Sequence, alloc_beat, check_byte, decode_sequence, descriptor,
                         issue_word, map_page, table_entry)
 
@@ -160,3 +162,95 @@ def test_counters_add_up_over_steps():
     model.step([Sequence(1, 32, 0, 10)])
     assert (model.counters.steps, model.counters.issued0, model.counters.issued1) == (1, 1, 1)
     assert model.counters.duplicates == 1
+
+
+# Stage FIFO clock gating
+PORT_CHOICES = [lambda rng: 0, lambda rng: 1, lambda rng: rng.randrange(2)]
+DRAIN_LIMIT = 20000
+
+
+def gated_run(seed):
+    """A random run with backpressure phases, then a drain with both windows ready."""
+    rng = random.Random(seed)
+    model = GateModel()
+    model.reset()
+    source = Source(rng, beats=rng.randint(200, 1500), step_beats=rng.randint(1, 400),
+                    port_choice=rng.choice(PORT_CHOICES), offer_rate=rng.choice([0.2, 0.6, 1.0]))
+    for _ in range(8):
+        ready_rate = (rng.choice([0.0, 0.3, 1.0]), rng.choice([0.0, 0.3, 1.0]))
+        run(model, source, rng.randint(50, 1500), ready_rate, rng)
+    source.beats_left = 0
+    settle(model, source, rng)
+    return model, source, rng
+
+
+def settle(model, source, rng):
+    """Run until every accepted page has left and every gate has closed."""
+    for _ in range(DRAIN_LIMIT):
+        if source.pending is None and model.delivered == source.sent and not (model.front_en or any(model.port_en)):
+            return
+        run(model, source, 1, (1.0, 1.0), rng)
+    lost = sum(len(set(sent) - set(seen)) for sent, seen in zip(source.sent, model.delivered))
+    extra = sum(len(seen) - len(set(seen)) for seen in model.delivered)
+    raise AssertionError(f"not drained after {DRAIN_LIMIT} cycles: {sum(map(len, source.sent))} pages sent, "
+                         f"{lost} never delivered, {extra} delivered twice, gates {model.front_en} {model.port_en}")
+
+
+def test_every_page_is_delivered_once_and_in_order():
+    stall_closings = 0
+    closing_accepts = 0
+    for seed in range(24):
+        model, source, _ = gated_run(seed)
+        print(f"seed {seed}: {sum(map(len, source.sent))} pages, {model.front_closings} front closings, "
+              f"{model.stall_closings} with a stalled pair, {model.closing_accepts} with a beat accepted")
+        assert model.delivered == source.sent
+        stall_closings += model.stall_closings
+        closing_accepts += model.closing_accepts
+    assert stall_closings > 100
+    assert closing_accepts > 10
+
+
+def test_gates_reopen_after_every_run():
+    for seed in range(100, 124):
+        model, source, rng = gated_run(seed)
+
+        # Offer one more step to the idle block
+        source.beats_left = 1
+        settle(model, source, rng)
+        assert model.delivered == source.sent
+
+
+def test_stream_opens_after_the_reset_sweep():
+    model = GateModel()
+    model.reset()
+    for _ in range(SWEEP_ROWS + 4):
+        model.cycle(None, (True, True))
+    assert model.tready
+
+
+def test_port_gate_opens_for_the_edge_after_a_fifo_write():
+    rng = random.Random(7)
+    model = GateModel()
+    model.reset()
+    source = Source(rng, beats=1, step_beats=1, port_choice=lambda rng: 1)
+    settle(model, source, rng)
+    first, second = source.sent[1]
+    assert model.popped_at[first] == model.written_at[first] + 1
+    assert model.popped_at[second] == model.written_at[second] + 2
+
+
+def test_half_load_front_open_share():
+    share, rate = steady_figures(lambda rng: 0)
+    print(f"half load: front open {share:.3f}, {rate:.3f} pages a cycle")
+    assert rate >= 0.99
+    assert 0.50 <= share <= 0.56
+
+
+def test_full_load_rate():
+    for seed in (1, 2, 3):
+        share, rate = steady_figures(lambda rng: rng.randrange(2), seed=seed)
+        _, free_rate = steady_figures(lambda rng: rng.randrange(2), seed=seed, hold_back=False)
+        print(f"full load, seed {seed}: front open {share:.3f}, {rate:.3f} pages a cycle, "
+              f"{free_rate:.3f} without the hold-back")
+        assert rate >= 1.8
+        assert rate >= free_rate - 0.006

@@ -251,7 +251,7 @@ the second run of :doc:`eco_split`, which ended SIGNOFF PASS.
      - 14,178 (with taps)
 
    * - :doc:`tree_pads`
-     - after d261f86
+     - 599893c
      - clock tree with repair, pads at the highest early node, no dummy loads
      - +2.3
      - 0
@@ -259,6 +259,17 @@ the second run of :doc:`eco_split`, which ended SIGNOFF PASS.
      - n/a
      - not run
      - 13,993 (with taps)
+
+   * - :doc:`full_load_window`
+     - 853fcdc
+     - power and drop of the signed-off database in the steady-state
+       windows: half load 63.01%, VSS drop 2.37% against 2.4%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The layout picture, ``kvpf_layout.png``, is of the final routed database
 of the second run of :doc:`eco_split`, made by ``make layout_image

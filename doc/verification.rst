@@ -125,7 +125,7 @@ and a watchdog ends it after 400 us of simulated time.
        model's sums since the last core reset.
    * - Registers
      - A read value, ``apb_pslverr`` or ``apb_pready`` that differs from the
-       interface.
+       interface, also for the transfer after an abandoned setup phase.
    * - Drain bound
      - A measured step of N pages that takes more than 0.6N + 300 cycles from
        its first accepted beat to its last issue.
@@ -140,6 +140,20 @@ and a watchdog ends it after 400 us of simulated time.
    * - BIST
      - BIST_BUSY high for more than 8,000 cycles, BIST_DONE low after a run,
        or BIST_FAIL and BIST_FAIL_MASK that do not match the faults injected.
+   * - Half-load rate
+     - Port 0 issuing fewer than 0.95 descriptors a cycle in the half-load
+       window. The plan expects one a cycle, and a filter that leaves a third
+       empty edge in a burst costs about 3%.
+   * - Front-end share
+     - The front end clocked in more than 0.70 of the half-load window. The
+       plan (Stall and reopen) estimates ``(T + 1 + r) / (2T)`` with
+       ``T`` = 12, which is 15/24 at two refill edges a burst, and up to 6
+       points more for the step ends inside the window.
+   * - Gate closings
+     - Fewer than 10 closings of the front-end gate in the half-load window or
+       in the throttled step, or none between an ``alloc_tlast`` beat and the
+       first beat of its step in the half-load window. These show that the
+       gate is exercised while the other checks hold.
 
 Macro activity probe
 ~~~~~~~~~~~~~~~~~~~~
@@ -147,8 +161,18 @@ Macro activity probe
 The three macro models register with the package ``kvpf_macro_probe`` at time
 zero. Each gets a slot and a kind (block table, bitmap or list) and counts the
 cycles in which its chip enable is high, or for the register file a read or
-write enable. The probe can also invert the read data of chosen slots, which
-makes BIST fail on those macros.
+write enable. It also counts the rising edges at its clock pin. The probe can
+also invert the read data of chosen slots, which makes BIST fail on those
+macros.
+
+The block-table macros are clocked by the front end's root gate, so their
+clock edges show the gate without a reference into the design. After each
+``core_clk`` edge the testbench notes whether the front end's clock passed
+it. The gate closes at edge ``k`` when its clock passes edge ``k`` and skips
+edge ``k + 1``, which is the edge at which the enable register is loaded with
+0. The macro models stand in for the macros in RTL, gate and mutant runs
+alike, so this works in all of them. In a local RTL run the edges matched the
+front end's enable register in every one of 60,258 cycles of ``half``.
 
 The core logic enters reset at the third ``core_clk`` edge after
 ``core_rst_n`` falls (:doc:`interface`, Resets), or at the fourth when its
@@ -190,7 +214,8 @@ Running the bench
      - Builds the bench locally with Verilator into ``build/tb`` and runs the
        tests in ``TB_TESTS`` (all twelve by default), ``TB_JOBS`` at a time,
        printing each verdict. Each log is ``build/tb/NAME.log``. The build
-       takes several minutes.
+       takes about a minute and a half, because it compiles the largest
+       generated file without optimization, as the sign-off command does.
    * - ``make test``
      - Runs the model tests with pytest.
    * - ``make cases``
@@ -227,8 +252,10 @@ and ``scripts/power_targets.py`` names the others.
      - The twelve measured steps and their drain, the full-load window of
        earlier runs. It is printed for comparison only.
    * - ``half``
-     - ``half_from_ns``, ``half_to_ns``, ``half_load_issue_rate``
-     - The half-load steady state, and port 0's issues a cycle in it
+     - ``half_from_ns``, ``half_to_ns``, ``half_load_issue_rate``,
+       ``half_front_open_share``
+     - The half-load steady state, port 0's issues a cycle in it, and the
+       share of its edges that reach the front end
    * - ``idle``
      - ``idle_from_ns``, ``idle_to_ns``
      - The idle window
@@ -265,7 +292,8 @@ table above apply to every run. The table lists what each run adds.
        in turn in stream order, and each port walks its 256 banks in a fixed
        order.
      - Every word once, counters, each step from step 2 to step 12 within
-       0.6N + 300 cycles, and the full-load rate.
+       0.6N + 300 cycles, and the full-load rate. Stream order on each port
+       in the full-load steps.
    * - ``idle``
      - Commits a configuration (``T`` = 20), waits 300 cycles, then holds the
        streams idle for 4,000 cycles. Then runs one step of 32 pages.
@@ -276,10 +304,11 @@ table above apply to every run. The table lists what each run adds.
        PORT_ENABLE = 1 with ``T`` = 32, then runs the four full-load steps with
        every page on port 0, which walks its 256 banks in turn. A fifth step
        of the same pages follows with port 0's credits throttled so that its
-       lists fill.
+       lists fill. Then the front-end gate cases of the table below.
      - No issue on port 1, no enable of list macros 12 and 13, at least one
-       enable of list macro 10 or 11 in the throttled step, counters. Port 0's
-       rate in the half-load window is printed.
+       enable of list macro 10 or 11 in the throttled step, counters. Stream
+       order on port 0 in every step without shared pages. The half-load
+       rate, the front-end share and the gate closings.
    * - ``reset_core``
      - Commits POOL_SIZE = 0xF000, KEY = 0x1C7 and ``T`` = 8, then runs two
        sequences of 512 pages sharing a 64-page prefix. A 50 ns core reset
@@ -324,12 +353,20 @@ table above apply to every run. The table lists what each run adds.
    * - ``apb``
      - Checks reset values, writes all ones, zeros and 0x5A5A5A5A to each
        configuration register, writes with address bits 1:0 set, and accesses
-       read-only and unlisted addresses. Then four steps: the second commit is
+       read-only and unlisted addresses. It abandons the setup phase of a
+       write to BANK_TIME, of a read of ID and of a write to POOL_SIZE, each
+       followed by a transfer elsewhere, and of a write to BANK_TIME followed
+       by a 50 ns APB reset. Then four steps: the second commit is
        made once the first step has started, and the fourth follows a commit
        of a decoy set that is not waited for and a second commit. Ends with a
        2,000 ns core reset.
      - Read values under each field mask, ``apb_pslverr``, read data 0 on an
-       error. Each step runs wholly on the set committed before it, and the
+       error. After an abandoned setup phase ``apb_pready`` stays high and the
+       next transfer ends in its first access cycle with the outcome of
+       :doc:`interface` (Abandoned transfers): the abandoned register takes
+       its data, a read returns ID and writes nothing, a read returns 0, and
+       after the APB reset the write goes to its own register. Each step runs
+       wholly on the set committed before it, and the
        last of two quick commits wins. Counters read during the core reset
        hold their last values, STATUS.CORE_RESET is 1, and all counters read
        0 after it.
@@ -374,6 +411,64 @@ table above apply to every run. The table lists what each run adds.
        8 sequences of 64 unshared pages each. Two of the configurations give
        every sequence the same deadline. Random gaps in ``tvalid``.
      - Stream order on each port, drops in DROPPED.
+
+Front-end gate cases
+~~~~~~~~~~~~~~~~~~~~
+
+The ``half`` run ends with these cases, in this order, on the half-load
+table. A stalled step is a step of 1,024 pages that starts with port 0's
+credits withheld. Once the port has used the credits it held, its window,
+lists and FIFO fill, and the testbench waits until the front end has had no
+edge for 64 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Case
+     - What the testbench does
+     - What it checks
+   * - Closing beat
+     - A step of 2,048 pages whose sequence beats are held back once the gate
+       closes at a steady period. Each beat waits until the stream input has
+       room and is then offered so that it is taken at the next predicted
+       closing edge, or at the edge after it, in turn.
+     - Every word once and in stream order. At least one beat taken at an
+       edge at which the gate closed, and one at the first edge that the
+       gate skipped.
+   * - Last descriptors
+     - A step of 512 pages with one credit every four cycles, and nothing
+       after it.
+     - Every word once and in order, and at least 256 of them, a whole list,
+       issued after the front end's last edge.
+   * - Commit
+     - A commit of POOL_SIZE = 0x8000 and ``T`` = 20 during a stalled step,
+       then the step that follows it. The credits return after 200 cycles.
+     - The front end clocked at every edge of the 200 cycles after the core
+       has taken the set. The stalled step runs on the old set, the next on
+       the new one.
+   * - BIST
+     - A BIST request during a stalled step. The credits return 300 cycles
+       after BIST_BUSY reads 1. The table is sent again after the run.
+     - No front-end edge and no enable of a block-table or port 1 list macro
+       while the request waits. BIST starts only after the step's last
+       issue, which the first enable of list macro 12 shows, and passes. The
+       step after it issues every word.
+   * - Sweep
+     - A stalled step of three sequences of 128 entries, whose first eight
+       entries name eight shared pages, one on each bitmap bank. The same
+       step follows after the credits return.
+     - Before the stall settles, the last 128 cycles with a bitmap enable,
+       which are the sweep, are consecutive, and the front end stops within
+       8 cycles after them. The next step issues the shared pages again.
+   * - Core reset
+     - A 50 ns core reset during a stalled step, then the table and a step.
+     - At least one front-end edge while ``core_rst_n`` is low, the checks of
+       every core reset, every word of the step after it, and the counters.
+
+The closing beat takes the sequence stream only. The allocator stream's
+beats between steps are covered by the gate closings counted between an
+``alloc_tlast`` beat and its step.
 
 Results
 -------
@@ -536,6 +631,97 @@ a changed copy of the generator. With three pages of four on port 0 in the
 full-load steps, the run failed at 1.331 issues a cycle. With no page on
 port 1, it failed because the window never opened.
 
+Front-end gate results
+~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from a local Verilator build of the bench on the RTL of
+commit d38d8e5, run at 1.0 ns. Eleven runs pass. ``half`` fails on one check,
+the front-end share, and passes every other check, including all six gate
+cases. ``workload`` gives the same drain figures as above (908 pages in 696
+cycles at the least slack) and 1.983 issues a cycle at full load, where the
+front end is clocked at 0.999 of the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure of ``half``
+     - Measured
+     - Limit
+   * - Port 0's issues a cycle in the half-load window
+     - 0.997 (8,191 in 8,215 cycles)
+     - at least 0.95
+   * - Front-end share of the half-load window
+     - 0.707 (5,807 edges), fails
+     - at most 0.70
+   * - Gate closings in the half-load window, and in the throttled step
+     - 345 and 92
+     - at least 10
+   * - Closings while an ``alloc_tlast`` beat waited for its step
+     - 6
+     - at least 1
+   * - Closing beat: beats taken at the closing edge and at the next edge
+     - 6 and 5, none missed
+     - at least 1 each
+   * - Last descriptors: words issued after the front end's last edge
+     - 308 of 512
+     - at least 256
+   * - Commit: front-end edges in the 200 cycles after the set was taken
+     - 199 counted, every edge in the trace
+     - at least 199
+   * - BIST: cycles from the stalled step's last issue to the run's start
+     - 6
+     - after the last issue
+   * - Sweep: cycles of the last 128 bitmap enables, and the front end's stop
+     - 128, stopped 1 cycle after them
+     - 128, within 8
+   * - Core reset: front-end edges while ``core_rst_n`` was low
+     - 47
+     - at least 1
+
+In the steady state of the half-load window the front end's gate opens for
+17 edges and closes for 7, a period of 24 cycles, so the stage's 13 edges a
+burst are followed by 4 refill edges. That is twice the two refill edges of
+the plan's estimate (Stall and reopen), and it accounts for the whole share.
+The check stays as it is and fails until the design or the specification
+changes.
+
+Each new check was seen to fail on a copy of the RTL with one planted fault,
+built and run outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Planted fault
+     - First failure of ``half``
+   * - Front-end enable stuck at 1, or the stage's busy term stuck at 1
+     - Front-end share 1.000, no gate closing in the window, the throttled
+       step or between a beat and its step, no closing beat, 1 word after the
+       front end's last edge, the front end clocked while BIST waited
+   * - Reopen at 6 free entries instead of 12
+     - Front-end share 0.832
+   * - Reopen only when the FIFO is empty
+     - Port 0 at 0.897 issues a cycle
+   * - A pair taken into a full FIFO
+     - ``port 0 issued ... out of stream order`` in the throttled step
+   * - List side left on the front end's clock
+     - Words issued twice from the first half-load step on
+   * - Stream input that takes beats only at front-end edges
+     - None of the 8,192 words of the half-load steps issues
+   * - No allocator wake in the front-end enable
+     - None of the 8,192 words of the half-load steps issues
+   * - No ``set_pending`` term
+     - The front end clocked at 0 of the 200 edges after a commit
+   * - The BIST request as a front-end term
+     - The front end clocked while a BIST request waited
+   * - BIST start waiting for the streams alone
+     - BIST started with 581 words of the stalled step not issued
+   * - No ``sweeping`` term in the filter's busy flag
+     - Only 15 cycles with a bitmap enable before the stall settled
+   * - Reset loads the front-end enable only while both ports are closed
+     - No front-end edge during the core reset, then old words issued
+
 Four-state reset simulation
 ---------------------------
 
@@ -581,24 +767,31 @@ What is not checked
 
 The following are not checked by the testbench, or only weakly.
 
-- Mutants: the default draw catches 30 of 30 and 19 of 20, and the draw of
-  seed 3 passes, but the draw of seed 2 catches 24 of 30 (23 in an earlier
-  run of the same bench before its last steps). Its survivors are the front
-  end's root gate enable stuck at 1 (two mutants, power only), a priority
-  pair and a same-bank slot of the pick, a commit applied one cycle late, an
-  APB reset that the core side never sees, a sequence beat held at the input
-  while BIST waits, and a commit applied in a gap of a step. The pick
-  mutants break one pair of window slots, which no step of the bench fills in
-  that state; the others need timing that the bench does not make. The
-  15-cycle and two-cycle issue bounds are the RTL's measured behaviour, not
-  margins, and a new entry's one-cycle delay is seen only in entries 0
-  and 23.
-- Mutant 106 of the default draw (``u_apb.setup`` stuck at 1 in the APB
-  write logic) survives every bench run. ``make formal_mutant106`` proves it
-  equal to the RTL for any master that keeps the APB3 rules, and shows it
-  different once a master may drop ``apb_psel`` after a setup phase outside
-  reset. The interface does not define that case, so no bench run can kill
-  the mutant until it does.
+- Mutants: before the stall gating, the default draw caught 30 of 30 and
+  19 of 20, the draw of seed 3 passed, and the draw of seed 2 caught 24 of
+  30, with the front end's root gate enable stuck at 1 among its survivors.
+  On the RTL of commit d38d8e5, with the copy of the next item, the draw of
+  seed 2 catches 25 of 30, one short of the bar, and 18 of 20, and ``half``
+  catches the enable stuck at 1. Its survivors are port 1's ``fill`` stuck at 0 (the hold-back
+  of a port that no run stalls while the other port is idle), a commit
+  applied one cycle late, an APB reset that the core side never sees, a
+  sequence beat held at the input while BIST waits, a priority pair and a
+  same-bank slot of the pick, and ``in_step`` stuck at 0 in the core's
+  step boundary. The pick mutants break one pair of window slots, which no
+  step of the bench fills in that state; the others need timing that the
+  bench does not make. The 15-cycle and two-cycle issue bounds are the RTL's
+  measured behaviour, not margins, and a new entry's one-cycle delay is seen
+  only in entries 0 and 23.
+- Sign-off's mutant check does not run while ``half`` fails its front-end
+  share, because every run must pass with no mutant on. On a copy of the
+  repository whose share bound was raised to 0.71 for that purpose alone, the
+  default draw on the RTL of commit d38d8e5 catches 29 of 30 (one more proved
+  equivalent) and 20 of 20. The mutant with ``u_apb.setup`` stuck at 1 in the
+  APB write logic, number 106 of the earlier draw and 107 of this one, is
+  caught by ``apb`` through the abandoned setup phases. ``make
+  formal_mutant106`` still proves it equal to the RTL for any master that
+  keeps the APB3 rules. The survivor is number 24, ``shared_pop != 0`` stuck
+  at 0 in the filter's busy flag, which no run tells apart from the RTL.
 - The earliest-deadline pick is checked only as stream order, and only in
   steps with ``T`` = 0 and no shared page (``credits`` and ``order``), where
   every bank is always free. In every case the deadlines rise or stay equal
@@ -612,16 +805,26 @@ The following are not checked by the testbench, or only weakly.
   300 cycles and 100 cycles of quiet before the single credits.
 - The counters are compared 1,200 cycles after the traffic ends. Their lag of
   less than 1 us is assumed, not measured, and no counter wraps.
-- BIST_BUSY also reads 1 while a request waits, so the testbench does not
+- BIST_BUSY also reads 1 while a request waits, so the ``bist`` run does not
   check that BIST starts only after the running step has been issued. It
-  checks only that the step was issued completely and correctly. BIST faults
-  are whole-word inversions of every read of a macro.
+  checks only that the step was issued completely and correctly. The BIST
+  case of ``half`` finds the start from the first enable of a port 1 list
+  macro, which only BIST enables there. BIST faults are whole-word
+  inversions of every read of a macro.
 - The ``idle`` window follows reset and one commit, not a step.
 - The drain bound is measured only at 1.0 ns, with credits always available,
   and no run reports the pages a cycle into staging or the stall cycles.
 - The full-load steps use one table and one bank order on each port, so no
-  page waits for a bank in the full-load window. Port 0's rate at half load
-  is printed and not held to a floor.
+  page waits for a bank in the full-load window.
+- The front-end gate is followed only at the block-table macros' clock pins.
+  The port gates are not followed, and the gate cases run only in ``half``,
+  with port 1 idle and one configuration for each case.
+- The closing beat is a sequence beat. The share of half-load window and its
+  bound rest on the plan's estimate, not on measured power.
+- The sweep case depends on its step's size: with other window, list or FIFO
+  depths the step may still be in the block table when the stall settles,
+  and the case then fails with too few bitmap enables rather than passing
+  untested.
 - The testbench does not exercise scan: ``scan_en`` and ``scan_in`` are
   tied low and ``scan_out`` is not read. The scan shift simulation covers the
   shift on the layout.

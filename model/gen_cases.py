@@ -30,6 +30,15 @@ LATENCY = 1 << 13
 LATENCY_FIRST = 1 << 14
 REFILL = 1 << 15
 LOAD = 1 << 16
+GATE = 1 << 17
+
+# Front-end gate cases, in the record's param
+GATE_CLOSE_BEAT = 1
+GATE_TAIL = 2
+GATE_COMMIT = 3
+GATE_BIST = 4
+GATE_SWEEP = 5
+GATE_RESET = 6
 
 # Window entries of each issue port, WINDOW_DEPTH in the plan
 WINDOW_DEPTH = 24
@@ -233,6 +242,9 @@ LOAD_SEQUENCES = 16
 LOAD_PAGES = 128
 BANKS = 256
 
+# Sequences of the step whose sweep is due while its last pages wait for FIFO room
+SWEEP_SEQUENCES = 3
+
 
 def load_table(rng, cfg, ports):
     """Table entries whose pages take the ports in turn in stream order, each port walking all of its banks in turn."""
@@ -254,13 +266,16 @@ def load_table(rng, cfg, ports):
 
 
 def load_steps(case, cfg, ports):
-    """Back-to-back steps of distinct unshared pages on one table, which the testbench runs as its load window."""
+    """Back-to-back steps of distinct unshared pages on one table, which the testbench runs as its load window.
+
+    Every bank is free when its page arrives, so each port keeps stream order.
+    """
     table = load_table(case.random, cfg, ports)
     layout = Layout([i * LOAD_PAGES for i in range(LOAD_SEQUENCES)], [LOAD_PAGES] * LOAD_SEQUENCES, [0] * LOAD_SEQUENCES)
     for number in range(LOAD_STEPS):
         writes = list(table.items()) if number == 0 else []
-        case.add(writes, layout.sequences(case.deadline_base()), cfg if number == 0 else None, LOAD)
-    return layout
+        case.add(writes, layout.sequences(case.deadline_base()), cfg if number == 0 else None, LOAD | ORDER)
+    return layout, table
 
 
 # Sustained workload
@@ -365,9 +380,55 @@ def half():
     cfg = Config(port_enable=1)
 
     # The full-load steps with every page on port 0, then one with throttled credits that fills the lists
-    layout = load_steps(case, cfg, (0,))
-    case.add([], layout.sequences(case.deadline_base()))
+    layout, table = load_steps(case, cfg, (0,))
+    case.add([], layout.sequences(case.deadline_base()), flags=ORDER)
+    gate_steps(case, table, cfg)
     return case
+
+
+def gate_steps(case, table, cfg):
+    """Steps on the half-load table for the front-end gate, each with the case that the testbench applies.
+
+    Sequence beats offered as the gate closes, a step that ends long after the
+    front end, a commit, a BIST request and a core reset while a stalled step
+    holds the gate closed, and a sweep that is due while pages wait for room.
+    """
+    whole = Layout([i * LOAD_PAGES for i in range(LOAD_SEQUENCES)], [LOAD_PAGES] * LOAD_SEQUENCES, [0] * LOAD_SEQUENCES)
+    four = Layout([i * LOAD_PAGES for i in range(4)], [LOAD_PAGES] * 4, [0] * 4)
+    eight = Layout([i * LOAD_PAGES for i in range(8)], [LOAD_PAGES] * 8, [0] * 8)
+    case.add([], whole.sequences(case.deadline_base()), flags=GATE | ORDER, param=GATE_CLOSE_BEAT)
+    case.add([], four.sequences(case.deadline_base()), flags=GATE | ORDER, param=GATE_TAIL)
+
+    # Commit of a smaller pool while a step stalls, then the step that runs on it
+    case.add([], eight.sequences(case.deadline_base()), flags=GATE | ORDER, param=GATE_COMMIT)
+    smaller = replace(cfg, pool_size=0x8000, bank_time=20)
+    case.add([], eight.sequences(case.deadline_base()), smaller, flags=GATE | ORDER | COMMIT_EARLY)
+
+    # BIST behind a stalled step, then the table sent again
+    case.add([], eight.sequences(case.deadline_base()), cfg, flags=GATE | ORDER, param=GATE_BIST)
+    case.bist()
+    case.add(list(table.items()), eight.sequences(case.deadline_base()), flags=GATE | ORDER)
+
+    # Shared pages at the start of each sequence, on every bitmap bank
+    used = {entry & 0xFFFF for entry in table.values()}
+    shared = []
+    for low in range(8):
+        shared += distinct_pages(case.random, 1, keep=lambda page: page & 7 == low and page not in used
+                                 and map_page(page, cfg)[0] == 0)
+    sweep = Layout([i * LOAD_PAGES for i in range(SWEEP_SEQUENCES)], [LOAD_PAGES] * SWEEP_SEQUENCES, [0] * SWEEP_SEQUENCES)
+    writes = []
+    for base in sweep.bases:
+        for k, page in enumerate(shared):
+            table[base + k] = table_entry(page, SWEEP_SEQUENCES)
+            writes.append((base + k, table[base + k]))
+    case.add(writes, sweep.sequences(case.deadline_base()), flags=GATE, param=GATE_SWEEP)
+    case.add([], sweep.sequences(case.deadline_base()), flags=GATE)
+
+    # Core reset while a step stalls, then the table and a step again, on sequences without shared pages
+    late = Layout([i * LOAD_PAGES for i in range(8, 16)], [LOAD_PAGES] * 8, [0] * 8)
+    case.add([], late.sequences(case.deadline_base()), flags=GATE | ORDER, param=GATE_RESET)
+    case.core_reset()
+    case.add(list(table.items()), late.sequences(case.deadline_base()), flags=GATE | ORDER | CORE_RESET)
 
 
 # Core reset alone in mid-step and in mid-traffic

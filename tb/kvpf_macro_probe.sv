@@ -13,6 +13,7 @@ package kvpf_macro_probe;
   int kind [SLOTS];
   longint enables [SLOTS];
   longint entry_enables [SLOTS];
+  longint clock_edges [SLOTS];
   logic [SLOTS-1:0] fault = '0;
 
   // Set by the bench in the edges before a core reset reaches the logic
@@ -25,6 +26,7 @@ package kvpf_macro_probe;
     kind[slot] = macro_kind;
     enables[slot] = 0;
     entry_enables[slot] = 0;
+    clock_edges[slot] = 0;
     attached = attached + 1;
     return slot;
   endfunction
@@ -34,6 +36,11 @@ package kvpf_macro_probe;
     if (reset_entry) begin
       entry_enables[slot] = entry_enables[slot] + 1;
     end
+  endfunction
+
+  // Rising edges at the macro's clock pin, which show its region's root gate
+  function automatic void count_clock(int slot);
+    clock_edges[slot] = clock_edges[slot] + 1;
   endfunction
 
   function automatic longint total_enables();

@@ -46,6 +46,15 @@ module kvpf_tb;
   localparam int FLAG_LATENCY_FIRST = 1 << 14;
   localparam int FLAG_REFILL = 1 << 15;
   localparam int FLAG_LOAD = 1 << 16;
+  localparam int FLAG_GATE = 1 << 17;
+
+  // Front-end gate cases, in F_PARAM of a FLAG_GATE record
+  localparam int GATE_CLOSE_BEAT = 1;
+  localparam int GATE_TAIL = 2;
+  localparam int GATE_COMMIT = 3;
+  localparam int GATE_BIST = 4;
+  localparam int GATE_SWEEP = 5;
+  localparam int GATE_RESET = 6;
 
   // Issue latency L of the specification, and the slack of the bound on a step's pages
   localparam int ISSUE_LATENCY = 24;
@@ -59,6 +68,25 @@ module kvpf_tb;
 
   // Least issues a cycle of both ports together in the full-load window
   localparam real FULL_LOAD_RATE = 1.8;
+
+  // Least issues a cycle of port 0 in the half-load window. The plan expects
+  // one a cycle, and a filter that leaves a third empty edge in a burst costs
+  // about 3%.
+  localparam real HALF_LOAD_RATE = 0.95;
+
+  // Largest share of the half-load window in which the front end is clocked.
+  // The plan's estimate with at most two refill edges a burst is 15/24, and
+  // each step end inside the window adds up to 6 points more.
+  localparam real HALF_FRONT_SHARE = 0.70;
+
+  // Fewest front-end gate closings that show a window or step to exercise the gate
+  localparam int MIN_CLOSINGS = 10;
+
+  // Cycles without a front-end edge after which a stall has settled
+  localparam int STALL_SETTLED = 64;
+
+  // Cycles that a paced sequence beat waits for a predicted gate closing
+  localparam int PACED_HOLD = 200;
 
   // Macro enables per bitmap bank sweep
   localparam int SWEEP_ROWS = 128;
@@ -331,6 +359,7 @@ module kvpf_tb;
 
   always @(negedge core_clk) begin
     kvpf_macro_probe::reset_entry = !core_rst_n && reset_edges < RESET_ENTRY_EDGES;
+    track_front();
   end
 
   // Check outputs held low once a core reset has reached the logic. The
@@ -364,6 +393,54 @@ module kvpf_tb;
   realtime load_to_ns = 0.0;
   longint load_issued [2] = '{0, 0};
 
+  // Front-end edges and gate closings in the load window, counted up to its last issue
+  longint load_front_edges = 0;
+  longint load_closings = 0;
+  longint load_window_front = 0;
+  longint load_window_closings = 0;
+
+  // Front-end root gate, seen at the clock pins of the block-table macros.
+  // front_edge tells whether the front end's clock passed the last core_clk
+  // edge. The gate closes at edge k when its clock passes edge k and skips
+  // edge k + 1, which is when the enable register was loaded with 0 at k.
+  int front_slot = -1;
+  longint front_clocks = 0;
+  bit front_edge = 1'b0;
+  bit front_edge_before = 1'b0;
+  longint front_edges = 0;
+  longint front_closings = 0;
+  longint front_last_edge = 0;
+  longint front_last_closing = -1;
+  longint front_closing_period = 0;
+  bit front_closed_at [longint];
+
+  // Gate closings while a step's alloc_tlast beat has been taken and the step has not started
+  longint fence_closings = 0;
+
+  // Issues since the front end's last edge, and at the last issue of each step
+  longint issues_since_front = 0;
+  longint tail_issues [MAX_RECORDS];
+
+  // Cycles with a bitmap macro enabled, traced over one step to find its sweep
+  bit bitmap_trace = 1'b0;
+  longint bitmap_enables = 0;
+  longint bitmap_cycles [$];
+
+  // Sequence beats offered at predicted gate closings: the edge at which the
+  // next beat is first offered, whether it aims at the closing edge or the
+  // first edge that the front end skips, and the edges of beats taken there
+  bit seq_paced = 1'b0;
+  longint seq_offer_edge = -1;
+  bit seq_offer_skip = 1'b0;
+  bit seq_offer_next_skip = 1'b0;
+  bit seq_offered = 1'b0;
+  longint seq_held_since = -1;
+  int paced_free = 0;
+  longint paced_edges [$];
+  bit paced_skip [$];
+  int paced_hits [2] = '{0, 0};
+  int paced_misses = 0;
+
   // Count the issues of the load window
   function automatic void track_load();
     logic [1:0] issued;
@@ -390,6 +467,100 @@ module kvpf_tb;
     end
   endfunction
 
+  // Follow the front end's clock after each core_clk edge
+  function automatic void track_front();
+    longint clocks;
+    bit closing;
+    if (front_slot < 0) begin
+      for (int slot = 0; slot < kvpf_macro_probe::attached; slot++) begin
+        if (front_slot < 0 && kvpf_macro_probe::kind[slot] == kvpf_macro_probe::KIND_TABLE) begin
+          front_slot = slot;
+        end
+      end
+      if (front_slot < 0) begin
+        return;
+      end
+      front_clocks = kvpf_macro_probe::clock_edges[front_slot];
+    end
+    clocks = kvpf_macro_probe::clock_edges[front_slot];
+    front_edge_before = front_edge;
+    front_edge = clocks != front_clocks;
+    front_clocks = clocks;
+    closing = front_edge_before && !front_edge;
+    if (front_edge) begin
+      front_edges++;
+      front_last_edge = cycle;
+      issues_since_front = 0;
+    end
+
+    // Closing edges, and the period between the last ones
+    if (closing) begin
+      front_closings++;
+      fence_closings += longint'(alloc_tlasts > seq_steps_started);
+      front_closed_at[cycle - 1] = 1'b1;
+      front_closing_period = front_last_closing >= 0 ? cycle - 1 - front_last_closing : 0;
+      front_last_closing = cycle - 1;
+      plan_paced_offer();
+    end
+    judge_paced_offers();
+    trace_bitmap();
+
+    // Share of the load window, up to its last issue
+    if (load_armed && load_open && cycle > load_from_cycle) begin
+      load_front_edges += longint'(front_edge);
+      load_closings += longint'(closing);
+      if (cycle == load_to_cycle) begin
+        load_window_front = load_front_edges;
+        load_window_closings = load_closings;
+      end
+    end
+  endfunction
+
+  // Note the cycles in which any bitmap macro is enabled
+  function automatic void trace_bitmap();
+    longint total;
+    total = 0;
+    for (int slot = 0; slot < kvpf_macro_probe::attached; slot++) begin
+      if (kvpf_macro_probe::kind[slot] == kvpf_macro_probe::KIND_BITMAP) begin
+        total += kvpf_macro_probe::enables[slot];
+      end
+    end
+    if (bitmap_trace && total != bitmap_enables) begin
+      bitmap_cycles.push_back(cycle);
+    end
+    bitmap_enables = total;
+  endfunction
+
+  // Aim the next paced beat at the closing that the last period predicts,
+  // once the stream input has room for it, so that it is taken at that edge
+  function automatic void plan_paced_offer();
+    if (!seq_paced || seq_tvalid || !seq_tready || seq_offer_edge >= 0 || front_closing_period < 4
+        || front_closing_period > PACED_HOLD) begin
+      return;
+    end
+    seq_offer_skip = seq_offer_next_skip;
+    seq_offer_edge = front_last_closing + front_closing_period + longint'(seq_offer_skip);
+  endfunction
+
+  // A beat taken at edge E hits when the gate closed at E, or at E - 1 for the skipped edge
+  function automatic void judge_paced_offers();
+    longint edge_taken;
+    while (paced_edges.size() > 0 && paced_edges[0] <= cycle - 2) begin
+      edge_taken = paced_edges.pop_front();
+      if (paced_skip.pop_front()) begin
+        if (front_closed_at.exists(edge_taken - 1)) begin
+          paced_hits[1]++;
+        end else begin
+          paced_misses++;
+        end
+      end else if (front_closed_at.exists(edge_taken)) begin
+        paced_hits[0]++;
+      end else begin
+        paced_misses++;
+      end
+    end
+  endfunction
+
   // Issue port checks and scoreboard
   function automatic void monitor_port(int port, logic valid, logic [71:0] data);
     logic [72:0] key;
@@ -402,6 +573,7 @@ module kvpf_tb;
     bank = int'(data[23:16]);
     last_issue_cycle = cycle;
     issued_total[port]++;
+    issues_since_front++;
     if (issue_forbidden) begin
       fail($sformatf("issue on port %0d in the idle window", port));
     end
@@ -444,6 +616,7 @@ module kvpf_tb;
     words_left--;
     if (step_left[record] == 0) begin
       step_end[record] = cycle;
+      tail_issues[record] = issues_since_front;
     end
     if (field(record, F_FLAGS) & FLAG_LATENCY) begin
       count_latency(record, port);
@@ -599,6 +772,11 @@ module kvpf_tb;
       if (seq_tlast) begin
         seq_tlast_previous = 1'b1;
       end
+      if (seq_offered) begin
+        take_paced_beat();
+      end else if (seq_paced) begin
+        seq_offer_edge = -1;
+      end
       seq_pos++;
     end
     if (seq_pos >= seq_end && seq_first_queue.size() > 0) begin
@@ -607,15 +785,45 @@ module kvpf_tb;
       seq_record = seq_record_queue.pop_front();
       seq_at_first = 1'b1;
     end
-    if (seq_pos < seq_end && !waiting && random_gap()) begin
+    if (seq_paced && seq_offer_edge >= 0 && seq_offer_edge <= cycle) begin
+      seq_offer_edge = -1;
+    end
+    if (seq_paced && seq_pos < seq_end && !waiting && seq_held_since < 0) begin
+      seq_held_since = cycle;
+    end
+    if (seq_pos < seq_end && !waiting && (random_gap() || (seq_paced && seq_offer_edge != cycle + 1 && !held_too_long()))) begin
       seq_tvalid <= 1'b0;
     end else if (seq_pos < seq_end) begin
+      if (seq_paced && !waiting) begin
+        seq_offered = seq_offer_edge == cycle + 1;
+        paced_free += seq_offered ? 0 : 1;
+        seq_held_since = -1;
+      end
       seq_tvalid <= 1'b1;
       seq_tdata <= seq_mem[seq_pos][127:0];
       seq_tlast <= seq_mem[seq_pos][128];
     end else begin
       seq_tvalid <= 1'b0;
     end
+  endfunction
+
+  // Offer a paced beat at once while the gate does not close, or when no closing came as predicted
+  function automatic bit held_too_long();
+    return front_last_closing < 0 || cycle - front_last_closing >= PACED_HOLD
+           || (seq_held_since >= 0 && cycle - seq_held_since >= PACED_HOLD);
+  endfunction
+
+  // Note where a paced beat was taken, to judge once the gate's edges are known
+  function automatic void take_paced_beat();
+    if (cycle == seq_offer_edge) begin
+      paced_edges.push_back(cycle);
+      paced_skip.push_back(seq_offer_skip);
+    end else begin
+      paced_misses++;
+    end
+    seq_offered = 1'b0;
+    seq_offer_edge = -1;
+    seq_offer_next_skip = !seq_offer_next_skip;
   endfunction
 
   // Waits
@@ -839,6 +1047,61 @@ module kvpf_tb;
     end
     rdata = apb_prdata;
     error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  // Drive a setup phase and drop apb_psel after it
+  task automatic apb_abandon(bit write, logic [11:0] addr, logic [31:0] wdata);
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_psel <= 1'b0;
+
+    // Change the address only after the edge that samples it, to avoid a race with the design's registers
+    @(posedge pclk);
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("apb_pready low after an abandoned setup phase to %03h", addr));
+    end
+    apb_paddr <= 12'hAAA;
+    apb_pwdata <= 32'hDEADBEEF;
+    @(posedge pclk);
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("apb_pready low two cycles after an abandoned setup phase to %03h", addr));
+    end
+  endtask
+
+  // The transfer after an abandoned setup phase ends in its first access cycle
+  task automatic apb_after_abandon(bit write, logic [11:0] addr, logic [31:0] wdata, logic [31:0] expected, bit expect_error);
+    int waits;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("apb_pready low in the setup phase to %03h after an abandoned one", addr));
+    end
+    apb_penable <= 1'b1;
+    @(posedge pclk);
+    waits = 0;
+    while (apb_pready !== 1'b1 && waits < 2000) begin
+      @(posedge pclk);
+      waits++;
+    end
+    if (waits > 0) begin
+      fail($sformatf("the transfer to %03h after an abandoned setup phase took %0d wait states", addr, waits));
+    end
+    if (apb_prdata !== expected || apb_pslverr !== expect_error) begin
+      fail($sformatf("the transfer to %03h after an abandoned setup phase returned %08h with pslverr %0b, expected %08h and %0b",
+                     addr, apb_prdata, apb_pslverr, expected, expect_error));
+    end
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
   endtask
@@ -1313,6 +1576,10 @@ module kvpf_tb;
     load_ports = ports;
     load_open = 1'b0;
     load_issued = '{0, 0};
+    load_front_edges = 0;
+    load_closings = 0;
+    load_window_front = 0;
+    load_window_closings = 0;
     load_armed = 1'b1;
     play(first, last);
     drain(40000);
@@ -1332,6 +1599,8 @@ module kvpf_tb;
                load_to_cycle, load_to_cycle - load_from_cycle, load_issued[0], load_issued[1],
                real'(load_issued[0]) / real'(load_to_cycle - load_from_cycle),
                real'(load_issued[1]) / real'(load_to_cycle - load_from_cycle));
+      $display("load window: front end clocked at %0d edges, %0.3f of the window, its gate closed %0d times", load_window_front,
+               real'(load_window_front) / real'(load_to_cycle - load_from_cycle), load_window_closings);
     end
   endtask
 
@@ -1400,14 +1669,19 @@ module kvpf_tb;
     longint enables [MACROS];
     longint throttled [MACROS];
     real rate;
+    real share;
+    longint closings;
+    longint fences;
     int first_throttled;
     start_up();
     first_throttled = first_load_record();
     while (first_throttled <= records && (field(first_throttled, F_FLAGS) & FLAG_LOAD)) begin
       first_throttled++;
     end
-    if (first_throttled != records) begin
-      fail($sformatf("the half case has %0d records after its load steps, not one", records - first_throttled + 1));
+    for (int record = first_throttled + 1; record <= records; record++) begin
+      if (!(field(record, F_FLAGS) & FLAG_GATE)) begin
+        fail($sformatf("record %0d after the throttled step is not a gate case", record));
+      end
     end
     map_macros();
     core_reset_pulse(100.0);
@@ -1416,19 +1690,43 @@ module kvpf_tb;
     end
     port_forbidden[1] = 1'b1;
     wait_alloc_ready(3000);
+    fences = fence_closings;
     play_load(1, first_throttled - 1, 2'b01, rate);
+    share = load_to_cycle > load_from_cycle ? real'(load_window_front) / real'(load_to_cycle - load_from_cycle) : 1.0;
     $display("FIGURE half_from_ns %0.1f", load_from_ns);
     $display("FIGURE half_to_ns %0.1f", load_to_ns);
     $display("FIGURE half_load_issue_rate %0.3f", rate);
+    $display("FIGURE half_front_open_share %0.3f", share);
+    if (rate < HALF_LOAD_RATE) begin
+      fail($sformatf("port 0 issued %0.3f descriptors a cycle at half load, below %0.2f", rate, HALF_LOAD_RATE));
+    end
+    if (share > HALF_FRONT_SHARE) begin
+      fail($sformatf("the front end was clocked in %0.3f of the half-load window, over %0.2f", share, HALF_FRONT_SHARE));
+    end
+    if (load_window_closings < MIN_CLOSINGS) begin
+      fail($sformatf("the front end's gate closed %0d times in the half-load window", load_window_closings));
+    end
+
+    // Back-to-back steps with the allocator idle: each alloc_tlast beat waits for its step through gate closings
+    $display("back-to-back steps: the front end's gate closed %0d times while an alloc_tlast beat waited for its step",
+             fence_closings - fences);
+    if (fence_closings == fences) begin
+      fail("the front end's gate never closed between an alloc_tlast beat and its step");
+    end
     for (int macro = 0; macro < MACROS; macro++) begin
       throttled[macro] = macros_mapped ? kvpf_macro_probe::enables[macro_slot[macro]] : 0;
     end
 
     // Throttle port 0 so that its window and output stall and the lists fill
     ctl_drain_period = '{4, 4};
-    play(records, records);
+    closings = front_closings;
+    play(first_throttled, first_throttled);
     drain(20000);
     ctl_drain_period = '{1, 1};
+    $display("throttled step: the front end's gate closed %0d times", front_closings - closings);
+    if (front_closings - closings < MIN_CLOSINGS) begin
+      fail($sformatf("the front end's gate closed only %0d times in the throttled step", front_closings - closings));
+    end
     check_counters();
     if (!macros_mapped) begin
       fail("port 1 list macros cannot be checked without the BIST identification");
@@ -1449,6 +1747,236 @@ module kvpf_tb;
         fail("block-table macro 0 never enabled, so the probe counts nothing");
       end
     end
+
+    // Front-end gate cases
+    play_gate(first_throttled + 1, records);
+  endtask
+
+  // Run the front-end gate cases, each with the records that it uses
+  task automatic play_gate(int first, int last);
+    int record;
+    record = first;
+    while (record <= last) begin
+      $display("gate record %0d at cycle %0d: case %0d, %0d issues", record, cycle, field(record, F_PARAM),
+               field(record, F_ISSUE_COUNT));
+      if (field(record, F_FLAGS) & FLAG_COMMIT) begin
+        drain();
+        commit_record(record);
+      end
+      case (field(record, F_PARAM))
+        GATE_CLOSE_BEAT: gate_close_beat(record);
+        GATE_TAIL: gate_tail(record);
+        GATE_COMMIT: begin
+          gate_commit(record);
+          record++;
+        end
+        GATE_BIST: gate_bist(record);
+        GATE_SWEEP: gate_sweep(record);
+        GATE_RESET: begin
+          gate_reset(record);
+          record++;
+        end
+        default: begin
+          send_record(record);
+          drain();
+        end
+      endcase
+      record++;
+    end
+    drain();
+    check_counters();
+  endtask
+
+  // Start a step with port 0's credits withheld and wait until the front end has stopped
+  task automatic stall_step(int record, string name);
+    int waited;
+    ctl_credit_on[0] = 1'b0;
+    send_record(record);
+    waited = 0;
+    while (!(step_started[record] && cycle - front_last_edge >= STALL_SETTLED) && waited < 5000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    $display("%s: record %0d stalled at cycle %0d with %0d of %0d words issued, no front-end edge since cycle %0d", name,
+             record, cycle, field(record, F_ISSUE_COUNT) - step_left[record], field(record, F_ISSUE_COUNT), front_last_edge);
+    if (waited >= 5000) begin
+      fail($sformatf("%s: the front end was still clocked 5000 cycles after the stalled step began", name));
+    end
+    if (step_left[record] == 0) begin
+      fail($sformatf("%s: record %0d issued every word without credits, so it never stalled", name, record));
+    end
+  endtask
+
+  // Beats offered at the gate's closing edges, and at the edges after them
+  task automatic gate_close_beat(int record);
+    paced_hits = '{0, 0};
+    paced_misses = 0;
+    paced_free = 0;
+    seq_held_since = -1;
+    seq_offer_next_skip = 1'b0;
+    seq_paced = 1'b1;
+    send_record(record);
+    drain(40000);
+    seq_paced = 1'b0;
+    $display("close beat: %0d beats taken at a closing edge, %0d at the first skipped edge, %0d elsewhere, %0d offered unpaced",
+             paced_hits[0], paced_hits[1], paced_misses, paced_free);
+    if (paced_hits[0] == 0) begin
+      fail("no sequence beat was taken at an edge at which the front end's gate closed");
+    end
+    if (paced_hits[1] == 0) begin
+      fail("no sequence beat was taken at the first edge that the front end's gate skipped");
+    end
+  endtask
+
+  // A step whose last descriptors leave long after the front end has stopped
+  task automatic gate_tail(int record);
+    ctl_drain_period = '{4, 4};
+    send_record(record);
+    drain(20000);
+    ctl_drain_period = '{1, 1};
+    $display("tail: %0d words of record %0d issued after the front end's last edge", tail_issues[record], record);
+    if (tail_issues[record] < LIST_ROWS) begin
+      fail($sformatf("only %0d words of record %0d issued with the front end stopped", tail_issues[record], record));
+    end
+  endtask
+
+  // A commit taken while the front end is stopped keeps it clocked until the set applies between steps
+  task automatic gate_commit(int record);
+    logic [31:0] values [5];
+    longint edges;
+    stall_step(record, "commit");
+    record_config(record + 1, F_CONFIG, values);
+    commit_values(values);
+    bank_time_check = field(record + 1, F_CONFIG + 3) < bank_time_check ? field(record + 1, F_CONFIG + 3) : bank_time_check;
+    // The first edge may be counted before or after the wait starts
+    edges = front_edges;
+    wait_cycles(200);
+    $display("commit: front end clocked at %0d of the 200 edges after the core took the set", front_edges - edges);
+    if (front_edges - edges < 199) begin
+      fail($sformatf("the front end was clocked at only %0d of 200 edges while a taken set waited", front_edges - edges));
+    end
+    if (step_left[record] == 0) begin
+      fail("commit: the stalled step ended before the set was checked");
+    end
+    send_record(record + 1);
+    ctl_credit_on[0] = 1'b1;
+    drain();
+    bank_time_check = field(record + 1, F_CONFIG + 3);
+  endtask
+
+  // A BIST request behind a stalled step, which runs once the step has issued
+  task automatic gate_bist(int record);
+    logic [31:0] status;
+    logic [31:0] mask;
+    longint table_enables;
+    longint port1_enables;
+    longint edge_seen;
+    int polls;
+    int waited;
+    if (!macros_mapped) begin
+      fail("BIST behind a stalled step needs the macro identification");
+      return;
+    end
+    stall_step(record, "BIST");
+    table_enables = kvpf_macro_probe::enables[macro_slot[0]] + kvpf_macro_probe::enables[macro_slot[1]];
+    port1_enables = kvpf_macro_probe::enables[macro_slot[12]];
+    apb_write(REG_CTRL, 32'h2);
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (!status[2] && polls < 500);
+    if (!status[2]) begin
+      fail("STATUS.BIST_BUSY never rose for a request behind a stalled step");
+    end
+
+    // The request alone does not clock the front end, and the run waits for the step
+    edge_seen = front_last_edge;
+    wait_cycles(300);
+    if (front_last_edge != edge_seen) begin
+      fail($sformatf("the front end was clocked at cycle %0d while a BIST request waited", front_last_edge));
+    end
+    if (kvpf_macro_probe::enables[macro_slot[0]] + kvpf_macro_probe::enables[macro_slot[1]] != table_enables
+        || kvpf_macro_probe::enables[macro_slot[12]] != port1_enables) begin
+      fail("BIST started while a stalled step was in flight");
+    end
+
+    // Return the credits and find the run's start from port 1's list macro
+    ctl_credit_on[0] = 1'b1;
+    waited = 0;
+    while (kvpf_macro_probe::enables[macro_slot[12]] == port1_enables && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    $display("BIST behind a stalled step started at cycle %0d, %0d cycles after its last issue", cycle,
+             cycle - step_end[record]);
+    if (waited >= 20000) begin
+      fail("BIST never started after the stalled step");
+    end else if (step_left[record] != 0) begin
+      fail($sformatf("BIST started with %0d words of the stalled step not issued", step_left[record]));
+    end
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls++;
+    end while (status[2] && polls < 1000);
+    apb_read(REG_BIST_FAIL_MASK, mask);
+    if (!status[3] || status[2] || status[4] || mask[13:0] !== 14'h0) begin
+      fail($sformatf("BIST behind a stalled step: status %02h, mask %04h", status, mask));
+    end
+
+    // March C- enables each macro ten times a row and in no other cycle
+    for (int slot = 0; slot < kvpf_macro_probe::attached; slot++) begin
+      bist_enables[slot] += MARCH_ACCESSES * (kvpf_macro_probe::kind[slot] == kvpf_macro_probe::KIND_BITMAP ? BITMAP_ROWS
+                                              : LIST_ROWS);
+    end
+  endtask
+
+  // A sweep that falls due while the step's last pages wait for FIFO room
+  // must clear its 128 rows at consecutive edges, with the front end stopping
+  // right after it. The last 128 cycles with a bitmap enable are the sweep,
+  // because it starts only once every test of the step has ended.
+  task automatic gate_sweep(int record);
+    longint sweep_first;
+    longint sweep_last;
+    int rows;
+    bitmap_cycles.delete();
+    bitmap_trace = 1'b1;
+    stall_step(record, "sweep");
+    bitmap_trace = 1'b0;
+    rows = bitmap_cycles.size();
+    sweep_first = rows >= SWEEP_ROWS ? bitmap_cycles[rows - SWEEP_ROWS] : -1;
+    sweep_last = rows > 0 ? bitmap_cycles[rows - 1] : -1;
+    $display("sweep: %0d cycles with a bitmap enable, the last %0d from cycle %0d to %0d, front end stopped after cycle %0d",
+             rows, SWEEP_ROWS, sweep_first, sweep_last, front_last_edge);
+    if (rows < SWEEP_ROWS) begin
+      fail($sformatf("sweep: only %0d cycles with a bitmap enable before the stall settled", rows));
+    end else if (sweep_last - sweep_first != SWEEP_ROWS - 1) begin
+      fail($sformatf("sweep: its %0d rows took %0d cycles while the step's pages waited", SWEEP_ROWS, sweep_last - sweep_first + 1));
+    end else if (front_last_edge > sweep_last + 8) begin
+      fail($sformatf("sweep: the front end ran until cycle %0d after the sweep, so it did not wait for room", front_last_edge));
+    end
+    ctl_credit_on[0] = 1'b1;
+    drain();
+  endtask
+
+  // A minimum-length core reset while the front end is stopped
+  task automatic gate_reset(int record);
+    realtime started;
+    longint edges;
+    stall_step(record, "core reset");
+    edges = front_edges;
+    started = $realtime + period_ns * 0.3;
+    core_reset_begin();
+    ctl_credit_on[0] = 1'b1;
+    send_record(record + 1);
+    core_reset_end(50.0, started);
+    $display("core reset: front end clocked at %0d edges while core_rst_n was low", front_edges - edges);
+    if (front_edges == edges) begin
+      fail("the front end saw no edge during a core reset that fell while its gate was closed");
+    end
+    wait_alloc_ready(3000);
+    drain();
   endtask
 
   // Core reset alone in mid-traffic, with counter reads while it is held
@@ -1803,6 +2331,36 @@ module kvpf_tb;
       end
     end
     for (int i = 0; i < 5; i++) begin
+      apb_expect(CONFIG_ADDR[i], CONFIG_RESET[i], CONFIG_MASK[i]);
+    end
+
+    // Abandoned write: the next transfer writes its data to the abandoned register
+    apb_abandon(1'b1, REG_BANK_TIME, 32'h11);
+    apb_after_abandon(1'b1, REG_HASH, 32'h0000002A, 32'h0, 1'b0);
+    apb_expect(REG_BANK_TIME, 32'h2A, CONFIG_MASK[3]);
+    apb_expect(REG_HASH, CONFIG_RESET[2], CONFIG_MASK[2]);
+
+    // Abandoned read: the next transfer returns the abandoned register and writes nothing
+    apb_abandon(1'b0, REG_ID, 32'h0);
+    apb_after_abandon(1'b1, REG_POOL_SIZE, 32'h1234, ID_VALUE, 1'b0);
+    apb_expect(REG_POOL_SIZE, CONFIG_RESET[0], CONFIG_MASK[0]);
+
+    // A read after an abandoned write writes its own data and returns 0
+    apb_abandon(1'b1, REG_POOL_SIZE, 32'h5555);
+    apb_after_abandon(1'b0, REG_PAGE_SHIFT, 32'h777, 32'h0, 1'b0);
+    apb_expect(REG_POOL_SIZE, 32'h777, CONFIG_MASK[0]);
+    apb_expect(REG_PAGE_SHIFT, CONFIG_RESET[1], CONFIG_MASK[1]);
+
+    // An APB reset clears an abandoned setup phase
+    apb_abandon(1'b1, REG_BANK_TIME, 32'h11);
+    apb_reset_pulse(50.0);
+    apb_write(REG_HASH, 32'h2A);
+    apb_expect(REG_HASH, 32'h2A, CONFIG_MASK[2]);
+    apb_expect(REG_BANK_TIME, CONFIG_RESET[3], CONFIG_MASK[3]);
+
+    // Restore the reset values for the steps
+    for (int i = 0; i < 5; i++) begin
+      apb_write(CONFIG_ADDR[i], CONFIG_RESET[i]);
       apb_expect(CONFIG_ADDR[i], CONFIG_RESET[i], CONFIG_MASK[i]);
     end
 

@@ -16,11 +16,19 @@ cases:
 
 tb-build: $(TB_DIR)/obj/Vkvpf_tb
 
+# Build as the sign-off command does: four output groups, and the largest
+# evaluation file compiled without optimization. At -O1 that one file of
+# about 18 MB takes some 30 minutes, and the bench then runs about as fast.
 $(TB_DIR)/obj/Vkvpf_tb: $(TB_FILES) $(wildcard rtl/*.sv)
 	@mkdir -p $(TB_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -j $(TB_JOBS) \
-	  --x-initial unique --x-assign unique --output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -y rtl --top-module kvpf_tb --Mdir $(TB_DIR)/obj -o Vkvpf_tb $(TB_FILES) \
-	  > $(TB_DIR)/build.log 2>&1 || (tail -30 $(TB_DIR)/build.log; exit 1)
+	verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -y rtl --top-module kvpf_tb \
+	  --Mdir $(TB_DIR)/obj -o Vkvpf_tb $(TB_FILES) > $(TB_DIR)/build.log 2>&1 || (tail -30 $(TB_DIR)/build.log; exit 1)
+	@largest=$$(ls -S $(TB_DIR)/obj/*.cpp | head -1 | xargs basename | sed 's/\.cpp$$//'); \
+	  sed -i "/^  $$largest \\\\$$/d" $(TB_DIR)/obj/Vkvpf_tb_classes.mk; \
+	  echo "VM_CLASSES_SLOW += $$largest" >> $(TB_DIR)/obj/Vkvpf_tb_classes.mk
+	$(MAKE) -s -C $(TB_DIR)/obj -f Vkvpf_tb.mk -j $(TB_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(TB_DIR)/build.log 2>&1 \
+	  || (tail -30 $(TB_DIR)/build.log; exit 1)
 
 # Run every test from the project root, as signoff does, and report each verdict
 tb-run: tb-build

@@ -17,8 +17,9 @@ module fakeram_256x64 (
     probe_slot = kvpf_macro_probe::attach(kvpf_macro_probe::KIND_LIST);
   end
 
-  // Count enabled cycles
+  // Count clock edges and enabled cycles
   always @(posedge clk) begin
+    kvpf_macro_probe::count_clock(probe_slot);
     if (ce_in) begin
       kvpf_macro_probe::count_enable(probe_slot);
     end

@@ -20,8 +20,9 @@ module fakeregfile_128x64 (
     probe_slot = kvpf_macro_probe::attach(kvpf_macro_probe::KIND_BITMAP);
   end
 
-  // Count enabled cycles, with both ports on one clock
+  // Count clock edges and enabled cycles, with both ports on one clock
   always @(posedge rclk) begin
+    kvpf_macro_probe::count_clock(probe_slot);
     if (ren_in || wen_in) begin
       kvpf_macro_probe::count_enable(probe_slot);
     end

@@ -211,3 +211,125 @@ Second review
      - ``reset_sweep``: 50 ns resets, alone and together, at 1.5 ns steps
        across a configuration transfer, in idle. Crossing check not yet
        run.
+
+Power change review
+-------------------
+
+The front-end stall gating and the new full-load window change the
+architecture, so the change was reviewed against the requirements and the
+specification before its RTL was written, by a reviewer who had no part in
+it. Rows 20 to 23 come from reading the plan's power section against the
+requirements, rows 24 to 29 from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The lists sit under the front-end gate while the ports read them. At
+       half load port 0 inserts from its list in nearly every cycle, so the
+       front-end gate stays open about 97% of the time. Left out of the
+       enable instead, the port reads a stopped macro, takes one entry twice
+       and loses the next, and at a step's end the swap waits for a
+       front-end edge that never comes.
+     - high
+     - Each port's FIFO read side, lists, swap and hand-off register move
+       into the port's clock region (``kvpf_port_list``).
+     - ``half``: every page exactly once and in stream order under 345 gate
+       closings, the open share printed, and a step's last 512 words issued
+       with the front end stopped. With the lists left on the front clock
+       the bench sees words issued twice.
+   * - 21
+     - After a core reset both ``tready`` are low and every stage is empty.
+       If only movable pages count as busy, the sweep stops at row 1 or 2
+       and ``tready`` never rises.
+     - high
+     - The busy term keeps every other reason (sweep, configuration fetch
+       and apply, counts, stream beats). Only a page without FIFO room stops
+       counting.
+     - ``half`` gate cases: a core reset and the dedup sweep arriving behind
+       a stalled step, and an ``alloc_tlast`` beat waiting for its step
+       while the gate closes (back-to-back steps with the allocator idle).
+       Without the sweep term the bench fails.
+   * - 22
+     - 60% has little room. On a line through the first pass's idle and
+       full-load points, a full-load window at 1.6 issues a cycle gives 64%
+       at half load, and one near 1.94 with the front end's clock halved
+       about 54%.
+     - high
+     - Full load is the steady state of the sustained run, held to at least
+       1.8 issues a cycle, and the front end's clock follows its work.
+     - ``workload``: 1.983 issues a cycle in the window. On the signed-off
+       database of the frozen RTL the new windows give 63.01% at half load
+       (:doc:`../runs/full_load_window`). The routed figure with the gating
+       is open.
+   * - 23
+     - The drop limit may lose its room at full load. The first pass gave
+       1.68% at 49.9 mW, and 57 to 72 mW may give 1.9 to 2.4% against the
+       locked 2.4%.
+     - high
+     - Measured first on the existing database with the new window: 60.3
+       mW and 2.37% on VSS. The M8 and M9 straps of each rail are now 5.4
+       um apart instead of 10.8.
+     - ``signoff`` power and IR with the full-load window
+       (:doc:`../runs/full_load_window`), and on each routed run after the
+       grid change.
+   * - 24
+     - The busy table counted the block table's read register and the
+       filter's read and set stages as pages that can move, with no
+       condition on room ahead. With a group held behind a full word
+       register, the front end stays open for the whole half-load window,
+       and no functional check notices.
+     - medium
+     - Each entry of the table carries its exact move condition, checked
+       against the RTL.
+     - ``half``: the open share is bounded, and a front enable or stage
+       busy stuck at 1 fails it (share 1.000, no closings).
+   * - 25
+     - The general contract kept a producer's wake high whenever it
+       presents data, so the stream input would clock the front end through
+       every stall at half load.
+     - medium
+     - A producer's wake may be masked by its consumer's ready when that
+       ready changes only at the consumer's edges.
+     - ``half``: open-share bound, and a beat taken at a closing edge and at
+       the first skipped edge.
+   * - 26
+     - The expected open share ignored the filter's refill after each
+       burst: each empty edge adds about 3.5 points, and a third one costs
+       port 0 3.5% of its rate.
+     - medium
+     - The plan states the burst-start requirement (at most two refill
+       edges) and the estimate (13 + r) / 24.
+     - ``half``: share bounded at 0.70 and port 0's rate at 0.95. The RTL
+       of d38d8e5 takes four refill edges and is open 0.707 of the window,
+       so this check fails and stands in ``signoff/pending``.
+   * - 27
+     - The hold-back cost about 0.01 issues a cycle at full load, because a
+       port runs dry exactly when its window is empty.
+     - low
+     - A pair that carries a page for the other port is taken whatever the
+       hold-back.
+     - ``tests/test_model.py``: full-load rate within 0.006 of the rate
+       without hold-back, on three seeds. ``workload``: 1.983.
+   * - 28
+     - The region of the configuration core and what clocks the front end
+       after BIST were not stated. In the front region a BIST request in
+       idle would never be seen.
+     - medium
+     - The configuration core is free-running. ``need_resume`` keeps the
+       front end clocked after BIST until the allocator stream restarts.
+     - ``half`` gate cases: a commit and a BIST request behind a stalled
+       step.
+   * - 29
+     - Filter lane 1 might hold a reference alone, which the busy terms on
+       lane 0 would not see.
+     - low
+     - None needed: lane 1 never holds a reference without lane 0, as the
+       plan now states.
+     - Not covered by a case of its own.

@@ -344,7 +344,8 @@ move.
        lk_ready``)
    * - Block table
      - ``fetch_valid``, ``store_valid``, ``a_resume``, ``need_resume``
-     - ``read_valid``, ``word_move`` (``word_valid & out_count != 3``),
+     - ``read_valid``, ``word_move`` (``word_valid & (out_count != 3 |
+       pop)``, with ``pop`` = ``rf_valid & rf_ready``),
        ``rf_valid & rf_ready``
    * - Filter
      - ``sweeping``, ``step_done``, ``dup_inc != 0``, the sweep start
@@ -360,10 +361,10 @@ move.
 Each entry is a move at the next edge. Three of them need no condition,
 because their room was reserved when the page entered. The block table takes
 a lookup only while its read register, word register and output queue hold
-at most three groups together, so the read register always empties into the
-word register at the next edge. The filter starts a test only while the owner
-queue has room for every test in flight, so its read and set stages always
-move. Lane 1 of the filter never holds a reference without lane 0, because
+at most three groups together after the edge's ``pop``, so the read
+register always empties into the word register at the next edge. The filter
+starts a test only while the owner queue has room for every test in flight,
+so its read and set stages always move. Lane 1 of the filter never holds a reference without lane 0, because
 the head pair refills from lane 0 and moves lane 1 down when only lane 0 is
 taken, so the ``[0]`` terms cover both lanes. The filter's last term counts
 only a load into an empty pair register (``st_valid``). A full pair register
@@ -386,10 +387,11 @@ stream beat can be taken and no other reason holds. It reopens through the
 stage's own term: ``room`` is computed from the port's read pointer, so the
 term rises in the cycle after the pop that gives the waiting pair room.
 
-A registered ready, such as the filter's ``rf_ready``, is loaded at the edge
-after a move and can rise there while the gate closes. The move that it
-allows then opens the gate a cycle later, so the gate skips one edge and no
-page is lost.
+The filter loads ``rf_ready`` from its queue counts as they stand after the
+edge, with that edge's pushes and pops. It can therefore rise only at an edge
+that one of the filter's terms keeps (a move, the end of a sweep or the step
+end), and the next edge, which such an edge always keeps, can take the group
+that it lets in.
 
 The other reasons must stay. After a core reset every stage is empty and both
 ``tready`` are low, so with pages alone the gate would close as the reset
@@ -486,6 +488,18 @@ window that spans step ends also counts each end's sweep of 128 edges and the
 wait from ``wait_resume & fence_open`` to ``resume``, about 3 to 6 points
 more. If the share is still well above 60%, deeper FIFOs are the lever: with
 ``T`` about the FIFO depth less 4, 32 entries give ``(29 + r) / 56``.
+
+With unshared pages ``r`` is 2, so the gate is open for 15 edges of every
+24. The bypass queue is full when the gate reopens, and the filter takes a
+group of four as soon as the queue holds at most 28 pages after the edge. It
+therefore takes one at every second edge of the burst, and the sixth at the
+edge after the last pair. The block table refills its output queue behind
+each group in two edges. At the edge at which the filter takes a group
+(``pop``) the word register moves into the freed slot and the generator's next
+lookup is taken, and at the next edge the read lands in the word register. A
+ready computed from the counts before the edge takes the last groups of a
+burst later, and a word register that waits for a free slot adds an edge to
+each refill, which together make four refill edges.
 
 At full load both ports are clocked, so the hold-back is off, and the gate
 closes only while a FIFO is full and the filter, block table and intake are

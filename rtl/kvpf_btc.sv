@@ -84,6 +84,7 @@ module kvpf_btc
   logic [23:0]  word_deadline;
   logic         word_last;
   logic [1:0]   out_count;
+  logic         pop;
 
   // Lookup read
   logic       lookup_fire;
@@ -108,7 +109,9 @@ module kvpf_btc
   end
 
   // Accept a group only if every group in flight fits the output queue
-  assign lk_ready = fence_open && (pending <= 3'd3);
+  // after this edge's pop
+  assign pop = rf_valid & rf_ready;
+  assign lk_ready = fence_open && (pending <= 3'(pop) + 3'd3);
   assign lookup_fire = lk_valid & lk_ready;
 
   // Read in flight
@@ -244,7 +247,7 @@ module kvpf_btc
   end
 
   // Word register
-  assign word_move = word_valid && (out_count != 2'd3);
+  assign word_move = word_valid && ((out_count != 2'd3) || pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -304,9 +307,6 @@ module kvpf_btc
   logic [2:0]            out_last;
   logic [1:0]            out_head;
   logic [1:0]            out_tail;
-  logic                  pop;
-
-  assign pop = rf_valid & rf_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin

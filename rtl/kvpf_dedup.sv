@@ -56,6 +56,14 @@ module kvpf_dedup
   logic [1:0]                    group_pop;
   logic [1:0]                    bypass_pop;
   logic [1:0]                    owner_pop;
+  logic [1:0]                    owner_drain;
+  logic [1:0]                    bypass_drain;
+  logic [2:0]                    shared_added;
+  logic [2:0]                    bypass_added;
+  logic [6:0]                    shared_next;
+  logic [4:0]                    group_next;
+  logic [5:0]                    bypass_held;
+  logic                          bypass_room;
 
   logic [1:0]                    head_valid;
   logic [1:0][PAGE_W-1:0]        head_page;
@@ -119,16 +127,27 @@ module kvpf_dedup
     end
   end
 
-  // Accept a group only when every queue has room for it and the group
-  // before. The ready flop leaves the counts off the input path.
+  // Count the queues after this edge's pushes and pops
+  assign shared_added = 3'(shared_push[0]) + 3'(shared_push[1]) + 3'(shared_push[2]) + 3'(shared_push[3]);
+  assign bypass_added = 3'(bypass_push[0]) + 3'(bypass_push[1]) + 3'(bypass_push[2]) + 3'(bypass_push[3]);
+  assign shared_next = shared_count + 7'(shared_added) - 7'(shared_pop);
+  assign group_next = group_count + 5'(|shared_push) - 5'(group_pop);
+  assign bypass_held = bypass_count + 6'(bypass_added);
+
+  // Select the output pop last, because st_ready settles late in the cycle
+  assign bypass_room = output_free ? (bypass_held - 6'(bypass_drain) <= 6'(BYPASS_DEPTH - 4))
+                                   : (bypass_held <= 6'(BYPASS_DEPTH - 4));
+
+  // Accept a group only when every queue has room for it after this edge.
+  // The ready flop leaves the counts off the input path.
   always_ff @(posedge clk) begin
     if (rst) begin
       rf_ready <= 1'b0;
     end else begin
       rf_ready <= !closing && !(accept && rf_last) && !sweeping
-                  && (shared_count <= 7'(SHARED_DEPTH - 8))
-                  && (group_count <= 5'(GROUP_DEPTH - 2))
-                  && (bypass_count <= 6'(BYPASS_DEPTH - 8));
+                  && (shared_next <= 7'(SHARED_DEPTH - 4))
+                  && (group_next <= 5'(GROUP_DEPTH - 1))
+                  && bypass_room;
     end
   end
 
@@ -365,19 +384,20 @@ module kvpf_dedup
   assign output_free = !st_valid[0] || st_ready;
 
   always_comb begin
-    owner_pop = 2'd0;
-    bypass_pop = 2'd0;
-    if (output_free) begin
-      if (owner_count > 1) begin
-        owner_pop = 2'd2;
-      end else if (owner_count == 1) begin
-        owner_pop = 2'd1;
-        bypass_pop = (bypass_count != 0) ? 2'd1 : 2'd0;
-      end else begin
-        bypass_pop = (bypass_count > 1) ? 2'd2 : 2'(bypass_count);
-      end
+    owner_drain = 2'd0;
+    bypass_drain = 2'd0;
+    if (owner_count > 1) begin
+      owner_drain = 2'd2;
+    end else if (owner_count == 1) begin
+      owner_drain = 2'd1;
+      bypass_drain = (bypass_count != 0) ? 2'd1 : 2'd0;
+    end else begin
+      bypass_drain = (bypass_count > 1) ? 2'd2 : 2'(bypass_count);
     end
   end
+
+  assign owner_pop = output_free ? owner_drain : 2'd0;
+  assign bypass_pop = output_free ? bypass_drain : 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

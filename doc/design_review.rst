@@ -240,10 +240,10 @@ requirements, rows 24 to 29 from that review.
      - high
      - Each port's FIFO read side, lists, swap and hand-off register move
        into the port's clock region (``kvpf_port_list``).
-     - ``half``: every page exactly once and in stream order under 345 gate
-       closings, the open share printed, and a step's last 512 words issued
-       with the front end stopped. With the lists left on the front clock
-       the bench sees words issued twice.
+     - ``half``: every page exactly once and in stream order under 341 gate
+       closings on the RTL of ee56df8, the open share printed, and 308 words
+       of a 512-page step issued after the front end's last edge. With the
+       lists left on the front clock the bench sees words issued twice.
    * - 21
      - After a core reset both ``tready`` are low and every stage is empty.
        If only movable pages count as busy, the sweep stops at row 1 or 2
@@ -264,10 +264,10 @@ requirements, rows 24 to 29 from that review.
      - high
      - Full load is the steady state of the sustained run, held to at least
        1.8 issues a cycle, and the front end's clock follows its work.
-     - ``workload``: 1.983 issues a cycle in the window. On the signed-off
-       database of the frozen RTL the new windows give 63.01% at half load
-       (:doc:`../runs/full_load_window`). The routed figure with the gating
-       is open.
+     - ``workload``: 1.983 issues a cycle in the window on the RTL of
+       ee56df8. On the signed-off database of the frozen RTL the new
+       windows give 63.01% at half load (:doc:`../runs/full_load_window`).
+       The routed figure with the gating is open.
    * - 23
      - The drop limit may lose its room at full load. The first pass gave
        1.68% at 49.9 mW, and 57 to 72 mW may give 1.9 to 2.4% against the
@@ -289,7 +289,8 @@ requirements, rows 24 to 29 from that review.
      - Each entry of the table carries its exact move condition, checked
        against the RTL.
      - ``half``: the open share is bounded, and a front enable or stage
-       busy stuck at 1 fails it (share 1.000, no closings).
+       busy stuck at 1, planted in a copy of the RTL of d38d8e5, fails it
+       (share 1.000, no closings).
    * - 25
      - The general contract kept a producer's wake high whenever it
        presents data, so the stream input would clock the front end through
@@ -307,8 +308,9 @@ requirements, rows 24 to 29 from that review.
      - The plan states the burst-start requirement (at most two refill
        edges) and the estimate (13 + r) / 24.
      - ``half``: share bounded at 0.70 and port 0's rate at 0.95. The RTL
-       of d38d8e5 takes four refill edges and is open 0.707 of the window,
-       so this check fails and stands in ``signoff/pending``.
+       of d38d8e5 took four refill edges, was open 0.707 of the window and
+       failed the check. The RTL of ee56df8 meets it at 0.625, about 15 open
+       edges in every 24 cycles, with port 0 at 0.997.
    * - 27
      - The hold-back cost about 0.01 issues a cycle at full load, because a
        port runs dry exactly when its window is empty.
@@ -316,7 +318,8 @@ requirements, rows 24 to 29 from that review.
      - A pair that carries a page for the other port is taken whatever the
        hold-back.
      - ``tests/test_model.py``: full-load rate within 0.006 of the rate
-       without hold-back, on three seeds. ``workload``: 1.983.
+       without hold-back, on three seeds. ``workload``: 1.983 on the RTL of
+       ee56df8.
    * - 28
      - The region of the configuration core and what clocks the front end
        after BIST were not stated. In the front region a BIST request in

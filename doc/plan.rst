@@ -762,8 +762,8 @@ output and most window and timer bits need a flip-flop, an inverter and a
 small mux or gate. The accepted depths are 24 to 48, and 24 comes nearest the
 plan, so ``WINDOW_DEPTH`` is 24. The synthesis at 24 gave 85,358 cells. The
 drain bound is unchanged at that depth, because the windows stay far larger
-than the bank conflicts need (the worst workload step takes 696 cycles for
-908 pages against 845).
+than the bank conflicts need (on the RTL of commit ee56df8 the worst workload
+step takes 650 cycles for 908 pages against 845).
 
 Floorplan
 ---------

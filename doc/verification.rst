@@ -473,14 +473,12 @@ beats between steps are covered by the gate closings counted between an
 Results
 -------
 
-The bench changed after these results, which come from ``signoff run
-signoff/kvpf.toml --only lock,design,bench`` on commit 4bb4380, with
-``WINDOW_DEPTH`` = 32 and
-``core_clk`` at 1.0 ns. All twelve runs passed. The bench check took 98.6 s
-with the build, and the runs took 5.4 s of simulation together. The bench of
-commit 93acaf2, at ``WINDOW_DEPTH`` = 24, passes all twelve runs in 113 s
-with the build and about 4.3 s of simulation. Its worst workload step is the
-same, 908 pages in 696 cycles.
+These results come from ``make tb-run`` on commit ee56df8, with
+``WINDOW_DEPTH`` = 24 and ``core_clk`` at 1.0 ns. All twelve runs pass, in
+5.2 s of simulation together. ``signoff run signoff/kvpf.toml --only
+lock,design,bench`` on the same commit passes all twelve runs and prints the
+same figures. Its bench check takes 100 s with the build, and the runs take
+3.5 s of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -493,28 +491,28 @@ same, 908 pages in 696 cycles.
      - Printed by the run
    * - ``workload``
      - pass
-     - 23,699
-     - 8,532, 8,081
-     - 7,428 duplicates, worst step 908 pages in 696 cycles
+     - 30,789
+     - 12,628, 12,177
+     - 7,428 duplicates, worst step 908 pages in 650 cycles
    * - ``idle``
      - pass
-     - 6,469
-     - 18, 14
+     - 7,189
+     - 59, 55
      - Idle window from 808 ns to 4,808 ns
    * - ``half``
      - pass
-     - 27,209
-     - 6,128, 0
-     - Macros 0 and 1 have 2,816 enables, 2 to 9 have 132, 10 to 13 have 0
+     - 60,259
+     - 18,200, 0
+     - Macros 0 and 1 have 3,328 enables, 2 to 9 have 132, 12 and 13 have 0
    * - ``reset_core``
      - pass
-     - 4,899
-     - 578, 534
+     - 12,269
+     - 1,543, 1,481
      - STATUS.CORE_RESET seen 50.4 ns after ``core_rst_n`` fell
    * - ``reset_apb``
      - pass
-     - 5,319
-     - 733, 787
+     - 6,689
+     - 1,150, 1,230
      - The commit before the APB reset was taken
    * - ``reset_sweep``
      - pass
@@ -528,32 +526,32 @@ same, 908 pages in 696 cycles.
      - A single credit led to an issue 2 edges later at most
    * - ``apb``
      - pass
-     - 15,049
+     - 15,979
      - 1,469, 1,559
      - 300 pages dropped
    * - ``bist``
      - pass
-     - 34,369
+     - 34,489
      - 2,230, 2,330
      - BIST took 3,830 cycles in idle and 4,370 when asked during a step
    * - ``dedup``
      - pass
-     - 7,259
-     - 586, 537
+     - 9,469
+     - 602, 546
      - 482 duplicates before the reset, 960 after it
    * - ``fence``
      - pass
-     - 6,169
-     - 2,561, 2,541
+     - 8,189
+     - 2,777, 2,757
      - 2 duplicates
    * - ``order``
      - pass
-     - 8,049
-     - 1,352, 1,824
+     - 20,519
+     - 3,738, 4,210
      - 920 pages dropped
 
-The ``workload`` run measured these steps. The first step is not measured,
-because nothing precedes it.
+The ``workload`` run on commit ee56df8 measured these steps. The first step
+is not measured, because nothing precedes it.
 
 .. list-table::
    :header-rows: 1
@@ -568,9 +566,9 @@ because nothing precedes it.
    * - No sharing
      - 2, 3
      - 2,038, 2,043
-     - 1,105, 1,107
+     - 1,106, 1,108
      - 1,522.8, 1,525.8
-     - 417.8, 418.8
+     - 416.8, 417.8
    * - 25% duplicates
      - 4 to 6
      - 1,536
@@ -580,9 +578,9 @@ because nothing precedes it.
    * - 108-page prefix
      - 7 to 9
      - 908
-     - 696
+     - 650
      - 844.8
-     - 148.8
+     - 194.8
    * - 32-page prefix
      - 10 to 12
      - 1,056
@@ -590,10 +588,13 @@ because nothing precedes it.
      - 933.6
      - 328.6
 
+The frozen RTL and the RTL of commit d38d8e5 took 1,105 and 1,107 cycles in
+steps 2 and 3 and 696 cycles in steps 7 to 9, a slack of 148.8. The other
+steps took the cycles above.
+
 The load windows below come from the bench with the full-load steps, run on
-the RTL of commit 65fb369 at 1.0 ns. The measured steps above gave the same
-cycles in that run. The last row is the whole-workload window that earlier
-power runs took as full load.
+the RTL of commit 65fb369 at 1.0 ns, which is the frozen RTL. The last row is
+the whole-workload window that earlier power runs took as full load.
 
 .. list-table::
    :header-rows: 1
@@ -634,12 +635,10 @@ port 1, it failed because the window never opened.
 Front-end gate results
 ~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from a local Verilator build of the bench on the RTL of
-commit d38d8e5, run at 1.0 ns. Eleven runs pass. ``half`` fails on one check,
-the front-end share, and passes every other check, including all six gate
-cases. ``workload`` gives the same drain figures as above (908 pages in 696
-cycles at the least slack) and 1.983 issues a cycle at full load, where the
-front end is clocked at 0.999 of the window.
+These figures come from the run on commit ee56df8 in `Results`_. All twelve
+runs pass, and ``half`` passes every check, including all six gate cases.
+``workload`` gives 1.983 issues a cycle at full load, where the front end is
+clocked at 4,127 edges, 0.999 of the window, and its gate closes once.
 
 .. list-table::
    :header-rows: 1
@@ -652,10 +651,10 @@ front end is clocked at 0.999 of the window.
      - 0.997 (8,191 in 8,215 cycles)
      - at least 0.95
    * - Front-end share of the half-load window
-     - 0.707 (5,807 edges), fails
+     - 0.625 (5,131 edges)
      - at most 0.70
    * - Gate closings in the half-load window, and in the throttled step
-     - 345 and 92
+     - 341 and 88
      - at least 10
    * - Closings while an ``alloc_tlast`` beat waited for its step
      - 6
@@ -667,7 +666,7 @@ front end is clocked at 0.999 of the window.
      - 308 of 512
      - at least 256
    * - Commit: front-end edges in the 200 cycles after the set was taken
-     - 199 counted, every edge in the trace
+     - 199
      - at least 199
    * - BIST: cycles from the stalled step's last issue to the run's start
      - 6
@@ -679,15 +678,16 @@ front end is clocked at 0.999 of the window.
      - 47
      - at least 1
 
-In the steady state of the half-load window the front end's gate opens for
-17 edges and closes for 7, a period of 24 cycles, so the stage's 13 edges a
-burst are followed by 4 refill edges. That is twice the two refill edges of
-the plan's estimate (Stall and reopen), and it accounts for the whole share.
-The check stays as it is and fails until the design or the specification
-changes.
+In the half-load window the gate closes once every 24.1 cycles on average
+and is open for 15.0 edges each time, so the stage's 13 edges a burst are
+followed by two refill edges. The share of 0.625 is the plan's estimate of
+15/24 (Stall and reopen). The RTL of commit d38d8e5 opened the gate for 17
+edges of every 24, with four refill edges, and failed the share check at
+0.707. Its other figures were the same, except 345 and 92 gate closings.
 
-Each new check was seen to fail on a copy of the RTL with one planted fault,
-built and run outside the repository.
+Each new check was seen to fail on a copy of the RTL of commit d38d8e5 with
+one planted fault, built and run outside the repository. These faults were
+not run again on the RTL of commit ee56df8.
 
 .. list-table::
    :header-rows: 1
@@ -770,9 +770,10 @@ The following are not checked by the testbench, or only weakly.
 - Mutants: before the stall gating, the default draw caught 30 of 30 and
   19 of 20, the draw of seed 3 passed, and the draw of seed 2 caught 24 of
   30, with the front end's root gate enable stuck at 1 among its survivors.
-  On the RTL of commit d38d8e5, with the copy of the next item, the draw of
-  seed 2 catches 25 of 30, one short of the bar, and 18 of 20, and ``half``
-  catches the enable stuck at 1. Its survivors are port 1's ``fill`` stuck at 0 (the hold-back
+  On the RTL of commit ee56df8 the draw of seed 2 catches 25 of 30 (one
+  more proved equivalent), one short of the bar, and 18 of 20 (two more
+  proved equivalent), and ``half`` catches the enable stuck at 1. Its
+  survivors are port 1's ``fill`` stuck at 0 (the hold-back
   of a port that no run stalls while the other port is idle), a commit
   applied one cycle late, an APB reset that the core side never sees, a
   sequence beat held at the input while BIST waits, a priority pair and a
@@ -782,16 +783,18 @@ The following are not checked by the testbench, or only weakly.
   bench does not make. The 15-cycle and two-cycle issue bounds are the RTL's
   measured behaviour, not margins, and a new entry's one-cycle delay is seen
   only in entries 0 and 23.
-- Sign-off's mutant check does not run while ``half`` fails its front-end
-  share, because every run must pass with no mutant on. On a copy of the
-  repository whose share bound was raised to 0.71 for that purpose alone, the
-  default draw on the RTL of commit d38d8e5 catches 29 of 30 (one more proved
-  equivalent) and 20 of 20. The mutant with ``u_apb.setup`` stuck at 1 in the
-  APB write logic, number 106 of the earlier draw and 107 of this one, is
-  caught by ``apb`` through the abandoned setup phases. ``make
-  formal_mutant106`` still proves it equal to the RTL for any master that
-  keeps the APB3 rules. The survivor is number 24, ``shared_pop != 0`` stuck
-  at 0 in the filter's busy flag, which no run tells apart from the RTL.
+- On the RTL of commit ee56df8 sign-off's mutant check catches 29 of 30 in
+  the default draw (one more proved equivalent) and 20 of 20 in the control
+  draw. The mutant with ``u_apb.setup`` stuck at 1 in the APB write logic,
+  number 106 of the frozen RTL's draw and 107 of this one, is caught by
+  ``apb`` through the abandoned setup phases. ``make formal_mutant106``
+  still proves it equal to the RTL for any master that keeps the APB3 rules.
+  The survivor is number 24, ``shared_pop != 0`` stuck at 0 in the filter's
+  busy flag. It only removes a reason to clock the front end, the filter's
+  head pair taking pages from its shared queue, and no run tells it apart
+  from the RTL. The bench bounds the front-end share from above and counts
+  closings, so a gate that closes too early is seen only when a word is
+  lost, repeated, reordered or late past a bound.
 - The earliest-deadline pick is checked only as stream order, and only in
   steps with ``T`` = 0 and no shared page (``credits`` and ``order``), where
   every bank is always free. In every case the deadlines rise or stay equal

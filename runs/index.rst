@@ -271,6 +271,26 @@ the second run of :doc:`eco_split`, which ended SIGNOFF PASS.
      - n/a
      - n/a
 
+   * - :doc:`stall_gating`
+     - 249420b (RTL d38d8e5)
+     - ECO route of the first gating RTL; see the record for the final figures
+     - -176.5 at global route
+     - -23,249
+     - n/a
+     - 0 at global route
+     - 9 after the first route
+     - n/a
+
+   * - :doc:`stall_gating`
+     - ee56df8
+     - global route of the second gating RTL at 4 threads: GRT-0116
+     - -10.5 at the tree
+     - -74
+     - +14.7
+     - 68 (M4 38, M6 26, M5 3)
+     - not run
+     - n/a
+
 The layout picture, ``kvpf_layout.png``, is of the final routed database
 of the second run of :doc:`eco_split`, made by ``make layout_image
 LAYOUT_DB=build/kvpf/final/kvpf.odb``, with the

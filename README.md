@@ -10,24 +10,31 @@ is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ![Routed layout, cells coloured by unit](runs/kvpf_layout.png)
 
-The full `signoff run` on the final database of the second run of
-runs/eco_split.rst (flow of commit 8489142) ended **SIGNOFF PASS**, with
-28 checks passed: setup and hold in both modes at every corner, slew and
-capacitance, clocks, routing, DRC, LVS, IR drop, the gate-level bench and
-the rest. The ECO stage repairs the extracted routed database, splits slow
-clock pads, buffers every net that its new global route takes over a slew
-or capacitance limit, the router lays every wire again, and a last stage
-changes only threshold-voltage flavors.
+**The block is not signed off on its current RTL.** The last database that
+passed sign-off (SIGNOFF PASS, 28 checks, second run of runs/eco_split.rst,
+flow 8489142) is that of the frozen RTL of commit b2dc4ab. Full load has
+since been redefined as the steady state of the sustained run (1.983 issues
+a cycle, floor 1.8), and in those windows that database draws 63.01% of
+full-load standard-cell power with one port idle, against 60%
+(runs/full_load_window.rst). The RTL was changed for it: each port's lists
+moved into the port's clock region and the front end's gate now closes
+while its pages wait for FIFO room (commits d38d8e5 and ee56df8). On the
+RTL of ee56df8 every bench run passes and the front end is clocked in
+0.625 of the half-load window, against 0.9996 before. That RTL has no routed
+database yet: its first global route overflowed (runs/stall_gating.rst).
+What stays open is in [signoff/pending](signoff/pending). Figures below
+name the run and commit that gave them.
 
-Sign-off does not judge the project's power targets, and one of them is
-**missed**: with one port idle the standard cells draw 81.86% of full-load
-power, against 60%. A surviving mutant is listed too. Both are in
-[signoff/pending](signoff/pending). Figures below name the run that gave
-them.
+The ECO stage repairs the extracted routed database, splits slow clock
+pads, buffers every net that its new global route takes over a slew bound
+of 300 ps or a capacitance limit, the router lays every wire again, and a
+last stage changes only threshold-voltage flavors.
 
 ## Targets
 
-Figures are from the run and commit named in each row. Runs are described in
+Figures are from the run and commit named in each row. Rows that name the
+second run of eco_split are of the last signed-off database, that of the
+frozen RTL. Runs are described in
 [runs/](runs/index.rst). "signoff full run" is `signoff run
 signoff/kvpf.toml` in full on the final database of that run, whose
 figures are kept in [runs/signoff.csv](runs/signoff.csv).
@@ -37,42 +44,42 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 | Setup, functional mode, SS | WNS >= 0 after routing | +2.7 ps, routed and extracted, every mode and corner met | signoff full run, eco_split second run, 8489142 |
 | Hold, SS and FF | >= 0 | +4.6 ps (FF) | signoff full run, eco_split second run, 8489142 |
 | Setup and hold, shift mode | closed | met | signoff full run, eco_split second run, 8489142 |
-| Drain of a step of N pages | <= 0.6N + 300 cycles | 696 cycles for N = 908 (limit 845) | signoff full run, eco_split second run (RTL b2dc4ab) |
-| Idle standard-cell power | <= 15% of full load | 10.59% (1.674 of 15.810 mW at SS, extracted) | power_targets, eco_split second run, 8489142 |
-| One port idle | <= 60% of full load | **missed**: 81.86% (12.942 of 15.810 mW) | power_targets, eco_split second run, 8489142 |
+| Drain of a step of N pages | <= 0.6N + 300 cycles | 650 cycles for N = 908 (limit 845); 696 on the frozen RTL | bench, RTL ee56df8; signoff full run, eco_split second run (RTL b2dc4ab) |
+| Full-load issue rate | >= 1.8 a cycle over both ports in the steady state | 1.983 | bench, RTL ee56df8 (also 853fcdc on the frozen RTL) |
+| Idle standard-cell power | <= 15% of full load | 6.38% (1.674 of 26.223 mW at SS, extracted) in the steady-state window; 10.59% against the earlier whole-workload window | full_load_window, 853fcdc, on the database of eco_split second run |
+| One port idle | <= 60% of full load | **missed**: 63.01% (16.522 of 26.223 mW) in the steady-state windows; 81.86% in the earlier ones. Front gate open 99.96% of the half window | full_load_window, 853fcdc, on the database of eco_split second run |
+| Front gate open at half load | near one half (plan: (13 + r) / 24 with at most two refill edges) | 0.625 | bench, RTL ee56df8 (0.707 on d38d8e5) |
 | Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, eco_split second run, 8489142 |
 | SRAM enables in the idle run | none | none in the idle window; the gate-level runs pass with the bench counting the enables before reset entry apart | signoff full run, eco_split second run, 8489142 |
 | Idle port's macros in the half-load run | never enabled | never, on RTL and both netlists | signoff full run, eco_split second run, 8489142 |
 | `core_clk` skew, SRAM clock pins included | <= 80 ps | 63.2 ps SS, 60.9 ps FF, routed and extracted | clock_targets, eco_split second run, 8489142 |
 | Clock pin slew at TT (sign-off clocks check) | <= 60 ps | 51.40 ps on the worst of 17,319 pins | signoff full run, eco_split second run, 8489142 |
 | SLVT instances | <= 32% | 2.35% (2,266 of 96,391) | clock_targets, eco_split second run, 8489142 |
-| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VDD 1.45%, VSS 1.68% at the workload's power, against 2.4% there | signoff full run, eco_split second run, 8489142 |
+| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VDD 1.79%, VSS 2.37% at the steady-state full load (60.31 mW), against 2.4% there; the grid has since doubled its M8 and M9 straps (249420b) | full_load_window, 853fcdc, on the database of eco_split second run |
 | Routed DRC and LVS | clean | router 0 violations; routing, DRC (80 sampled windows) and LVS pass | signoff full run, eco_split second run, 8489142 |
-| Slew and capacitance | within Liberty's limits | met; worst slew 319.4 ps against 320 at SS, worst load 18.39 fF against 23.04 | signoff full run, eco_split second run, 8489142 |
+| Slew and capacitance | within Liberty's limits, with 5% margin | limits met, **margin missed**: worst slew 319.4 ps against 320 at SS (378 pins above 300 ps on the ECO's parasitics), worst load 18.39 fF against 23.04 | signoff full run, eco_split second run, 8489142 |
 | Placed instances | about 50,000 (estimate) | 96,391 cells with taps, routed | clock_targets, eco_split second run, 8489142 |
 | Starting utilization | 54% | 54.0% at the floorplan, 61.7% routed | place_depth24, 8c7f953; clock_targets, eco_split second run, 8489142 |
 | Scan shift through every chain | all 8 chains | 8 of 8, routed | scan_shift_sim, eco_split second run, 8489142 |
-| Bench and coverage | pass | bench 16 of 16 items, coverage passes | signoff full run, eco_split second run, 8489142 |
+| Bench and coverage | pass | bench 16 of 16 items, coverage passes | `signoff run --only lock,design,bench,coverage,mutants`, RTL ee56df8 |
 | Gate-level bench | pass | 24 of 24 items | signoff full run, eco_split second run, 8489142 |
-| Mutants | 85% of 30 and 70% of 20 caught | pass; mutant 106 survives and is proved equal to the RTL under APB3 (`make formal_mutant106`) | signoff full run, eco_split second run, 8489142 |
+| Mutants | 85% of 30 and 70% of 20 caught | pass: 29 of 30 (one proved equivalent) and 20 of 20; the APB setup mutant is caught by `apb`; survivor 24 (`shared_pop != 0` stuck at 0 in the filter's busy term) is not told apart by any run | `signoff run --only ...,mutants`, RTL ee56df8 |
 | No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, RTL b2dc4ab |
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about
 twice the plan's estimate, and 24 is the accepted depth nearest it. The
 drain bound is unchanged at that depth.
 
-The current flow synthesizes the RTL of commit b2dc4ab, the last change to
-`rtl/`. That commit rewrote five selects of 33aa42b so that Icarus reads
-them; `make rtl_equiv` with `GOLD_REV=33aa42b` proves every instance
-equivalent (47 of 47).
+The flow synthesizes whatever `rtl/` holds. The signed-off database of
+8489142 was built from the RTL of commit b2dc4ab, which rewrote five selects
+of 33aa42b so that Icarus reads them; `make rtl_equiv` with
+`GOLD_REV=33aa42b` proves every instance equivalent (47 of 47).
 
-**RTL freeze** is declared at commit b2dc4ab. The runs since then call for
-flow changes, not RTL changes: setup after the tree closed once the tree and
-the flip-flops moved to LVT, and the misses at global route are weak cells
-on long routes, which setup repair there takes up. From this freeze on, an
-RTL change needs a reason from a report, a review or a failing test. The
-gate-level failures of the earlier runs were found in the bench's budget, not
-the RTL: the extra enables all fell before the core reset reaches the logic.
+**RTL freeze** was declared at commit b2dc4ab and lifted for one reason
+from a report: the missed half-load target. The changes since then
+(d38d8e5, ee56df8) are the stall gating of the front end, reviewed before
+its RTL was written (doc/design_review.rst, rows 20 to 29). Any further RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Documents
 

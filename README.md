@@ -113,7 +113,8 @@ command, which is the project's sign-off.
 | `make formal_mutant106` | The formal proof that mutant 106 equals the RTL under APB3 |
 | `make gds`, `make views` | The GDS, and the SS and FF Liberty, SPEF, LEF abstract, netlist and SDC |
 | `make signoff` | Everything to the GDS and views, then the whole `signoff run` and the project's own checks |
-| `make clock_targets`, `make power_targets` | Gated flip-flops, skew, SLVT share and utilization; idle and half-load power |
+| `make clock_targets`, `make power_targets` | Gated flip-flops, skew, SLVT share and utilization; idle and half-load power against the steady-state full load, and the front gate's open share at half load |
+| `python3 scripts/power_targets.py --whole-workload` | The same, also against the earlier whole-workload window |
 | `python3 scripts/power_groups.py` | The power runs' standard-cell power by kind of clock cell and by unit |
 | `make scan_shift_sim`, `make xprop`, `make rtl_equiv` | Scan shift through every chain, the four-state reset simulation, and RTL equivalence with an earlier revision |
 | `make layout_image` | The layout picture, of the placed design or of `LAYOUT_DB` |

@@ -273,12 +273,13 @@ the second run of :doc:`eco_split`, which ended SIGNOFF PASS.
 
    * - :doc:`stall_gating`
      - 249420b (RTL d38d8e5)
-     - ECO route of the first gating RTL; see the record for the final figures
-     - -176.5 at global route
-     - -23,249
-     - n/a
+     - final database of the first gating RTL; gate-level bench fails,
+       so no power figure
+     - -54.1 (extracted, signoff)
+     - -12,608 (flow)
+     - +9.5 (flow)
      - 0 at global route
-     - 9 after the first route
+     - 0 after the ECO route's sixth pass
      - n/a
 
    * - :doc:`stall_gating`

@@ -52,6 +52,14 @@ and 121 dummy loads in the signed-off run.
      - +10.0
      - 0
      - 476
+   * - ECO route, extracted
+     - -151.3
+     - -125,842
+     - 3,773
+   * - Flavor swaps, extracted
+     - -57.5
+     - -12,608
+     - 484
 
 Global routing ended without overflow (M2 54.6%, M3 48.8%, M4 48.7%).
 Its worst paths were the new crossing from port 1's FIFO read pointer
@@ -76,8 +84,53 @@ y = 53 and 142 um, where the block table's read data
 This run placed at 4 threads and the first at 8, so their placements are
 not comparable cell for cell. No fix was tried in this session.
 
-Not checked
------------
+The ECO found 89 nets over the 300 ps slew bound or a capacitance limit on
+its raised global-route parasitics and buffered them, and the router then
+laid every wire again (39,538, 6,490, 4,874, 175, 5 and 0 violations). The
+repair session's estimate of +10.0 ps did not survive the new wires: the
+extracted database stood at -151.3 ps, and the flavor swaps, which moved
+2,215 cells one flavor faster on short paths and 65,402 slower where slack
+allowed, left -57.5 ps with 12.6 ns of TNS and hold at +9.5 ps. 33 pins
+stayed above the 300 ps slew bound. The frozen RTL's final database, through
+the same kind of ECO, signed off at +2.7 ps (:doc:`eco_split`), so the
+gating RTL's new paths
+between the front and port regions, and the wider spread of the port
+branches on routed wires, are where the next attempt must start.
 
-The ee56df8 database was not routed. For d38d8e5, the remaining stages
-follow below as they ran.
+Checks on the final database of d38d8e5
+---------------------------------------
+
+From a checkout of 7e54687, which holds d38d8e5's RTL, the final database
+went through ``make gds views macro_views``, ``make clock_targets``, the
+three power runs and ``signoff run --only
+slack,electrical,clocks,ir,corners,parasitics``. The full sign-off run was
+not made.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.054139 ns (at least 0), u_issue0.staged_word[57]$_DFFE_PP_/QN to u_issue0.priority_bits[193]$_DFFE_PP_/D; 951 of 37530 endpoints miss
+   fail slew/func/SS: 19 pins over; worst _114435_/A 0.5218 ns (at most 0.32)
+   ok    gated_flop_pct 96.50: 16722 of 17328 flip-flops behind a clock gate (at least 92)
+   ok    slvt_pct 2.42: 2302 of 95021 cells are SLVT (at most 32)
+   ok    clock_skew_slow_ps 73.3: core_clk arrivals at the slow corner (at most 80)
+   ok    clock_skew_fast_ps 70.1: core_clk arrivals at the fast corner (at most 80)
+
+Setup misses by 54 ps at SS on 951 endpoints, and 19 pins exceed the
+slew limit, up to 522 ps. Skew stays within 80 ps with the new padding.
+
+The gate-level bench fails on this netlist, so the power runs and the drop
+gave no figure. In ``workload`` port 1 issues all-zero words from cycle 3,384
+on, and ``idle`` fails in the same way on port 0. The same bench passes
+``workload`` on the netlist of the frozen RTL (60.312 mW, as in
+:doc:`full_load_window`), so the fault lies in this netlist or in how a
+zero-delay simulation orders the new crossings between the front and port
+regions, not in the bench. The RTL bench passes every run but ``half`` on
+d38d8e5. Its cause was not found in this session. ``half`` also fails
+at cycle 389 at gate level, before the window (``BIST_BUSY seen at cycle
+389``), on both netlists, which points at the bench's gate-level path and
+was not looked into either.
+
+The first sign-off attempt from that checkout ran before ``make
+macro_views`` had written ``build/kvpf/macros`` and errored on the missing
+macro views, so it was stopped and the checks above were run instead.
+

@@ -21,7 +21,10 @@ moved into the port's clock region and the front end's gate now closes
 while its pages wait for FIFO room (commits d38d8e5 and ee56df8). On the
 RTL of ee56df8 every bench run passes and the front end is clocked in
 0.625 of the half-load window, against 0.9996 before. That RTL has no routed
-database yet: its first global route overflowed (runs/stall_gating.rst).
+database yet: its first global route overflowed. The routed database of the
+first gating RTL (d38d8e5) misses setup by 54 ps, and its gate-level
+workload issues wrong words, so it gave no power figure
+(runs/stall_gating.rst).
 What stays open is in [signoff/pending](signoff/pending). Figures below
 name the run and commit that gave them.
 

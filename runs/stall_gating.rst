@@ -134,3 +134,66 @@ The first sign-off attempt from that checkout ran before ``make
 macro_views`` had written ``build/kvpf/macros`` and errored on the missing
 macro views, so it was stopped and the checks above were run instead.
 
+
+Gate-level runs of ee56df8
+--------------------------
+
+``signoff run --only gatesim`` from a checkout of ee56df8 passed every
+bench run on its synthesized netlist from three random starts and from all
+ones (12 of 12 runs). To reach a netlist with the clock tree, its pads and
+the scan chains before any routing, the same check ran once more from a
+scratch copy of ``signoff/kvpf.toml``, not committed, whose ``files.odb``
+named the tree repair's database (``7_cts_repair.odb``) in place of the
+final one. That netlist passed all 12 runs from all four starts as well
+(24 of 24 items, 396 s), ``workload``, ``idle`` and ``half`` among them.
+The all-zero words of d38d8e5's final netlist therefore do not come from
+the tree's buffers and pads or from zero-delay ordering across the new
+crossings, which this netlist has too. d38d8e5's RTL itself failed ``half``
+when read as Yosys reads it (``BIST_BUSY seen at cycle 389``), and
+ee56df8's refill fix changed the same edges, so the likelier cause is that
+RTL. The final netlist of ee56df8 has not been simulated yet, since it has
+no routed database.
+
+Standard-cell power at the tree, before routing
+-----------------------------------------------
+
+The sign-off power check needs routed wires, so it stopped at extraction
+on the tree repair's database. Its gate-level activity runs had finished
+(the ``half`` run printed ``FIGURE half_front_open_share 0.625``), and
+their annotations were read into OpenSTA with the database's placement
+parasitics (``estimate_parasitics -placement`` with the kit's layer RC),
+SS Liberty and the run's port loads, in the sign-off script's way, with
+every pin annotated. This is an estimate to judge the gating before
+routing, not a sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18
+
+   * - Standard cells (mW)
+     - Full load
+     - Half load
+   * - Flip-flops
+     - 8.380
+     - 4.600
+   * - Combinational logic
+     - 9.006
+     - 4.896
+   * - Clock tree buffers and inverters
+     - 4.635
+     - 2.590
+   * - Delay pads
+     - 1.309
+     - 0.894
+   * - Clock gates
+     - 1.153
+     - 0.655
+   * - Total
+     - 24.484
+     - 13.633
+
+Half load draws 55.68% of full load on these estimates, against 60%. The
+same kind of figure on a routed database comes out higher as wires and ECO
+buffers add load; the frozen RTL's routed database gave 63.01%
+(:doc:`full_load_window`), with its front end clocked through 99.96% of
+the half-load window against 62.5% here.

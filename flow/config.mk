@@ -85,8 +85,12 @@ export REPAIR_TNS_PERCENT = 10
 
 # Routing. M2 and M3 keep more room for the cells' pin access. With 0.45
 # or 0.55 on M2 the global router was still in its overflow iterations
-# after 45 minutes, against 12 minutes to no overflow with these.
-export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15
+# after 45 minutes, against 12 minutes to no overflow with these. M5 and
+# M6 hold no cell pins and only M5 to M7 cross the bitmap macros, so they
+# keep less: with 0.2 and 0.15 there the stall-gating RTL's route ended
+# with 30 to 68 overflows beside one bitmap macro, with 0.1 and 0.05 with
+# none (runs/stall_gating.rst).
+export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.1 M6 0.05 M7 0.15
 # The detailed router stops after the optimization pass of this number, or
 # earlier with no violation left. On the tree of runs/tree_leaf_gates.rst
 # it reached none after its fifth pass, in 43 minutes at 13 threads

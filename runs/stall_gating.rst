@@ -197,3 +197,53 @@ same kind of figure on a routed database comes out higher as wires and ECO
 buffers add load; the frozen RTL's routed database gave 63.01%
 (:doc:`full_load_window`), with its front end clocked through 99.96% of
 the half-load window against 62.5% here.
+
+Global route overflow of ee56df8
+--------------------------------
+
+The overflowing tiles of ee56df8's global route lie in two columns, at x =
+145.9 to 146.5 um and 153.3 to 153.9 um, that is, along the pin edge and
+inside the east edge of bank 5's bitmap macro (x = 146.1 to 154.4 um, y =
+92.9 to 126.5 um). The bitmap macros block M1 to M4, so over their row only
+M5 to M7 cross, and the nets listed in the report are those that do: all
+128 bits of the even block-table macro's read data, which runs from the
+west edge (x = 19 um) to the word registers beside the odd macro (x = 191
+to 216 um), port 1's FIFO column data, and bank 5's own write mask and
+address. The placer's own congestion estimate stayed under its target
+(no cell inflated), and the placement at 8 threads was the same as at 4
+(overflow 35.14 over 303 tiles, and the same tree repair: 440 pads,
+-10.48 ps).
+
+Global routing alone, without repair, on the tree repair's database at
+3 or 4 threads, with three sets of layer reserves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14
+
+   * - Reserves (M2 M3 M4 M5 M6 M7)
+     - Overflows
+     - Wire (um)
+     - Time
+   * - 0.35 0.3 0.2 0.2 0.15 0.15 (the flow's until now)
+     - 30
+     - 1,205,434
+     - 30 extra iterations
+   * - 0.35 0.3 0.2 0.1 0.05 0.15 over the bitmap row only, the old
+       reserves elsewhere
+     - not ended
+     - n/a
+     - stopped in extra iteration 29
+   * - 0.35 0.3 0.2 0.1 0.05 0.15
+     - 0
+     - 1,138,061
+     - 3 min 11 s
+
+The region form gave 271 capacity underflow warnings and did not converge,
+and was not pursued. With the lower reserves on M5 and M6 everywhere, the
+route ends with no overflow at usage M2 53.6%, M3 48.4%, M4 48.2%, M5
+18.8%, M6 31.1% and M7 2.8%, and 6% less wire than the failing route, so
+the reserve on the layers that cross the macros, not their capacity, was
+what made the nets detour. M5 and M6 hold no cell pins, so their reserve
+matters less to the detailed router than that of M2 to M4, which is
+unchanged. The flow's settings now carry these reserves.

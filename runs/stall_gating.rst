@@ -247,3 +247,27 @@ the reserve on the layers that cross the macros, not their capacity, was
 what made the nets detour. M5 and M6 hold no cell pins, so their reserve
 matters less to the detailed router than that of M2 to M4, which is
 unchanged. The flow's settings now carry these reserves.
+
+The first run with these reserves (commit b19f454, 8 threads) routed
+globally with no overflow (1,142,580 um) and then stopped inside the setup
+repair on the global route's parasitics, when the incremental route found
+an edge's usage at 65535 (GRT-0229, an underflow). The setup repair had
+reached -77.4 ps from -196.5 ps and had then turned worse. Before repair
+the worst path was -252.9 ps (41.8 ns of TNS, hold -102.9 ps), against
+-338.5 ps and 372.9 ns for d38d8e5, and the worst paths were port 1's list
+count into its leaf clock gates' enables and port 1's FIFO read pointer
+into a list macro's write data. Two more trials of the stage, each at
+4 threads:
+
+- Reserves 0.2 on M5 and 0.05 on M6: the same GRT-0229, on another edge.
+- Reserves 0.1 and 0.05 without the setup repair: the hold repair brought
+  the hold TNS from -7.7 ns to -0.18 ns and then kept adding buffers (740
+  after 780 rounds) while the scan input of ``u_gate_ctrl.port_en[1]``
+  stayed at -80.8 ps, the same behaviour that ``grt.tcl`` notes from an
+  earlier run. It was stopped.
+- Reserves 0.1 on M5 and 0.15 on M6: still in its overflow iterations
+  after 25 rounds; stopped.
+
+The global route stage therefore keeps its design repair and leaves setup
+and hold to the ECO, which repairs both on extracted parasitics and pads
+the scan inputs that hold repair cannot reach.

@@ -11,9 +11,10 @@ Hand-off views
 --------------
 
 Every view is built from the final database ``build/kvpf/final/kvpf.odb``,
-which ``make finish`` writes from the last ECO stage. ``make gds`` and
-``make views`` build any stage that is missing, from synthesis on, and write
-the views under ``build/kvpf/``.
+which ``make finish`` writes from the last ECO stage. ``make views`` builds
+them all, and ``make gds`` the GDS alone. Both build any stage that is
+missing, from synthesis on, and write the views under ``build/kvpf/``.
+``make signoff`` builds them too. No built file is committed.
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +32,22 @@ the views under ``build/kvpf/``.
        merge streams it
      - ``make gds``
    * - ``views/kvpf.lef``
-     - Abstract of class BLOCK, size 245.376 by 153.360 um. Signal pins on
-       the edges, ``VDD`` and ``VSS`` as the M9 straps, and one obstruction
-       over each layer that the block uses.
-     - ``write_abstract_lef -bloat_occupied_layers`` in
-       ``flow/views_extract.tcl``
+     - Abstract of class BLOCK, size 245.376 by 153.360 um. Each signal pin
+       is the database's pin shape on its edge: 198 on the north edge
+       (``seq_`` west of the center, ``alloc_`` east of it), 148 on the south
+       edge (``iss0_`` west, ``iss1_`` east) and 102 on the west edge (APB,
+       clocks, resets and scan). ``VDD`` and ``VSS`` are their M9 and M8
+       straps, which hold every bump feed point. M1 to M7 are obstructed
+       over the whole die except each signal pin and its spacing. M8 and M9
+       carry only the supply pins.
+     - ``write_abstract_lef`` for the outline and the signal pins, then
+       ``flow/views_abstract.tcl`` for the supply pins and obstructions
      - ``make views``
    * - ``views/kvpf_ss.lib``
-     - Timing model ``kvpf_ss`` at SS, 0.63 V, 100 C.
-     - ``write_timing_model`` in ``flow/views_timing.tcl``
+     - Timing model ``kvpf_ss`` at SS, 0.63 V, 100 C, see below.
+     - ``write_timing_model`` in ``flow/views_timing.tcl``, with the
+       figures that the same session measures written in by
+       ``scripts/views_liberty.py``
      - ``make views``
    * - ``views/kvpf_ff.lib``
      - Timing model ``kvpf_ff`` at FF, 0.77 V, 0 C.
@@ -54,25 +62,71 @@ the views under ``build/kvpf/``.
        rules, so this file serves both models.
      - ``extract_parasitics`` in ``flow/views_extract.tcl``
      - ``make views``
-   * - ``views/kvpf.sdc``
+   * - ``views/kvpf_func.sdc``
      - Functional constraints with propagated clocks. Each port delay refers
        to a register clock pin at the mean arrival of its clock.
-     - ``constraints/kvpf_func.sdc`` read on the final database and written
-       with ``write_sdc``
+     - ``constraints/kvpf_func.sdc`` read on the final database with the
+       SPEF and written with ``write_sdc`` in ``flow/views_sdc.tcl``
      - ``make views``
-   * - ``constraints/kvpf_shift.sdc``
-     - Scan shift constraints. No view is written for this mode. The file
-       takes its port reference from the ``signoff`` command's SDC
-       procedures.
-     - Source file
-     - none
+   * - ``views/kvpf_shift.sdc``
+     - Scan shift constraints, both clocks at 100 MHz and 4 ns budgets on
+       every port, referred in the same way.
+     - ``constraints/kvpf_shift.sdc``, as for the functional mode in a
+       session of its own
+     - ``make views``
 
-The timing models are written from the functional constraints with the
-SPEF, without the input drivers of the constraints, because your own
-drivers add their delay. ``make check_views`` compares every view with the
-RTL's ports and with the layout, and ``make check_views_self_test`` shows
-that it refuses broken copies. It passed on the views of the sign-off run
-below.
+Each model is written from the final database, the SPEF and the functional
+constraints, with only that corner's libraries loaded. No input has a
+driving cell. A driver on a clock pin would add its delay to the insertion
+delay, and on a data pin your own driver adds its delay again. The stock
+model leaves out the constraints' derates and gives an output its driver's
+delay without the wire to the port, which made it optimistic by up to
+40 ps on setup, 36 ps on hold and 54 ps on clock to output at SS. Each
+figure is therefore the final database's own, with the derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Arc
+     - Count
+     - Figure
+   * - Setup and hold
+     - 163 each
+     - From the pin to each capture register, without uncertainty, for a
+       rising and a falling input. This covers every stream, issue and APB
+       input that the block reads (155) and the scan inputs.
+   * - Clock to output
+     - 190
+     - Latest arrival and transition at the pin, measured at the 10 fF of
+       the constraints. At the other loads of a table the delay follows the
+       driver's table and the resistance of the wire to the pin.
+   * - Clock tree path
+     - 2 per clock
+     - Earliest and latest arrival at the register and SRAM clock pins
+       (``core_clk`` 339.0 to 464.0 ps at SS, 218.7 to 324.0 ps at FF).
+   * - Pin capacitance
+     - every input
+     - The pin's net, wire and loads (``core_clk`` 10.76 fF at SS).
+
+The resets have no arc, because the constraints bound only their wire to
+the synchronizers. ``VDD`` and ``VSS`` are power and ground pins, and the
+area is the outline's.
+
+``make check_views`` compares every view with the RTL's ports, with the
+final database and with the other views: pins, pin edges, outline, straps,
+bump feed points and obstructions of the abstract, instances of the
+netlist, nets of the SPEF, clocks, budgets and reference pins of both SDC
+files, and every arc of both models. For the models it times the final
+database at each corner in a session of its own, from parasitics that it
+extracts itself (``flow/views_port_timing.tcl``), and each figure must
+agree within 1 ps, or 1 fF for a capacitance. Both sides time the same
+routed database, and the check reads the output tables at 10 fF by the
+timer's linear interpolation, so only rounding remains. The largest
+difference was 0.0008 ps at both corners. ``make check_views_self_test``
+runs the check on the views as built, which pass, and on 30 broken copies,
+which it refuses, such as a pin on the wrong edge, a strap moved off the
+grid, a model figure 3 ps off and a missing shift-mode SDC.
 
 The kit's SRAMs have one typical view, which serves both corners with a
 derate of 10% (5% on every other cell). These figures therefore rest on
@@ -225,8 +279,10 @@ ended SIGNOFF PASS. The port-register figures come from the ``signoff``
 port-skew items, and the range over every register and SRAM clock pin from
 ``make clock_targets``. Both take each pin midway between its early and late
 arrival, with the constraints' BUFx4 driving the clock pin.
-The Liberty models carry the earliest and latest arrival without that
-driver and without derates.
+The Liberty column is from the models as they were written for that run,
+without that driver and without derates. The models are now written with
+the constraints' derates (see the hand-off views above), so the figures of
+the next final database will be those of the new models.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +425,7 @@ Bumps and drop
 
 The grid uses M1 and M2 rails and straps on M5 to M9. ``VDD`` and ``VSS``
 leave the block as M9 straps, 1.6 um wide, that run north to south at a
-pitch of 10.8 um for each net. The block expects bumps over it with 16 um
+pitch of 5.4 um for each net. The block expects bumps over it with 16 um
 pads, each rail on a 50 um grid, ``VSS`` offset from ``VDD`` by half a
 pitch in both directions. The pad centres count from the block's lower-left
 corner.
@@ -393,8 +449,8 @@ corner.
 
 ``flow/bumps.tcl`` computes these pads in the power grid stage and writes
 the feed points of the drop analysis, which are the centres of the M9 straps
-of the pad's net under each pad, on the pad's centre line. That gives 24
-points for ``VDD`` and 21 for ``VSS``, listed in ``signoff/kvpf.bumps.toml``,
+of the pad's net under each pad, on the pad's centre line. That gives 45
+points for each rail, listed in ``signoff/kvpf.bumps.toml``,
 and the stage fails if the grid gives any other. The analysis holds each
 feed point at its ideal supply, so the drop below is the block's own grid
 alone.

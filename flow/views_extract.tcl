@@ -1,5 +1,8 @@
-# KVPF parasitics, abstract, netlist and constraints
-source $::env(PROJECT_DIR)/flow/views.tcl
+# KVPF parasitics, abstract and netlist
+# Keep the checkout's folder, because the flow's settings name the one
+# that wrote them
+set project_dir $::env(PROJECT_DIR)
+source $project_dir/flow/views.tcl
 read_db $::env(FINAL_DB)
 set views $::env(VIEWS_DIR)
 file mkdir $views
@@ -18,9 +21,8 @@ if {![file exists $views/kvpf.spef]} {
 }
 puts "views_extract: wrote $views/kvpf.spef"
 
-# Abstract, each layer that the block uses covered by one obstruction
-write_abstract_lef -bloat_occupied_layers $views/kvpf.lef
-puts "views_extract: wrote $views/kvpf.lef"
+# Abstract
+source $project_dir/flow/views_abstract.tcl
 
 # Netlist without taps, fillers and decaps, which have no signal pins
 set physical_only {}
@@ -40,13 +42,3 @@ foreach lib [[ord::get_db] getLibs] {
 puts "views_extract: [llength $physical_only] physical-only masters left out of the netlist"
 write_verilog -remove_cells $physical_only $views/kvpf.v
 puts "views_extract: wrote $views/kvpf.v"
-
-# Constraints with the built tree, so that clocks are propagated and the
-# port budgets refer to the extracted clock arrivals
-read_spef $views/kvpf.spef
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/kvpf_func.sdc
-report_worst_slack -max
-report_worst_slack -min
-write_sdc -no_timestamp $views/kvpf.sdc
-puts "views_extract: wrote $views/kvpf.sdc"

@@ -292,6 +292,39 @@ the second run of :doc:`eco_split`, which ended SIGNOFF PASS.
      - not run
      - n/a
 
+   * - :doc:`stall_gating`
+     - b19f454 (RTL ee56df8)
+     - global route with reserves of 0.1 on M5 and 0.05 on M6: no
+       overflow; the setup repair that followed stopped with GRT-0229
+     - -252.9 before repair
+     - -41,821
+     - -102.9
+     - 0
+     - not run
+     - n/a
+
+   * - :doc:`stall_gating`
+     - 8c369e0 with the list macros' pins toward the corridor (not
+       committed)
+     - global route at 4 threads, judged and dropped
+     - -254.3 after design repair
+     - -67,008
+     - -33.8
+     - 0
+     - not run
+     - n/a
+
+   * - :doc:`handoff_views`
+     - 7e54687 with the new view scripts
+     - views and their check on d38d8e5's final database: check passes,
+       30 of 30 broken copies refused
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 The layout picture, ``kvpf_layout.png``, is of the final routed database
 of the second run of :doc:`eco_split`, made by ``make layout_image
 LAYOUT_DB=build/kvpf/final/kvpf.odb``, with the

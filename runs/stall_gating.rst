@@ -271,3 +271,42 @@ into a list macro's write data. Two more trials of the stage, each at
 The global route stage therefore keeps its design repair and leaves setup
 and hold to the ECO, which repairs both on extracted parasitics and pads
 the scan inputs that hold repair cannot reach.
+
+List macros facing the corridor, judged at global route
+-------------------------------------------------------
+
+Port 1's FIFO read pointer into its list macros' write data is the worst
+path at global route (-199.1 ps after design repair). On that placement
+port 1's FIFO entries spread over x = 115 to 196 um, on both sides of its
+list macros (x = 142.7 to 159.4 um), whose pins face east towards the
+window logic, while the read pointer sat at x = 108 to 114 um. A trial,
+not committed, mirrored both stacks so that their pins face the corridor
+(port 0 mirrored, port 1 not), with the same RTL and settings, from
+synthesis to global route at 4 threads. Port 1's FIFO then lay within x =
+117 to 167 um, but the result was worse everywhere:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Pins toward the window logic (run above, 8 threads)
+     - Pins toward the corridor (trial)
+   * - Placement overflow (tiles)
+     - 35.14 (303)
+     - 20.25 (252)
+   * - Tree repair: pads, WNS, TNS
+     - 440, -10.5 ps, -74 ps
+     - 625, -34.3 ps, -4,653 ps
+   * - Global route after design repair: WNS, TNS, hold
+     - -199.1 ps, -20,477 ps, -102.9 ps
+     - -254.3 ps, -67,008 ps, -33.8 ps
+   * - Worst paths at global route
+     - port 1 read pointer to list write data
+     - port 1 read pointer to list write data (-254.3 ps), port 1's
+       window ready flags (-186.9 ps)
+
+The read pointer's path stays the worst with the pins on either side, so
+the cause is the read pointer's fan-out into a 16-way multiplexer of
+64-bit entries, not the side that the macros face. The trial was dropped
+and the floorplan kept.

@@ -314,6 +314,19 @@ the second run of :doc:`eco_split`, which ended SIGNOFF PASS.
      - not run
      - n/a
 
+   * - :doc:`stall_gating`
+     - 8c369e0 (RTL ee56df8)
+     - final database of the second gating RTL, full sign-off run:
+       SIGNOFF FAIL (slack, clocks, electrical, record); half load 53.80%,
+       idle 6.81%, drop 1.39% on VSS; the ECO's congested global route
+       detoured wires
+     - -454.5 (extracted, signoff)
+     - -121,414 (flow)
+     - -31.0 (signoff, SS)
+     - 0 at global route; ECO's global route congested (GRT-0115)
+     - 0 after the ECO route's ninth pass
+     - 14,035 (with taps)
+
    * - :doc:`handoff_views`
      - 7e54687 with the new view scripts
      - views and their check on d38d8e5's final database: check passes,

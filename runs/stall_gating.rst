@@ -310,3 +310,229 @@ The read pointer's path stays the worst with the pins on either side, so
 the cause is the read pointer's fan-out into a 16-way multiplexer of
 64-bit entries, not the side that the macros face. The trial was dropped
 and the floorplan kept.
+
+Second gating RTL through the final database
+--------------------------------------------
+
+Commit 8c369e0 (RTL of ee56df8, reserves of 0.1 and 0.05 on M5 and M6,
+no setup or hold repair at global route), 8 threads, detailed routing at
+13, from the tree repair's database of the run above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 16 14 10
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Time (s)
+   * - Global route, design repair only
+     - -199.1
+     - -20,477
+     - -102.9
+     - 823
+   * - Detailed route, extracted (ECO's first timing)
+     - -255.0
+     - -38,651
+     - -105.7
+     - 2,915
+   * - ECO repair, estimated
+     - +10.0
+     - 0
+     - +15.0
+     - 1,093
+   * - After 215 capacitance buffers, global-route parasitics
+     - -84.4
+     - -1,064
+     - -5.2
+     - (same)
+   * - ECO route, extracted
+     - -709.9
+     - -203,819
+     - -86.9
+     - 2,803
+   * - Flavor swaps, extracted
+     - -454.5
+     - -121,414
+     - -75.0
+     - 404
+
+Detailed routing ended with no violation after its sixth pass (37,099,
+6,531, 4,692, 167, 13, 0), and the ECO's route after its ninth (39,779 to
+0). The ECO's route is what failed. Its worst path, inside port 1's window,
+runs through a net that the ECO buffered, ``_025440_``, whose seven pins lie
+within x = 133 to 169 um and y = 13 to 28 um (about 50 um of half
+perimeter) and whose routed wire is 465.2 um long, 88.5 fF, 627 ps.
+Another, from ``eco_cap_buf_1867923`` to ``wire6700``, 34 um apart, has
+226.1 um of wire. Both cross port 1's list macros (x = 142.7 to 159.4 um),
+and in this placement port 1's window logic lies on both sides of them (x
+= 117 to 237 um). The legalizer moved no new cell more than 20.7 um, so
+the detours come from the ECO's routing, not its placement. 395 pins ended
+over the 300 ps slew bound or a capacitance limit.
+
+Against d38d8e5's run, the only flow changes are the M5 and M6 reserves
+and the repair left out at global route. The ECO thus started from a
+routed database at -255.0 ps and 38.7 ns of TNS, against d38d8e5's -118.2
+ps and 18.6 ns, with hold at -105.7 ps where d38d8e5's global route had
+been repaired to +8.6 ps. Which of the two changes led to the detours was
+not found in this session.
+
+Power of the second gating RTL on its routed database
+-----------------------------------------------------
+
+The three sign-off power runs (``signoff run --only power``, each with its
+own ``--out``, the workload's run and window chosen with ``-D``) ran on
+this final database, from the checkout of 8c369e0. The gate-level bench
+passed ``workload``, ``idle`` and ``half`` on its final netlist, so the
+fault of d38d8e5's final netlist does not recur. ``scripts/power_targets.py
+--reports-only`` then gave:
+
+.. code-block:: text
+
+   workload: 58.145 mW in all, 34.100 mW in macros, 24.045 mW in standard cells over 4131 ns
+   idle: 35.637 mW in all, 34.000 mW in macros, 1.637 mW in standard cells over 4000 ns
+   half: 46.986 mW in all, 34.050 mW in macros, 12.936 mW in standard cells over 8215 ns
+   ok    idle_power_pct 6.81: 1.637 of 24.045 mW (at most 15)
+   ok    half_load_power_pct 53.80: 12.936 of 24.045 mW (at most 60)
+   figure front_gate_open_half_pct 62.46: u_gate_ctrl.front_en$_SDFF_PN1_ QN at 1 for 37.54% of the half-load window
+
+Standard-cell power by kind and unit (``scripts/power_groups.py``), in mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Full load
+     - Half load
+     - Idle
+   * - Clock leaf buffers
+     - 3.573
+     - 1.967
+     - 0.245
+   * - Other clock tree buffers
+     - 1.175
+     - 0.690
+     - 0.145
+   * - Delay pads
+     - 1.128
+     - 0.720
+     - 0.030
+   * - Clock gates
+     - 1.048
+     - 0.578
+     - 0.056
+   * - Dummy loads
+     - 0.001
+     - 0.001
+     - 0.001
+   * - Port 0 window (``u_issue0``)
+     - 2.705
+     - 2.709
+     - 0.024
+   * - Port 1 window (``u_issue1``)
+     - 2.736
+     - 0.037
+     - 0.037
+   * - Filter (``u_dedup``)
+     - 0.645
+     - 0.347
+     - 0.020
+   * - Cells without hierarchy in their names (repair and ECO buffers,
+       synthesized logic)
+     - 9.668
+     - 5.043
+     - 0.771
+   * - Standard cells in all
+     - 24.045
+     - 12.936
+     - 1.637
+
+With one port idle the standard cells draw 53.80% of full load, against
+the specification's 60%, and 63.01% on the frozen RTL's signed-off
+database. In the same steady-state windows the clock tree's cells (leaf
+and other buffers, pads, gates and dummy loads) draw 6.93 mW at full load
+and 3.96 mW at half load, against 10.10 mW and 7.56 mW on the frozen RTL's
+database (:doc:`full_load_window`), whose tree had 1,303 pads and 121
+dummy loads against 440 pads and none here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Tree cells (mW)
+     - Frozen RTL, full
+     - Frozen RTL, half
+     - This run, full
+     - This run, half
+   * - Delay pads
+     - 4.305
+     - 3.193
+     - 1.128
+     - 0.720
+   * - Leaf buffers
+     - 2.875
+     - 2.091
+     - 3.573
+     - 1.967
+   * - Clock gates
+     - 1.214
+     - 0.833
+     - 1.048
+     - 0.578
+   * - Other tree buffers
+     - 0.861
+     - 0.612
+     - 1.175
+     - 0.690
+   * - Dummy loads
+     - 0.841
+     - 0.827
+     - 0.001
+     - 0.001
+
+These figures are measured on a database
+that misses setup by 454.5 ps and holds ECO buffers on detoured wires, so
+they are not sign-off figures; the ratio is that of the gating, which the
+failed route does not change, but the absolute power will move with the
+next route.
+
+Sign-off run on the second gating RTL's final database
+------------------------------------------------------
+
+``signoff run signoff/kvpf.toml`` in full (``-j 6``, its own ``--out``),
+from the checkout of 8c369e0, after ``make gds views macro_views``: SIGNOFF
+FAIL, 24 checks passed, failed slack, clocks, electrical and record. The
+lock check was not applicable from that checkout's folder. What it shows
+for the gating RTL:
+
+- gatesim: 24 of 24 items, every bench run on the synthesized and the
+  final netlist from all four starts. The fault of d38d8e5's final netlist
+  does not recur on ee56df8.
+- bench 16 of 16, coverage, mutants (29 of 30 with one proved equivalent,
+  and 20 of 20 in the control), equivalence, LVS, DRC on 80 sampled
+  windows, routing (0 violations, no opens or shorts), power and the
+  constraint checks pass.
+- ir: ``VDD`` 1.0587% (6.67 mV), ``VSS`` 1.3862% (8.73 mV) at the full-load
+  58.145 mW, against 1.79% and 2.37% on the frozen RTL's database with the
+  earlier grid. The straps of 249420b leave 1.0 point of room on ``VSS``
+  against the specification's 2.4%.
+- slack: setup -454.5 ps at SS (1,281 of 37,523 endpoints), hold -31.0 ps
+  at SS and -57.9 ps at TT. electrical: 330 slew pins over 320 ps at SS,
+  worst 1.291 ns, on the detoured net above. clocks: port skew up to 96.6
+  ps against 50 ps, and 7 clock pins over 60 ps at TT (worst 99.0 ps, on
+  port 1's FIFO entries). ``make clock_targets``: gated 96.50%, SLVT 3.79%,
+  skew 265.7 ps at SS and 235.5 ps at FF, its latest sink on port 1's
+  FIFO entries.
+
+The ECO session's global route ended both times with GRT-0115 (routing
+finished with congestion, which ``-allow_congestion`` lets through) and
+gave up the clock root's non-default rule (GRT-0273). d38d8e5's ECO gave
+neither warning. The ECO sets no layer reserves of its own, and these
+congested guides are the likeliest source of the detours, of clock nets as
+well as data nets. The next run should give the ECO's global route the
+flow's reserves and stop on GRT-0115 instead of letting it through.
+
+``make scan_shift_sim`` on this database shifted all 8 chains (17,320 scan
+flip-flops, 2,165 each, 10,857 shift cycles): SCAN PASS.

@@ -18,13 +18,17 @@ a cycle, floor 1.8), and in those windows that database draws 63.01% of
 full-load standard-cell power with one port idle, against 60%
 (runs/full_load_window.rst). The RTL was changed for it: each port's lists
 moved into the port's clock region and the front end's gate now closes
-while its pages wait for FIFO room (commits d38d8e5 and ee56df8). On the
-RTL of ee56df8 every bench run passes and the front end is clocked in
-0.625 of the half-load window, against 0.9996 before. That RTL has no routed
-database yet: its first global route overflowed. The routed database of the
-first gating RTL (d38d8e5) misses setup by 54 ps, and its gate-level
-workload issues wrong words, so it gave no power figure
-(runs/stall_gating.rst).
+while its pages wait for FIFO room (commits d38d8e5 and ee56df8).
+The RTL of ee56df8 has now been taken to a routed database (flow 8c369e0,
+runs/stall_gating.rst). There, with one port idle, the standard cells draw
+53.80% of full load (12.936 of 24.045 mW), idle 6.81%, the front end's gate
+is open 62.46% of the half-load window, every gate-level run passes and
+the drop is 1.39% on `VSS`. But that database misses setup by 454.5 ps
+and has 330 pins over the slew limit: the global route needed lower
+reserves on M5 and M6 to end without overflow, its setup repair then
+stopped on a router error and was left to the ECO, and the ECO's own
+global route ended congested and laid repaired nets up to ten times their
+span. So the half-load figure is met on a database that does not close.
 What stays open is in [signoff/pending](signoff/pending). Figures below
 name the run and commit that gave them.
 
@@ -44,28 +48,28 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup, functional mode, SS | WNS >= 0 after routing | +2.7 ps, routed and extracted, every mode and corner met | signoff full run, eco_split second run, 8489142 |
-| Hold, SS and FF | >= 0 | +4.6 ps (FF) | signoff full run, eco_split second run, 8489142 |
+| Setup, functional mode, SS | WNS >= 0 after routing | frozen RTL: +2.7 ps, routed and extracted, every mode and corner met. **Gating RTL: -454.5 ps** (1,281 endpoints) | signoff full run, eco_split second run, 8489142; signoff full run, stall_gating, 8c369e0 |
+| Hold, SS and FF | >= 0 | frozen RTL: +4.6 ps (FF). **Gating RTL: -31.0 ps at SS, -57.9 ps at TT** | signoff full run, eco_split second run, 8489142; signoff full run, stall_gating, 8c369e0 |
 | Setup and hold, shift mode | closed | met | signoff full run, eco_split second run, 8489142 |
 | Drain of a step of N pages | <= 0.6N + 300 cycles | 650 cycles for N = 908 (limit 845); 696 on the frozen RTL | bench, RTL ee56df8; signoff full run, eco_split second run (RTL b2dc4ab) |
 | Full-load issue rate | >= 1.8 a cycle over both ports in the steady state | 1.983 | bench, RTL ee56df8 (also 853fcdc on the frozen RTL) |
-| Idle standard-cell power | <= 15% of full load | 6.38% (1.674 of 26.223 mW at SS, extracted) in the steady-state window; 10.59% against the earlier whole-workload window | full_load_window, 853fcdc, on the database of eco_split second run |
-| One port idle | <= 60% of full load | **missed**: 63.01% (16.522 of 26.223 mW) in the steady-state windows; 81.86% in the earlier ones. Front gate open 99.96% of the half window | full_load_window, 853fcdc, on the database of eco_split second run |
-| Front gate open at half load | near one half (plan: (13 + r) / 24 with at most two refill edges) | 0.625 | bench, RTL ee56df8 (0.707 on d38d8e5) |
+| Idle standard-cell power | <= 15% of full load | 6.81% (1.637 of 24.045 mW at SS, extracted) on the gating RTL's routed database, which does not close; 6.38% on the signed-off frozen database in the steady-state window (10.59% against the earlier whole-workload window) | stall_gating, 8c369e0 (RTL ee56df8); full_load_window, 853fcdc, on the database of eco_split second run |
+| One port idle | <= 60% of full load | 53.80% (12.936 of 24.045 mW) on the gating RTL's routed database, which misses setup by 454.5 ps, so **not met on a signed-off database**; 63.01% (16.522 of 26.223 mW) on the signed-off frozen database, front gate open 99.96% there | stall_gating, 8c369e0 (RTL ee56df8); full_load_window, 853fcdc, on the database of eco_split second run |
+| Front gate open at half load | near one half (plan: (13 + r) / 24 with at most two refill edges) | 0.625 in the RTL bench; 62.46% from the enable register at gate level on the routed database | bench, RTL ee56df8 (0.707 on d38d8e5); stall_gating, 8c369e0 |
 | Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, eco_split second run, 8489142 |
 | SRAM enables in the idle run | none | none in the idle window; the gate-level runs pass with the bench counting the enables before reset entry apart | signoff full run, eco_split second run, 8489142 |
 | Idle port's macros in the half-load run | never enabled | never, on RTL and both netlists | signoff full run, eco_split second run, 8489142 |
-| `core_clk` skew, SRAM clock pins included | <= 80 ps | 63.2 ps SS, 60.9 ps FF, routed and extracted | clock_targets, eco_split second run, 8489142 |
-| Clock pin slew at TT (sign-off clocks check) | <= 60 ps | 51.40 ps on the worst of 17,319 pins | signoff full run, eco_split second run, 8489142 |
+| `core_clk` skew, SRAM clock pins included | <= 80 ps | frozen RTL: 63.2 ps SS, 60.9 ps FF, routed and extracted. **Gating RTL: 265.7 ps SS, 235.5 ps FF** on its detoured clock nets | clock_targets, eco_split second run, 8489142; clock_targets, stall_gating, 8c369e0 |
+| Clock pin slew at TT (sign-off clocks check) | <= 60 ps | 51.40 ps on the worst of 17,319 pins. **Gating RTL: 98.98 ps**, 7 pins over, on port 1's FIFO entries | signoff full run, eco_split second run, 8489142; signoff full run, stall_gating, 8c369e0 |
 | SLVT instances | <= 32% | 2.35% (2,266 of 96,391) | clock_targets, eco_split second run, 8489142 |
-| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VDD 1.79%, VSS 2.37% at the steady-state full load (60.31 mW), against 2.4% there; the grid has since doubled its M8 and M9 straps (249420b) | full_load_window, 853fcdc, on the database of eco_split second run |
+| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VDD 1.06%, VSS 1.39% at the steady-state full load (58.15 mW) with the doubled M8 and M9 straps of 249420b, against 2.4% there, on the gating RTL's routed database; VDD 1.79%, VSS 2.37% on the signed-off frozen database with the earlier grid | signoff full run, stall_gating, 8c369e0; full_load_window, 853fcdc |
 | Routed DRC and LVS | clean | router 0 violations; routing, DRC (80 sampled windows) and LVS pass | signoff full run, eco_split second run, 8489142 |
-| Slew and capacitance | within Liberty's limits, with 5% margin | limits met, **margin missed**: worst slew 319.4 ps against 320 at SS (378 pins above 300 ps on the ECO's parasitics), worst load 18.39 fF against 23.04 | signoff full run, eco_split second run, 8489142 |
+| Slew and capacitance | within Liberty's limits, with 5% margin | limits met, **margin missed**: worst slew 319.4 ps against 320 at SS (378 pins above 300 ps on the ECO's parasitics), worst load 18.39 fF against 23.04. **Gating RTL: 330 pins over at SS, worst 1.291 ns** | signoff full run, eco_split second run, 8489142; signoff full run, stall_gating, 8c369e0 |
 | Placed instances | about 50,000 (estimate) | 96,391 cells with taps, routed | clock_targets, eco_split second run, 8489142 |
 | Starting utilization | 54% | 54.0% at the floorplan, 61.7% routed | place_depth24, 8c7f953; clock_targets, eco_split second run, 8489142 |
 | Scan shift through every chain | all 8 chains | 8 of 8, routed | scan_shift_sim, eco_split second run, 8489142 |
 | Bench and coverage | pass | bench 16 of 16 items, coverage passes | `signoff run --only lock,design,bench,coverage,mutants`, RTL ee56df8 |
-| Gate-level bench | pass | 24 of 24 items | signoff full run, eco_split second run, 8489142 |
+| Gate-level bench | pass | 24 of 24 items on the gating RTL's synthesized and final netlists; 24 of 24 on the signed-off frozen database | signoff full run, stall_gating, 8c369e0; signoff full run, eco_split second run, 8489142 |
 | Mutants | 85% of 30 and 70% of 20 caught | pass: 29 of 30 (one proved equivalent) and 20 of 20; the APB setup mutant is caught by `apb`; survivor 24 (`shared_pop != 0` stuck at 0 in the filter's busy term) is not told apart by any run | `signoff run --only ...,mutants`, RTL ee56df8 |
 | No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, RTL b2dc4ab |
 

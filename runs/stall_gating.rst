@@ -536,3 +536,15 @@ flow's reserves and stop on GRT-0115 instead of letting it through.
 
 ``make scan_shift_sim`` on this database shifted all 8 chains (17,320 scan
 flip-flops, 2,165 each, 10,857 shift cycles): SCAN PASS.
+
+``make xprop`` passed 27 of 27 checks and ``make check_views`` (the view
+scripts of that commit) passed on this database.
+
+.. image:: stall_gating_layout.png
+
+The final database of 8c369e0, drawn by ``flow/layout_image.py``: port 0
+blue, port 1 teal, filter orange, stage purple, block table red, intake
+yellow, other logic grey, macros black. Part of port 1's window (teal)
+lies in the corridor west of its list macros, at the bottom between the
+two stacks, so its nets cross the macros; the detoured nets above are
+among them.

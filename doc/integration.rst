@@ -478,8 +478,12 @@ The drops of the bumps, the package and the chip's grid add to the block's,
 so they get what the block leaves of your chip's limit. At the block's
 limit it takes the whole 3%. As measured, it takes 2.10 points on ``VSS``
 and 1.82 on ``VDD``, which leaves 0.90 and 1.18 points for those levels at
-today's full load. Both figures are estimates and will grow with the new
-full-load window.
+that full load. They are of the frozen RTL's signed-off database with the
+earlier grid. With the present grid and the gating RTL, at the steady-state
+full load of 58.15 mW, the routed database of the run record *Front-end
+stall gating through the flow* drops 1.06% on ``VDD`` and 1.39% on ``VSS``
+at the workload's power, that is 1.32 and 1.73 points of your 3% at 1.25
+times; that database is not signed off, so take these as estimates.
 
 Eight copies
 ------------

@@ -529,10 +529,22 @@ for the gating RTL:
 The ECO session's global route ended both times with GRT-0115 (routing
 finished with congestion, which ``-allow_congestion`` lets through) and
 gave up the clock root's non-default rule (GRT-0273). d38d8e5's ECO gave
-neither warning. The ECO sets no layer reserves of its own, and these
-congested guides are the likeliest source of the detours, of clock nets as
-well as data nets. The next run should give the ECO's global route the
-flow's reserves and stop on GRT-0115 instead of letting it through.
+neither warning. These congested guides are the likeliest source of the
+detours, of clock nets as well as data nets.
+
+The ECO session sets no routing layers or layer reserves of its own. A
+rerun of the ECO stage from the same routed database, with the global
+route stage's layers and reserves set at the start of the session and 30
+congestion iterations in place of 10 (a trial, not committed), gave the
+same repair to the figure: the same 215 buffered nets, -84.41 ps on
+global-route parasitics, and GRT-0115 at both of its global routes. So the
+session's layer settings are not what congests the ECO's global route,
+and the rerun was stopped before its route. The congestion more likely
+comes from the repair itself, which here had to take the database from
+-255.0 ps and a hold miss of -105.7 ps without any repair at global route
+(1,592 cells legalized, against 215 in d38d8e5's ECO). The next attempt
+should get the repair at global route back without GRT-0229 and stop the
+ECO on GRT-0115 instead of letting it through.
 
 ``make scan_shift_sim`` on this database shifted all 8 chains (17,320 scan
 flip-flops, 2,165 each, 10,857 shift cycles): SCAN PASS.

@@ -542,7 +542,8 @@ session's layer settings are not what congests the ECO's global route,
 and the rerun was stopped before its route. The congestion more likely
 comes from the repair itself, which here had to take the database from
 -255.0 ps and a hold miss of -105.7 ps without any repair at global route
-(1,592 cells legalized, against 215 in d38d8e5's ECO). The next attempt
+(its repair legalized 1,592 new or changed cells and its capacitance
+step 215, against 1,190 and 89 in d38d8e5's ECO). The next attempt
 should get the repair at global route back without GRT-0229 and stop the
 ECO on GRT-0115 instead of letting it through.
 

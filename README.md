@@ -118,7 +118,8 @@ command, which is the project's sign-off.
 | `make cts_repair`, `make grt` | The clock tree and its repair, then global routing |
 | `make route`, `make eco`, `make eco_route`, `make eco_vt`, `make finish` | Detailed routing, repair on the routed database, its routing, flavor swaps, and the final database |
 | `make formal_mutant106` | The formal proof that mutant 106 equals the RTL under APB3 |
-| `make gds`, `make views` | The GDS, and the SS and FF Liberty, SPEF, LEF abstract, netlist and SDC |
+| `make gds`, `make views` | The hand-off views: the GDS, the SS and FF Liberty, SPEF, LEF abstract, netlist and the SDC of both modes (runs/handoff_views.rst) |
+| `make check_views`, `make check_views_self_test` | The views against each other and the final database's own port timing, and the check refusing broken copies |
 | `make signoff` | Everything to the GDS and views, then the whole `signoff run` and the project's own checks |
 | `make clock_targets`, `make power_targets` | Gated flip-flops, skew, SLVT share and utilization; idle and half-load power against the steady-state full load, and the front gate's open share at half load |
 | `python3 scripts/power_targets.py --whole-workload` | The same, also against the earlier whole-workload window |

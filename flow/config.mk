@@ -100,13 +100,12 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.3 M4 0.2 M5 0.1 M6 0.05 M7 0.15
 export DETAILED_ROUTE_END_ITERATION = 6
 export ROUTE_THREADS = 13
 # Repair on global-route parasitics (grt.tcl). Design repair always runs.
-# On the stall-gating RTL the setup repair's incremental route stopped the
-# stage with GRT-0229 (an edge's usage read 65535, an underflow) with two
-# sets of reserves, and the hold repair kept adding buffers while one scan
-# input of the port 1 gate's enable stayed at -80.8 ps, so both are left
-# to the ECO, which repairs setup and hold on extracted parasitics and pads
-# scan inputs (runs/stall_gating.rst).
-export GRT_REPAIR_SETUP = 0
+# Setup repair runs without the incremental router, whose route stopped
+# with GRT-0229 on the stall-gating RTL. The hold repair kept adding
+# buffers there while one scan input of the port 1 gate's enable stayed at
+# -80.8 ps, so hold is left to the ECO, which repairs it on extracted
+# parasitics and pads scan inputs (runs/stall_gating.rst).
+export GRT_REPAIR_SETUP = 1
 export GRT_REPAIR_HOLD = 0
 
 # ECO on the routed database. Setup is repaired on every failing endpoint

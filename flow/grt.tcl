@@ -36,7 +36,11 @@ set out [open $reports/grt_branches.txt w]
 puts $out "Insertion delay of each core_clk branch on global-route parasitics"
 report_branches [core_branches] $out grt
 close $out
-global_route -start_incremental
+# The repair below works on these routes without the incremental router,
+# whose setup repair on the stall-gating RTL stopped with GRT-0229 (an
+# edge's usage at 65535). The nets that it changes have no route while it
+# works, so the whole design is routed again after it, and the reports
+# below are on the new routes.
 puts "grt: [protect_clock_trees] clock tree cells marked do-not-touch"
 repair_design
 
@@ -52,7 +56,7 @@ if {$::env(GRT_REPAIR_HOLD)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+global_route -congestion_iterations 30 -congestion_report_file $reports/grt_congestion_repair.rpt -verbose
 check_placement -verbose
 
 # The kit's technology LEF has no antenna rules, so this finds nothing to

@@ -561,3 +561,39 @@ yellow, other logic grey, macros black. Part of port 1's window (teal)
 lies in the corridor west of its list macros, at the bottom between the
 two stacks, so its nets cross the macros; the detoured nets above are
 among them.
+
+Setup repair at global route without the incremental router
+-----------------------------------------------------------
+
+A last trial of the global route stage, from the same tree repair's
+database at 8 threads with the reserves of 0.1 and 0.05: the setup repair
+ran on the global route's parasitics without ``global_route
+-start_incremental``, and after it the whole design was routed again with
+30 congestion iterations. The repair went past the round at which the
+incremental one had stopped with GRT-0229 and reached -46.1 ps on its own
+estimates. On the new routes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Global route stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+   * - Design repair only (8c369e0)
+     - -199.1
+     - -20,477
+     - -102.9
+   * - Design and setup repair, then a new global route
+     - -110.0
+     - -6,941
+     - -111.7
+   * - d38d8e5, incremental repair (249420b)
+     - -176.5
+     - -23,249
+     - +8.6
+
+The second global route ended with no overflow (1,141,528 um). Hold is
+left to the ECO as before. The flow takes this form of the stage from the
+commit that adds this record; no detailed route has been run with it yet.

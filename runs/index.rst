@@ -327,6 +327,17 @@ the second run of :doc:`eco_split`, which ended SIGNOFF PASS.
      - 0 after the ECO route's ninth pass
      - 14,035 (with taps)
 
+   * - :doc:`stall_gating`
+     - 9e7dc91 (RTL ee56df8)
+     - global route with setup repair outside the incremental router, then
+       a new global route
+     - -110.0
+     - -6,941
+     - -111.7
+     - 0
+     - not run
+     - n/a
+
    * - :doc:`handoff_views`
      - 7e54687 with the new view scripts
      - views and their check on d38d8e5's final database: check passes,

@@ -29,6 +29,9 @@ reserves on M5 and M6 to end without overflow, its setup repair then
 stopped on a router error and was left to the ECO, and the ECO's own
 global route ended congested and laid repaired nets up to ten times their
 span. So the half-load figure is met on a database that does not close.
+The global route stage now repairs setup without the incremental router
+and routes again, which gives -110.0 ps at global route against -199.1 ps;
+no detailed route has run with it yet.
 What stays open is in [signoff/pending](signoff/pending). Figures below
 name the run and commit that gave them.
 

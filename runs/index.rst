@@ -328,7 +328,7 @@ the second run of :doc:`eco_split`, which ended SIGNOFF PASS.
      - 14,035 (with taps)
 
    * - :doc:`stall_gating`
-     - 9e7dc91 (RTL ee56df8)
+     - trial of the stage that 9e7dc91 commits (RTL ee56df8)
      - global route with setup repair outside the incremental router, then
        a new global route
      - -110.0

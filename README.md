@@ -10,6 +10,12 @@ is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
 ![Routed layout, cells coloured by unit](runs/kvpf_layout.png)
 
+Colours: port 0 blue, port 1 teal, filter orange, stage purple, block
+table red, intake yellow, other logic grey, macros black. The picture is
+of the signed-off database of the frozen RTL (second run of
+runs/eco_split.rst); runs/stall_gating_layout.png is the gating RTL's
+routed database.
+
 **The block is not signed off on its current RTL.** The last database that
 passed sign-off (SIGNOFF PASS, 28 checks, second run of runs/eco_split.rst,
 flow 8489142) is that of the frozen RTL of commit b2dc4ab. Full load has

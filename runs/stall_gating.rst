@@ -596,4 +596,7 @@ estimates. On the new routes:
 
 The second global route ended with no overflow (1,141,528 um). Hold is
 left to the ECO as before. The flow takes this form of the stage from the
-commit that adds this record; no detailed route has been run with it yet.
+commit that adds this record. ``make grt`` with that commit, from the same
+tree repair's database at 8 threads, gave the same figures (-109.99 ps,
+-6,941 ps, hold -111.68 ps) in 757 s. No detailed route has been run with
+it yet.

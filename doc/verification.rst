@@ -8,6 +8,7 @@ configuration change. The testbench drives the same beats into the RTL, plays
 the memory controller on both issue ports, and compares everything that leaves
 the block. It never reaches inside the design. The sign-off command builds it
 with Verilator and runs it twelve times, each run selected by ``+test=NAME``.
+A thirteenth run, ``drain``, is kept outside sign-off (see `The drain run`_).
 
 Reference model and cases
 -------------------------
@@ -117,9 +118,15 @@ and a watchdog ends it after 400 us of simulated time.
        that the interface allows when the reset falls inside an edge's setup
        window.
    * - Stream fence
-     - ``seq_tready`` high after a core reset before an ``alloc_tlast`` beat
-       has been taken, high in the cycle after a ``seq_tlast`` beat, or a
-       step's first beat taken before its own ``alloc_tlast`` beat.
+     - ``seq_tready`` high after a core reset, or after a BIST run has been
+       seen to end, before an ``alloc_tlast`` beat has been taken, high in the
+       cycle after a ``seq_tlast`` beat, or a step's first beat taken before
+       its own ``alloc_tlast`` beat.
+   * - Offered beats
+     - A step whose first beat was taken before a BIST run was seen to end and
+       that had not issued every word by then, or a step offered with a commit
+       whose words match neither the old set nor the new one (see `Beats
+       offered around BIST and a commit`_).
    * - Counters
      - STEPS, ISSUED0, ISSUED1, DUPLICATES or DROPPED differing from the
        model's sums since the last core reset.
@@ -220,6 +227,9 @@ Running the bench
      - Runs the model tests with pytest.
    * - ``make cases``
      - Writes ``tests/cases`` again from the model.
+   * - ``make drain``
+     - Builds the bench into ``build/tb`` and runs ``+test=drain`` alone. It
+       exits non-zero when a step of the run misses the drain bound.
 
 To repeat one run, call ``build/tb/obj/Vkvpf_tb +test=credits`` from the
 project root, because the cases are read from ``tests/cases`` by a relative
@@ -358,8 +368,9 @@ table above apply to every run. The table lists what each run adds.
        followed by a transfer elsewhere, and of a write to BANK_TIME followed
        by a 50 ns APB reset. Then four steps: the second commit is
        made once the first step has started, and the fourth follows a commit
-       of a decoy set that is not waited for and a second commit. Ends with a
-       2,000 ns core reset.
+       of a decoy set that is not waited for and a second commit. Then the
+       commit offers of `Beats offered around BIST and a commit`_. Ends with
+       a 2,000 ns core reset.
      - Read values under each field mask, ``apb_pslverr``, read data 0 on an
        error. After an abandoned setup phase ``apb_pready`` stays high and the
        next transfer ends in its first access cycle with the outcome of
@@ -367,17 +378,20 @@ table above apply to every run. The table lists what each run adds.
        its data, a read returns ID and writes nothing, a read returns 0, and
        after the APB reset the write goes to its own register. Each step runs
        wholly on the set committed before it, and the
-       last of two quick commits wins. Counters read during the core reset
+       last of two quick commits wins. Each offered step runs wholly on the
+       old or the new set. Counters read during the core reset
        hold their last values, STATUS.CORE_RESET is 1, and all counters read
        0 after it.
    * - ``bist``
-     - A step of 912 pages with 16-page shared prefixes, BIST in idle, the
-       table sent again, BIST requested once a step has started, the macro
-       identification with four faulty BIST runs, and the table sent again
-       after each BIST.
+     - The BIST offers of `Beats offered around BIST and a commit`_, from the
+       core reset on. Then a step of 912 pages with 16-page shared prefixes,
+       BIST in idle, the table sent again, BIST requested once a step has
+       started, the macro identification with four faulty BIST runs, and the
+       table sent again after each BIST.
      - BIST passes with mask 0 and ends within 8,000 cycles. The step running
        at the request is issued completely. Every macro is identified and of
-       the right kind. Steps after BIST issue every word.
+       the right kind. Steps after BIST issue every word. Each offered step
+       issues the words of the table sent for it.
    * - ``dedup``
      - One page in four consecutive entries, 8 pages in one bitmap bank, 8
        pages in one bitmap row, repeats 1 to 12 entries apart, an unshared
@@ -411,6 +425,61 @@ table above apply to every run. The table lists what each run adds.
        8 sequences of 64 unshared pages each. Two of the configurations give
        every sequence the same deadline. Random gaps in ``tvalid``.
      - Stream order on each port, drops in DROPPED.
+
+Beats offered around BIST and a commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A system can rely on the sequence port to order its steps around BIST and a
+commit. Every step whose first beat is taken before BIST_DONE has run before
+BIST, and after the run the allocator sends the table of the first step not
+yet taken. A step whose first beat is taken at the edge at which the
+core takes a set runs on the old set, and no beat is taken while the set
+waits to be applied.
+
+Each case starts with the stream open between steps: the first step's
+``alloc_tlast`` beat has been applied, ``seq_tready`` is high and no beat is
+offered. The testbench then waits for a ``pclk`` edge, writes CTRL in the
+transfer that follows it, and offers two one-beat steps in every cycle from a
+set number of ``core_clk`` cycles after that edge. The core takes the request
+at the 44th edge after the ``pclk`` edge, so the offsets put the first beat at
+the port before the request arrives, at the edge at which it arrives, and
+while it waits or runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Case
+     - What the testbench does
+     - What it checks
+   * - BIST offers
+     - Thirteen BIST requests, the first straight after the core reset, with
+       the first beat offered 0, 20, 36, 40, 42 to 46, 48, 60, 200 and 5,000
+       cycles after the ``pclk`` edge. The last offset falls after the run.
+       Each step reads 16 unshared entries from a table of its own. The
+       testbench polls STATUS until BIST_BUSY has risen and fallen. If the
+       first step has been taken by then, the allocator sends the second
+       step's table, and otherwise the first step's table again.
+     - Each step taken before the run was seen to end has issued every word
+       by then. ``seq_tready`` stays low from then until an ``alloc_tlast``
+       beat has been taken. Every step issues the words of the table sent for
+       it. At least one first step runs before BIST and one after it.
+   * - Commit offers
+     - Sixteen commits, alternating between PAGE_SHIFT = 4 with KEY 0x0A3 and
+       fold, and PAGE_SHIFT = 3 with KEY 0x15C and no fold, both with
+       ``T`` = 6. The first beat is offered 36 to 51 cycles after the ``pclk``
+       edge. The first step names 9 entries on one set and 17 on the other,
+       and its words are collected by its ``seq_id``.
+     - The first step issues exactly the words of the old set or of the new
+       one, and the next step those of the new set. At least one first step
+       runs on each set.
+
+The take of a request and the application of a set are not seen at the
+ports, so both cases check their consequences. A BIST run closes the fence,
+so a beat taken at or after the run's first edge cannot issue before the run
+has ended. A beat taken while a set waits is decoded on one set and mapped
+on the other when the set is applied between the two, and its step then
+matches neither record.
 
 Front-end gate cases
 ~~~~~~~~~~~~~~~~~~~~
@@ -470,6 +539,21 @@ The closing beat takes the sequence stream only. The allocator stream's
 beats between steps are covered by the gate closings counted between an
 ``alloc_tlast`` beat and its step.
 
+The drain run
+~~~~~~~~~~~~~
+
+``make drain`` runs ``+test=drain``, which is not one of the sign-off runs
+because three of its steps miss the drain bound. It runs four steps on the
+reset configuration, each after a drain and 100 idle cycles, with controller
+queues of 64. Each step writes a table of its own, whose pages take the two
+ports in turn in the order of their first reference while each port walks all
+of its 256 banks. Prefix pages carry the number of sequences as their share
+count. Every word is checked against the model, each step is measured as in
+``workload``, and the run prints one line per step (pages, shared references,
+cycles, bound and slack) and then the worst step. It ends with ``BENCH FAIL``
+when a step misses the bound. The steps and their figures are in :doc:`plan`
+(Throughput and the drain bound).
+
 Results
 -------
 
@@ -478,7 +562,11 @@ These results come from ``make tb-run`` on commit ee56df8, with
 5.2 s of simulation together. ``signoff run signoff/kvpf.toml --only
 lock,design,bench`` on the same commit passes all twelve runs and prints the
 same figures. Its bench check takes 100 s with the build, and the runs take
-3.5 s of simulation.
+3.5 s of simulation. The ``apb`` and ``bist`` rows come from the bench with
+the offered beats, on the RTL that follows commit 57810f5, on which the other
+ten runs print the figures of the table. All twelve runs pass there, in 5.8 s
+of simulation together, and so does the sign-off bench check, in 131 s with
+the build.
 
 .. list-table::
    :header-rows: 1
@@ -526,14 +614,16 @@ same figures. Its bench check takes 100 s with the build, and the runs take
      - A single credit led to an issue 2 edges later at most
    * - ``apb``
      - pass
-     - 15,979
-     - 1,469, 1,559
-     - 300 pages dropped
+     - 25,439
+     - 1,613, 1,727
+     - 300 pages dropped. Of the commit offers, 8 first steps ran on the old
+       set and 8 on the new one
    * - ``bist``
      - pass
-     - 34,489
-     - 2,230, 2,330
-     - BIST took 3,830 cycles in idle and 4,370 when asked during a step
+     - 74,139
+     - 2,449, 2,527
+     - BIST took 3,830 cycles in idle and 4,370 when asked during a step. Of
+       the BIST offers, 6 first steps ran before BIST and 7 after it
    * - ``dedup``
      - pass
      - 9,469
@@ -549,6 +639,37 @@ same figures. Its bench check takes 100 s with the build, and the runs take
      - 20,519
      - 3,738, 4,210
      - 920 pages dropped
+
+The offered beats were also run on the RTL of commit 57810f5, whose sequence
+port stayed open while a set or a BIST request waited and while BIST ran. The
+bench and cases were copied into a worktree of that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Run
+     - RTL of commit 57810f5
+     - RTL that follows it
+   * - ``bist``
+     - ``BENCH FAIL: 40 errors, stopped``. The first beat offered 44 cycles
+       after the ``pclk`` edge was taken at the 45th edge, at or after the
+       run's first edge, and none of its 16 words had issued when the run was
+       seen to end. It then read the next step's table.
+     - ``BENCH PASS``. First beats offered from 44 cycles on were held until
+       the first step's table had been sent again.
+   * - ``apb``
+     - ``BENCH FAIL: 4 errors``. The first beat offered 43 cycles after the
+       ``pclk`` edge was taken at the 44th edge and issued 17 words that match
+       neither set. The three other errors are the counter checks that
+       follow, because that step matched no record.
+     - ``BENCH PASS``. Beats offered 44 to 46 cycles after the edge were all
+       taken at the 47th edge and ran on the new set.
+
+With the error limit lifted in a copy of that bench, the ``bist`` run on the
+RTL of commit 57810f5 failed again at later offsets, though on the state that
+the first failure left. At 5,000 cycles, where no beat was offered during the
+run, ``seq_tready`` was high after the run before an ``alloc_tlast`` beat.
 
 The ``workload`` run on commit ee56df8 measured these steps. The first step
 is not measured, because nothing precedes it.
@@ -816,7 +937,17 @@ The following are not checked by the testbench, or only weakly.
   inversions of every read of a macro.
 - The ``idle`` window follows reset and one commit, not a step.
 - The drain bound is measured only at 1.0 ns, with credits always available,
-  and no run reports the pages a cycle into staging or the stall cycles.
+  and no run reports the pages a cycle into staging or the stall cycles. The
+  steps that miss it run only in ``drain``, outside sign-off.
+- The take of a BIST request or a set and the application of a set are not
+  seen at the ports. The commit offers find a beat taken while a set waits
+  only when its step is decoded on one set and mapped on the other. On the
+  RTL of commit 57810f5, which took beats while a set waited, only the offset
+  of 43 cycles failed. Beats taken one and two edges later ran wholly on the
+  new set and passed.
+- The offered beats meet each request at one phase of ``pclk`` to
+  ``core_clk``, 0.2 ns after a ``core_clk`` edge, and only with the stream
+  open between steps and every unit idle.
 - The full-load steps use one table and one bank order on each port, so no
   page waits for a bank in the full-load window.
 - The front-end gate is followed only at the block-table macros' clock pins.

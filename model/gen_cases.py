@@ -31,6 +31,7 @@ LATENCY_FIRST = 1 << 14
 REFILL = 1 << 15
 LOAD = 1 << 16
 GATE = 1 << 17
+OFFER = 1 << 18
 
 # Front-end gate cases, in the record's param
 GATE_CLOSE_BEAT = 1
@@ -108,10 +109,10 @@ class Case:
               f"{result.duplicates} duplicates, {result.dropped} dropped")
         return len(self.records)
 
-    def alternative(self, writes, sequences, cfg):
+    def alternative(self, writes, sequences, cfg, flags=0, param=0):
         """A record of the same step run on another configuration, for outcomes that may take either."""
         model = copy.deepcopy(self.model)
-        return self.add(writes, sequences, cfg, flags=SPECIAL, model=model)
+        return self.add(writes, sequences, cfg, flags=SPECIAL | flags, model=model, param=param)
 
     def core_reset(self):
         self.model.core_reset(self.apb_cfg)
@@ -246,12 +247,12 @@ BANKS = 256
 SWEEP_SEQUENCES = 3
 
 
-def load_table(rng, cfg, ports):
-    """Table entries whose pages take the ports in turn in stream order, each port walking all of its banks in turn."""
+def spread_pages(rng, count, cfg, ports=(0, 1)):
+    """Distinct pages that take the ports in turn, each port walking all of its banks in a random order."""
     orders = [rng.sample(range(BANKS), BANKS) for _ in ports]
     highs = {}
-    table = {}
-    for index in range(LOAD_SEQUENCES * LOAD_PAGES):
+    pages = []
+    for index in range(count):
         slot = index % len(ports)
         port = ports[slot]
         bank = orders[slot][(index // len(ports)) % BANKS]
@@ -261,8 +262,14 @@ def load_table(rng, cfg, ports):
         fold = high if cfg.hash_fold else 0
         page = ((port | (bank << 1)) ^ cfg.hash_key ^ fold) & 0x1FF | (high << 9)
         assert map_page(page, cfg) == (port, bank & 0xF, bank >> 4)
-        table[index] = table_entry(page, 1)
-    return table
+        pages.append(page)
+    return pages
+
+
+def load_table(rng, cfg, ports):
+    """Table entries whose pages take the ports in turn in stream order, each port walking all of its banks in turn."""
+    pages = spread_pages(rng, LOAD_SEQUENCES * LOAD_PAGES, cfg, ports)
+    return {index: table_entry(page, 1) for index, page in enumerate(pages)}
 
 
 def load_steps(case, cfg, ports):
@@ -562,7 +569,42 @@ def apb():
                   for s in short.sequences(case.deadline_base())], second_cfg, flags=COMMIT_EARLY)
     case.add([], layout.sequences(case.deadline_base()), flags=DRAIN)
     case.add([], short.sequences(case.deadline_base()), third_cfg, flags=COMMIT_EARLY | DOUBLE_COMMIT, decoy=decoy_cfg)
+    commit_offers(case)
     return case
+
+
+# Core cycles from the pclk edge before a CTRL write to the first offer of a
+# sequence beat. The core takes the request about 44 cycles after that edge,
+# and the last BIST offer comes after the run has ended.
+COMMIT_OFFER_DELAYS = list(range(36, 52))
+BIST_OFFER_DELAYS = [0, 20, 36, 40, 42, 43, 44, 45, 46, 48, 60, 200, 5000]
+OFFER_PAGES = 16
+
+
+def commit_offers(case):
+    """Commits made with the stream open between steps, while one-beat steps are offered.
+
+    Each commit comes as three records: the first step on the old set, the
+    same step on the new set, and the step after it on the new set. The two
+    sets differ in PAGE_SHIFT and HASH, so a step decoded on one set and
+    mapped on the other matches neither record.
+    """
+    first = Config(page_shift=4, hash_key=0x0A3, bank_time=6)
+    second = Config(page_shift=3, hash_key=0x15C, hash_fold=0, bank_time=6)
+    case.add([], [Sequence(0xFF, ctx_for(32), 1536, case.deadline_base())], first)
+    configs = (first, second)
+    for number, delay in enumerate(COMMIT_OFFER_DELAYS):
+        old, new = configs[number % 2], configs[(number + 1) % 2]
+        step = [Sequence(0x100 + number, ctx_for(17, 5, page_shift=3), 32 * number, case.deadline_base())]
+        case.alternative([], step, old, flags=OFFER, param=delay)
+        case.alternative([], step, new)
+
+        # The model runs the step on the new set, and the next step follows on it
+        case.model.commit(new)
+        case.apb_cfg = new
+        case.model.alloc(alloc_beat(0, 0, write=False), True)
+        case.model.step(step)
+        case.add([], [Sequence(0x200 + number, ctx_for(6, page_shift=3), 32 * number + 20, case.deadline_base())])
 
 
 # BIST in idle, then the table resent
@@ -575,6 +617,7 @@ def bist():
         for k in range(128):
             table[i * 128 + k] = table_entry(shared[k], 8) if k < 16 else table_entry(next(pool), 1)
     layout = Layout([i * 128 for i in range(8)], [128] * 8, [0] * 8)
+    bist_offers(case, pool)
     case.add(list(table.items()), layout.sequences(case.deadline_base()))
     for repeat in range(3):
         case.bist()
@@ -582,6 +625,22 @@ def bist():
         if repeat == 0:
             case.add([], layout.sequences(case.deadline_base()), flags=SPECIAL)
     return case
+
+
+def bist_offers(case, pool):
+    """Pairs of one-beat steps offered from a BIST request on, each step on a table of its own.
+
+    The first step's table and alloc_tlast are applied before the request.
+    After the run the allocator sends the table of the first step not yet
+    taken, so a step taken during the run reads the second step's table.
+    """
+    for number, delay in enumerate(BIST_OFFER_DELAYS):
+        for position in range(2):
+            pages = [next(pool) for _ in range(OFFER_PAGES)]
+            step = [Sequence(0x100 + 2 * number + position, ctx_for(OFFER_PAGES), 0, case.deadline_base())]
+            case.add(full_table(pages, [1] * OFFER_PAGES), step, flags=OFFER if position == 0 else 0, param=delay)
+            if position == 0:
+                case.bist()
 
 
 # Duplicate filter hazards
@@ -774,10 +833,36 @@ def every_bank(case):
     case.add(writes, sequences, flags=ORDER | LATENCY | LATENCY_FIRST, param=per_port)
 
 
+# Sequences, shared prefix pages and own pages of the isolated drain steps
+DRAIN_PROFILES = [(32, 48, 16), (16, 100, 20), (800, 0, 1), (10, 108, 80)]
+
+
+def drain():
+    """Isolated steps on the reset configuration, each on a table of its own.
+
+    Pages take the ports in turn in the order of their first reference, and
+    each port walks all of its banks. The prefix pages carry the number of
+    sequences as their share count. The record's param is the step's shared
+    references.
+    """
+    case = Case("drain", 13)
+    for sequences, prefix, own in DRAIN_PROFILES:
+        pages = iter(spread_pages(case.random, prefix + sequences * own, RESET_CONFIG))
+        shared = [next(pages) for _ in range(prefix)]
+        length = prefix + own
+        table = {}
+        for i in range(sequences):
+            for k in range(length):
+                table[i * length + k] = table_entry(shared[k], sequences) if k < prefix else table_entry(next(pages), 1)
+        layout = Layout([i * length for i in range(sequences)], [length] * sequences, [0] * sequences)
+        case.add(list(table.items()), layout.sequences(case.deadline_base()), flags=MEASURE, param=sequences * prefix)
+    return case
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     wanted = sys.argv[1:]
-    for build in (workload, idle, half, reset_core, reset_apb, reset_sweep, credits, apb, bist, dedup, fence, order):
+    for build in (workload, idle, half, reset_core, reset_apb, reset_sweep, credits, apb, bist, dedup, fence, order, drain):
         if not wanted or build.__name__ in wanted:
             print(f"Writing case {build.__name__}")
             build().write()

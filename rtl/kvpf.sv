@@ -83,6 +83,8 @@ module kvpf
   logic seq_last;
   logic seq_resume;
   logic seq_wake;
+  logic seq_hold_step;
+  logic front_quiet;
   logic alloc_valid;
   logic alloc_ready;
   logic [63:0] alloc_data;
@@ -266,7 +268,7 @@ module kvpf
     .hold(hold),
     .alloc_hold(alloc_hold),
     .front_en(front_en),
-    .between_steps(between_steps),
+    .between_steps(front_quiet),
     .btc_idle(btc_idle),
     .dedup_idle(dedup_idle),
     .map_idle(map_idle),
@@ -283,7 +285,17 @@ module kvpf
   );
 
   // Stream inputs. A step in progress is never held, because BIST and a new
-  // configuration wait for its end; the intake holds back the next step.
+  // configuration wait for its end. Between steps the sequence port closes
+  // while a configuration or BIST waits or runs, and while the block-table
+  // fence is shut, which after a BIST run lasts until an alloc_tlast beat
+  // sent after the run has been applied.
+  assign seq_hold_step = hold | !fence_open;
+
+  // No step under way or waiting at the sequence port, and the port closed.
+  // A configuration is applied and BIST started only at an edge at which this
+  // holds, so that a beat taken while either waits belongs to a step before it.
+  assign front_quiet = between_steps & !seq_valid & !seq_tready;
+
   kvpf_stream_in #(
     .WIDTH(128)
   ) u_seq_in (
@@ -301,6 +313,7 @@ module kvpf
     .m_en(front_en),
     .resume(seq_resume),
     .hold(1'b0),
+    .hold_step(seq_hold_step),
     .wake(seq_wake)
   );
 
@@ -321,6 +334,7 @@ module kvpf
     .m_en(front_en),
     .resume(alloc_resume),
     .hold(alloc_hold),
+    .hold_step(1'b0),
     .wake(alloc_wake)
   );
 
@@ -472,8 +486,10 @@ module kvpf
     .empty(port_empty[1])
   );
 
-  // BIST
-  assign block_idle = between_steps & !seq_valid & btc_idle & dedup_idle & stage_empty & (&port_empty) & !alloc_valid;
+  // BIST starts only at an edge that samples seq_tready low, so that no beat
+  // is taken at the run's first edge; a beat taken before it belongs to a
+  // step that the run waits for.
+  assign block_idle = front_quiet & btc_idle & dedup_idle & stage_empty & (&port_empty) & !alloc_valid;
 
   kvpf_bist u_bist (
     .clk(bist_clk),

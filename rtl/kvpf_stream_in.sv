@@ -17,6 +17,7 @@ module kvpf_stream_in #(
   input  logic             m_en,
   input  logic             resume,
   input  logic             hold,
+  input  logic             hold_step,
   output logic             wake
 );
 
@@ -32,6 +33,9 @@ module kvpf_stream_in #(
   logic             spare_last;
   logic             stopped;
   logic             stopped_next;
+  logic             in_step;
+  logic             in_step_next;
+  logic             hold_now;
 
   // A transfer out needs an edge of the consumer's clock
   assign accept = s_tvalid & s_tready;
@@ -61,18 +65,26 @@ module kvpf_stream_in #(
     end
   end
 
+  // A step is open at the port from its first beat until its last beat.
+  // hold_step closes the port only between steps, so a step already begun is
+  // always taken whole.
+  assign in_step_next = accept ? !s_tlast : in_step;
+  assign hold_now = hold | (hold_step & !in_step_next);
+
   // Hold reaches s_tready one edge after it rises, because s_tready is a flop
   always_ff @(posedge core_clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
       stopped <= 1'b1;
+      in_step <= 1'b0;
       s_tready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
       stopped <= stopped_next;
-      s_tready <= !stopped_next && !hold && !spare_valid_next && !rst_early;
+      in_step <= in_step_next;
+      s_tready <= !stopped_next && !hold_now && !spare_valid_next && !rst_early;
     end
   end
 

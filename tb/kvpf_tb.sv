@@ -47,6 +47,7 @@ module kvpf_tb;
   localparam int FLAG_REFILL = 1 << 15;
   localparam int FLAG_LOAD = 1 << 16;
   localparam int FLAG_GATE = 1 << 17;
+  localparam int FLAG_OFFER = 1 << 18;
 
   // Front-end gate cases, in F_PARAM of a FLAG_GATE record
   localparam int GATE_CLOSE_BEAT = 1;
@@ -237,7 +238,11 @@ module kvpf_tb;
   bit port_forbidden [2] = '{1'b0, 1'b0};
   bit issue_forbidden = 1'b0;
   bit probe_collect = 1'b0;
+  int probe_seq_id = -1;
   logic [72:0] probe_words [$];
+
+  // Set once a BIST run has been seen to end, until the next alloc_tlast beat is taken
+  bit bist_fence = 1'b0;
 
   // Expected counters since the last core reset
   longint expect_steps = 0;
@@ -379,6 +384,10 @@ module kvpf_tb;
     end
     if (core_reset_seen && core_rst_n && seq_tready && seq_tlast_previous) begin
       fail("seq_tready high in the cycle after a seq_tlast beat");
+    end
+    if (bist_fence && core_rst_n && seq_tready) begin
+      fail("seq_tready high after a BIST run before an alloc_tlast beat");
+      bist_fence = 1'b0;
     end
   endfunction
 
@@ -602,7 +611,7 @@ module kvpf_tb;
     end
 
     // Expected words
-    if (probe_collect) begin
+    if (probe_collect && (probe_seq_id < 0 || int'(data[39:24]) == probe_seq_id)) begin
       probe_words.push_back(key);
       return;
     end
@@ -729,6 +738,7 @@ module kvpf_tb;
       if (alloc_tlast) begin
         alloc_tlast_since_reset = 1'b1;
         alloc_tlasts++;
+        bist_fence = 1'b0;
       end
       alloc_pos++;
       waiting = 1'b0;
@@ -936,9 +946,7 @@ module kvpf_tb;
     if (alloc_delay == 0) begin
       push_alloc(record);
     end
-    seq_first_queue.push_back(field(record, F_SEQ_FIRST));
-    seq_count_queue.push_back(field(record, F_SEQ_COUNT));
-    seq_record_queue.push_back(record);
+    queue_seq(record);
     if (alloc_delay > 0) begin
       wait_cycles(alloc_delay);
       if (step_started[record]) begin
@@ -972,6 +980,12 @@ module kvpf_tb;
   function automatic void push_alloc(int record);
     alloc_first_queue.push_back(field(record, F_ALLOC_FIRST));
     alloc_count_queue.push_back(field(record, F_ALLOC_COUNT));
+  endfunction
+
+  function automatic void queue_seq(int record);
+    seq_first_queue.push_back(field(record, F_SEQ_FIRST));
+    seq_count_queue.push_back(field(record, F_SEQ_COUNT));
+    seq_record_queue.push_back(record);
   endfunction
 
   function automatic void flush_streams();
@@ -1349,6 +1363,7 @@ module kvpf_tb;
       apb_read(REG_STATUS, status);
       polls++;
     end while (status[2] && polls < 1000);
+    note_bist_end(status);
     if (cycle - started > 8000) begin
       fail($sformatf("BIST_BUSY seen for %0d cycles", cycle - started));
     end
@@ -1398,6 +1413,18 @@ module kvpf_tb;
         fail($sformatf("probe slot %0d enabled in %0d cycles of a BIST run, March C- of %0d rows takes %0d", slot, used,
                        rows, MARCH_ACCESSES * rows));
       end
+    end
+  endfunction
+
+  // A finished run closes the fence and leaves the table undefined, so
+  // seq_tready must stay low until an alloc_tlast beat sent after it
+  function automatic void note_bist_end(logic [31:0] status);
+    if (status[2] || !status[3]) begin
+      return;
+    end
+    bist_fence = 1'b1;
+    if (alloc_tlasts > seq_steps_started) begin
+      alloc_tlasts = seq_steps_started;
     end
   endfunction
 
@@ -1511,9 +1538,7 @@ module kvpf_tb;
     probe_collect = 1'b1;
     add_budget(allowed);
     push_alloc(record);
-    seq_first_queue.push_back(field(record, F_SEQ_FIRST));
-    seq_count_queue.push_back(field(record, F_SEQ_COUNT));
-    seq_record_queue.push_back(record);
+    queue_seq(record);
     waited = 0;
     while (!streams_idle() && waited < 5000) begin
       @(negedge core_clk);
@@ -1920,6 +1945,7 @@ module kvpf_tb;
       apb_read(REG_STATUS, status);
       polls++;
     end while (status[2] && polls < 1000);
+    note_bist_end(status);
     apb_read(REG_BIST_FAIL_MASK, mask);
     if (!status[3] || status[2] || status[4] || mask[13:0] !== 14'h0) begin
       fail($sformatf("BIST behind a stalled step: status %02h, mask %04h", status, mask));
@@ -2273,8 +2299,107 @@ module kvpf_tb;
     ctl_drain_period = '{1, 1};
   endtask
 
+  // A commit made with the stream open between steps, while two one-beat steps
+  // are offered from a set number of cycles after the pclk edge before the
+  // commit's transfer. The first step may run on the old set or the new one,
+  // and the next step runs on the new set.
+  task automatic commit_offer(int record, output int matched);
+    int next;
+    int sets [$];
+    int following [$];
+    logic [31:0] values [5];
+    longint reference;
+    string outcome;
+    next = record + 2;
+    sets = '{record, record + 1};
+    following = '{next};
+    add_budget(sets);
+    push_alloc(record);
+    wait_stream_open(record);
+    wait_cycles(32);
+
+    // Write the new set, then arm the next step behind the first
+    record_config(record + 1, F_CONFIG, values);
+    for (int i = 0; i < 5; i++) begin
+      if (apb_regs[i] !== values[i]) begin
+        apb_write(CONFIG_ADDR[i], values[i]);
+        apb_regs[i] = values[i];
+      end
+    end
+    bank_time_check = field(record, F_CONFIG + 3) < field(record + 1, F_CONFIG + 3) ? field(record, F_CONFIG + 3)
+                                                                                     : field(record + 1, F_CONFIG + 3);
+    arm(next);
+    add_budget(following);
+    push_alloc(next);
+
+    // Commit and offer the beats, collecting the first step's words by its sequence
+    probe_words.delete();
+    probe_seq_id = int'(seq_mem[field(record, F_SEQ_FIRST)][15:0]);
+    probe_collect = 1'b1;
+    @(posedge pclk);
+    reference = cycle;
+    fork
+      apb_write(REG_CTRL, 32'h1);
+      begin
+        wait_cycles(field(record, F_PARAM));
+        queue_seq(record);
+        queue_seq(next);
+      end
+    join
+    wait_sent();
+    drain();
+    while (cycle - last_issue_cycle < 300) begin
+      @(negedge core_clk);
+    end
+    probe_collect = 1'b0;
+    probe_seq_id = -1;
+    matched = -1;
+    foreach (sets[i]) begin
+      if (same_words(sets[i])) begin
+        matched = sets[i];
+      end
+    end
+    outcome = matched == record ? "the old set" : matched == record + 1 ? "the new set" : "neither set";
+    $display("commit offer record %0d: beats offered from %0d cycles after the commit's pclk edge, first taken %0d after it, ran on %s",
+             record, field(record, F_PARAM), step_start[record] - reference, outcome);
+    if (matched < 0) begin
+      fail($sformatf("the step offered with a commit issued %0d words that match neither the old nor the new set",
+                     probe_words.size()));
+    end else begin
+      add_counters(matched);
+    end
+    bank_time_check = field(record + 1, F_CONFIG + 3);
+  endtask
+
+  task automatic play_commit_offers(int first);
+    int matched;
+    int old_set;
+    int new_set;
+    old_set = 0;
+    new_set = 0;
+    for (int record = first; record + 2 <= records; record += 3) begin
+      commit_offer(record, matched);
+      old_set += int'(matched == record);
+      new_set += int'(matched == record + 1);
+    end
+    $display("commit offers: the first step ran on the old set in %0d and on the new set in %0d", old_set, new_set);
+    if (old_set == 0 || new_set == 0) begin
+      fail("the commit offers do not cover both a step taken before the commit and one held back by it");
+    end
+  endtask
+
+  function automatic int first_flagged(int flag);
+    for (int record = 1; record <= records; record++) begin
+      if (field(record, F_FLAGS) & flag) begin
+        return record;
+      end
+    end
+    return records + 1;
+  endfunction
+
   // Registers, pslverr, commits and counters
   task automatic test_apb();
+    int first_offer;
     logic [31:0] data;
     logic [31:0] counters [5];
     logic [11:0] bad [6];
@@ -2365,8 +2490,13 @@ module kvpf_tb;
     end
 
     // Commits during traffic apply between steps, and the last commit wins
-    play(1, records);
+    first_offer = first_flagged(FLAG_OFFER);
+    play(1, first_offer - 1);
     drain();
+    check_counters();
+
+    // Commits made with the stream open between steps while beats are offered
+    play_commit_offers(first_offer);
     check_counters();
 
     // Counter reads while the core is held in reset
@@ -2391,36 +2521,206 @@ module kvpf_tb;
     apb_expect(REG_STATUS, 32'h0, 32'h2);
   endtask
 
+  // Wait until a record's allocator beats are taken and the sequence stream is open between steps
+  task automatic wait_stream_open(int record);
+    int waited;
+    waited = 0;
+    while (!(streams_idle() && seq_tready) && waited < 3000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!seq_tready) begin
+      fail($sformatf("seq_tready still low 3000 cycles after the alloc_tlast beat of record %0d", record));
+    end
+  endtask
+
+  // Two one-beat steps offered from a BIST request on, the first beat a set
+  // number of cycles after the pclk edge before the request's transfer.
+  // After the run the allocator sends the table of the first step not yet
+  // taken, as a system would, so a step taken during the run reads the wrong
+  // table.
+  task automatic bist_offer(int record, output bit ran_before);
+    int next;
+    int allowed [$];
+    int polls;
+    int waited;
+    longint reference;
+    logic [31:0] status;
+    next = record + 1;
+    allowed = '{record};
+    add_budget(allowed);
+    allowed = '{next};
+    add_budget(allowed);
+    arm(record);
+    arm(next);
+    push_alloc(record);
+    wait_stream_open(record);
+    wait_cycles(32);
+
+    // Request the run and watch it end, while the beats are offered
+    @(posedge pclk);
+    reference = cycle;
+    fork
+      begin
+        apb_write(REG_CTRL, 32'h2);
+        polls = 0;
+        do begin
+          apb_read(REG_STATUS, status);
+          polls++;
+        end while (!status[2] && polls < 500);
+        if (!status[2]) begin
+          fail("STATUS.BIST_BUSY never rose");
+        end
+        polls = 0;
+        do begin
+          apb_read(REG_STATUS, status);
+          polls++;
+        end while (status[2] && polls < 1000);
+        if (status[2] || !status[3] || status[4]) begin
+          fail($sformatf("BIST status %02h after the run", status));
+        end
+        note_bist_end(status);
+
+        // A step taken by now must have run before BIST
+        ran_before = step_started[record];
+        for (int taken = record; taken <= next; taken++) begin
+          if (step_started[taken] && step_left[taken] != 0) begin
+            fail($sformatf("record %0d: first beat taken before BIST was seen to end, %0d of its words not issued by then",
+                           taken, step_left[taken]));
+          end
+        end
+      end
+      begin
+        wait_cycles(field(record, F_PARAM));
+        queue_seq(record);
+        queue_seq(next);
+      end
+    join
+    $display("BIST offer record %0d: beats offered from %0d cycles after the request's pclk edge, first taken %s", record,
+             field(record, F_PARAM), ran_before ? $sformatf("%0d cycles after it", step_start[record] - reference)
+                                                : "after the run");
+
+    // Send the table of the first step not yet taken, then the next one's
+    if (!ran_before) begin
+      allowed = '{record};
+      add_budget(allowed);
+      push_alloc(record);
+      waited = 0;
+      while (!step_started[record] && waited < 3000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (!step_started[record]) begin
+        fail($sformatf("record %0d not taken 3000 cycles after its table was sent again", record));
+      end
+    end
+    push_alloc(next);
+    drain();
+
+    // March C- enables each macro ten times a row and in no other cycle
+    for (int slot = 0; slot < kvpf_macro_probe::attached; slot++) begin
+      bist_enables[slot] += MARCH_ACCESSES * (kvpf_macro_probe::kind[slot] == kvpf_macro_probe::KIND_BITMAP ? BITMAP_ROWS
+                                              : LIST_ROWS);
+    end
+  endtask
+
+  // The BIST offers at the head of the case, from a core reset on
+  task automatic play_bist_offers(output int last);
+    int earlier;
+    int held;
+    bit ran_before;
+    earlier = 0;
+    held = 0;
+    last = 0;
+    for (int record = 1; record < records && (field(record, F_FLAGS) & FLAG_OFFER); record += 2) begin
+      bist_offer(record, ran_before);
+      earlier += int'(ran_before);
+      held += int'(!ran_before);
+      last = record + 1;
+    end
+    $display("BIST offers: the first step ran before the run in %0d and after it in %0d", earlier, held);
+    if (earlier == 0 || held == 0) begin
+      fail("the BIST offers do not cover both a step taken before the run and one held back by it");
+    end
+  endtask
+
   // BIST in idle and during a step, each followed by the table sent again
   task automatic test_bist();
     logic [31:0] status;
     logic [31:0] mask;
+    int base;
     start_up();
-    play(1, 1);
+
+    // Beats offered while a BIST request waits and runs
+    play_bist_offers(base);
+
+    play(base + 1, base + 1);
     drain();
     bist_expect(16'h0, 1'b0);
-    send_record(2);
+    send_record(base + 2);
     drain();
 
     // Ask for BIST while a step runs: it starts after the step has issued
-    send_record(3);
-    wait (step_started[3]);
-    $display("BIST requested at cycle %0d, %0d words of the running step not yet issued", cycle, step_left[3]);
+    send_record(base + 3);
+    wait (step_started[base + 3]);
+    $display("BIST requested at cycle %0d, %0d words of the running step not yet issued", cycle, step_left[base + 3]);
     bist_run(16'h0, status, mask);
-    if (step_left[3] != 0) begin
-      fail($sformatf("%0d words of the step before BIST were not issued", step_left[3]));
+    if (step_left[base + 3] != 0) begin
+      fail($sformatf("%0d words of the step before BIST were not issued", step_left[base + 3]));
     end
     if (status[4] || mask[13:0] !== 14'h0) begin
       fail($sformatf("BIST fails with no fault: status %02h, mask %04h", status, mask));
     end
-    send_record(4);
+    send_record(base + 4);
     drain();
 
     // Identify the macros with coded faults
     map_macros();
-    send_record(5);
+    send_record(base + 5);
     drain();
     check_counters();
+  endtask
+
+  // Isolated steps from the reset configuration against the drain bound. The
+  // record's param holds the step's shared references.
+  task automatic test_drain();
+    int worst;
+    real worst_slack;
+    real bound;
+    real slack;
+    longint cycles;
+    ctl_depth = '{64, 64};
+    start_up();
+
+    // Run each step alone, with every bank free
+    for (int record = 1; record <= records; record++) begin
+      drain();
+      wait_cycles(100);
+      send_record(record);
+    end
+    drain();
+    check_counters();
+
+    // Report each step, then the worst
+    worst = -1;
+    worst_slack = 1.0e9;
+    for (int record = 1; record <= records; record++) begin
+      cycles = step_end[record] - step_start[record];
+      bound = 0.6 * field(record, F_ISSUE_COUNT) + 300.0;
+      slack = bound - real'(cycles);
+      $display("drain record %0d: %0d pages, %0d shared references, %0d cycles, bound %0.1f, slack %0.1f", record,
+               field(record, F_ISSUE_COUNT), field(record, F_PARAM), cycles, bound, slack);
+      if (slack < 0.0) begin
+        fail($sformatf("drain record %0d takes %0d cycles for %0d pages, over 0.6N+300", record, cycles,
+                       field(record, F_ISSUE_COUNT)));
+      end
+      if (slack < worst_slack) begin
+        worst_slack = slack;
+        worst = record;
+      end
+    end
+    $display("drain worst case: record %0d, %0d pages, %0d shared references, %0d cycles, slack %0.1f", worst,
+             field(worst, F_ISSUE_COUNT), field(worst, F_PARAM), step_end[worst] - step_start[worst], worst_slack);
   endtask
 
   // Generic run of every record, with gaps in both streams
@@ -2580,6 +2880,7 @@ module kvpf_tb;
       "credits": test_credits();
       "apb": test_apb();
       "bist": test_bist();
+      "drain": test_drain();
       default: test_records();
     endcase
     if (words_left > 0) begin

@@ -8,7 +8,7 @@ TB_TESTS ?= workload idle half reset_core reset_apb reset_sweep credits apb bist
 TB_PERIOD_NS ?= 1.0
 TB_JOBS ?= 3
 
-.PHONY: cases tb-build tb-run
+.PHONY: cases tb-build tb-run drain
 
 # Regenerate the bench's cases from the reference model
 cases:
@@ -36,3 +36,8 @@ tb-run: tb-build
 	  'start=$$(date +%s.%N); $(TB_DIR)/obj/Vkvpf_tb +test={} +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/{}.log 2>&1; \
 	   echo "{}: $$(grep "^BENCH" $(TB_DIR)/{}.log | tail -1) ($$(echo "$$(date +%s.%N) - $$start" | bc | cut -c1-5) s)"'
 	@! grep -L "^BENCH PASS" $(TB_TESTS:%=$(TB_DIR)/%.log) | grep -q .
+
+# Drain bound on isolated steps beyond the plan's sharing condition, outside the sign-off runs
+drain: tb-build
+	$(TB_DIR)/obj/Vkvpf_tb +test=drain +period_ns=$(TB_PERIOD_NS) | tee $(TB_DIR)/drain.log
+	@grep "^BENCH" $(TB_DIR)/drain.log | tail -1 | grep -q "^BENCH PASS"

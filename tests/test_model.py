@@ -2,6 +2,7 @@
 
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import pytest
@@ -154,6 +155,21 @@ def test_core_reset_leaves_the_table_undefined():
     model.alloc(alloc_beat(0, 0, write=False), True)
     with pytest.raises(FenceError):
         model.step([Sequence(1, 0, 0, 10)])
+
+
+# Configuration sets
+def test_a_step_split_between_two_sets_matches_neither():
+    first = Config(page_shift=4, hash_key=0x0A3, bank_time=6)
+    second = Config(page_shift=3, hash_key=0x15C, hash_fold=0, bank_time=6)
+    table = {k: table_entry(0x3000 + 37 * k, 1) for k in range(32)}
+    step = [Sequence(7, 133, 0, 10)]
+
+    def words(cfg):
+        return sorted(loaded(table, cfg).step(step).issues)
+
+    for decoded, mapped in ((first, second), (second, first)):
+        split = words(replace(mapped, page_shift=decoded.page_shift))
+        assert split not in (words(first), words(second))
 
 
 # Counters

@@ -34,10 +34,14 @@ Plan review
        take 1,024 cycles against a bound of 934.
      - high
      - Four references a cycle from the generator and the block table.
-       Unshared pages bypass the bitmap. The bound is stated for shared
-       references of at most 1.2N.
+       Unshared pages bypass the bitmap. The bound stands as the requirements
+       give it and is still missed where the two lanes need S / 2 cycles, as
+       with 32 sequences of a 48-page shared prefix and 16 own pages (795
+       cycles against 636), and where the intake's one sequence beat a cycle
+       is too slow, as with 800 one-page sequences (814 against 780).
      - ``workload``: no sharing, 25% duplicates and two prefix mixes, each step
-       after the first within 0.6N + 300.
+       after the first within 0.6N + 300. ``make drain``, outside sign-off,
+       runs the steps that miss the bound.
    * - 3
      - A bank-17 entry written in the cycle in which bank 17 issues copies the
        timer's zero and issues a cycle later to a busy bank.
@@ -185,13 +189,14 @@ Second review
        write without a commit leaves the core unchanged and a commit
        applies from the next step.
    * - 17
-     - Ten sequences with a 108-page shared prefix and 80 own pages each stay
-       within the 1.2N condition but need about 950 cycles against 845,
-       because unshared pages wait behind the prefix.
+     - Ten sequences with a 108-page shared prefix and 80 own pages each
+       (N = 908, S = 1,080) need about 950 cycles against 845, because
+       unshared pages wait behind the prefix.
      - high
      - A queue of 64 shared references ahead of the two lanes lets unshared
        pages flow while the prefix drains.
-     - ``workload``: this mix.
+     - ``workload``: this mix. ``make drain``: the same step alone, 645
+       cycles.
    * - 18
      - A page that becomes shared between steps, with the old entry left at a
        share count of 1, bypasses the bitmap and is fetched twice.

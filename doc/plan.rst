@@ -692,10 +692,11 @@ five ``pclk`` cycles, 50 ns, which is 50 ``core_clk`` cycles.
 Throughput and the drain bound
 ------------------------------
 
-A step of N distinct pages must take at most 0.6N + 300 cycles from its first
-accepted beat to its last issue, with credits available and pages spread
-evenly over the banks. Let the step hold R references, S of them shared. Four
-stages work in parallel, and the slowest sets the rate.
+In a sustained run with credits available and pages spread evenly over the
+banks, a step of N distinct pages must take at most 0.6N + 300 cycles from its
+first accepted beat to its last issue. The requirements set no limit on
+sharing or on the number of sequences. Let the step hold R references, S of
+them shared. Four stages work in parallel, and the slowest sets the rate.
 
 .. list-table::
    :header-rows: 1
@@ -720,10 +721,56 @@ stages work in parallel, and the slowest sets the rate.
 The constant term covers the pipeline fill from the input register to the
 first issue, the last list swap, the drain of the windows and the last bank
 waits. The sweep of the bitmap after the step runs while the windows drain.
-The bound therefore holds while the shared references stay at or below 1.2N,
-so that S / 2 does not exceed 0.6N. The 64-entry queue ahead of the lanes
-keeps the generator and the stage busy while a long shared prefix drains,
-because the prefix and the unshared pages then overlap.
+The 64-entry queue ahead of the lanes keeps the generator and the stage busy
+while a long shared prefix drains, because the prefix and the unshared pages
+then overlap.
+
+The block misses the bound for two kinds of step. The two lanes test at most
+two shared references a cycle, so a step takes at least S / 2 cycles, which
+is over the bound once S is above about 1.2N + 600. The intake takes one
+sequence beat a cycle, so a step takes at least one cycle for each sequence,
+which is over the bound once a step has more than 0.6N + 300 sequences, for
+example more than 750 sequences of one page each. ``make drain`` runs three
+such steps and one within both limits, each alone on the reset configuration,
+with pages spread over both ports and all of their banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 12 14 12
+
+   * - Step
+     - N
+     - S
+     - Cycles
+     - 0.6N + 300
+     - Slack
+   * - 32 sequences of a 48-page shared prefix and 16 own pages
+     - 560
+     - 1,536
+     - 795
+     - 636
+     - -159
+   * - 16 sequences of a 100-page shared prefix and 20 own pages
+     - 420
+     - 1,600
+     - 814
+     - 552
+     - -262
+   * - 800 sequences of one unshared page
+     - 800
+     - 0
+     - 814
+     - 780
+     - -34
+   * - 10 sequences of a 108-page shared prefix and 80 own pages
+     - 908
+     - 1,080
+     - 645
+     - 844.8
+     - 199.8
+
+The first two steps take S / 2 cycles plus 27 and 14, and the third one cycle
+a sequence plus 14. The sign-off runs hold only steps within both limits.
 
 Full load
 ~~~~~~~~~

@@ -164,10 +164,11 @@ Neighbours
    * - Page allocator
      - north, east half
      - End the writes meant for each step with an ``alloc_tlast`` beat.
-       After a core reset or a BIST run, resend every entry that the next
-       step will read, then an ``alloc_tlast`` beat. When a page's share
-       count rises above 1, rewrite every entry that names the page before
-       that step's ``alloc_tlast``.
+       After a core reset, resend every entry that the next step will read,
+       then an ``alloc_tlast`` beat. After a BIST run, do the same when the
+       control processor asks. When a page's share count rises above 1,
+       rewrite every entry that names the page before that step's
+       ``alloc_tlast``.
      - Ends each step's writes with a beat that carries only
        ``alloc_tlast`` (bit 63 low). Sends the next step's whole table
        again after every core reset and BIST run. Rewrites all three
@@ -196,6 +197,11 @@ Neighbours
        reset values and cancels a commit that the core has not taken. Keep
        the APB3 rules, because a transfer abandoned after its setup phase
        decides the outcome of the next one (:doc:`interface`, Registers).
+       After a BIST_START, wait until SEND_BUSY and then BIST_BUSY read 0,
+       and tell the allocator. It then resends the table of the first step
+       whose first beat the block has not taken, ending with an
+       ``alloc_tlast`` beat. BIST_DONE rises only at the first run after a
+       core reset, so it does not mark the end of later runs.
      - Polls STATUS.SEND_BUSY after each commit. After an APB reset in
        mid-step it reads ID in the first cycle, finds the reset values,
        writes a new set, checks that the core keeps its running set until

@@ -249,6 +249,9 @@ position has bit ``j`` set, and ``c[7]`` is the XOR of all 64 data bits and
 Issue and credit rules
 ----------------------
 
+Edges are rising edges of ``core_clk``. An output changes at the edge that
+loads it, and is high at edge ``n`` when edge ``n`` samples it high.
+
 A port issues only while its credit count is above zero. Each cycle with
 ``issN_credit`` high adds one credit, and each cycle with ``issN_valid`` high
 uses one. The count is reset to zero by a core reset and holds up to 255
@@ -263,22 +266,25 @@ entries.
   BANK_TIME.BUSY. Two descriptors of one port to one bank leave at least
   ``max(T, 1)`` cycles apart.
 - When a port has no credit and a descriptor with a free bank waits, a
-  credit that is high at rising edge ``k`` of ``core_clk`` makes
-  ``issN_valid`` high at edge ``k + 4`` at the latest. The controller's queue
-  allows five. This holds also when the port has been idle and its clock
-  gate has closed.
-- When a port's window is empty, it has credit and the first page of a step
-  that maps to it is unshared and has a free bank, the port issues its first
-  descriptor of the step within 24 cycles of the step's first accepted
-  sequence beat.
-- When every page of the earlier steps has been issued and the step's first
-  two entries are unshared, each port that gets one of those two pages, has
-  credit and has that page's bank free issues its first descriptor of the
-  step within 15 cycles of the step's first accepted sequence beat.
+  credit that is high at edge ``k`` makes ``issN_valid`` high at edge
+  ``k + 4`` at the latest. The controller's queue allows five. This holds
+  also when the port has been idle and its clock gate has closed.
 - A port's window holds 24 descriptors. While it is full, the descriptor
   that waits next takes the entry of each one issued. When its bank is free
   and no other descriptor in the window has a free bank, the port issues it
   two cycles after the issue that freed the entry.
+
+The first issues of a step meet the two rules below while no earlier page
+waits for room in its port's staging FIFO (see `Step rules`_):
+
+- When a port's window is empty, it has credit and the first page of a step
+  that maps to it is unshared, has a free bank and is among the step's first
+  four entries, the port issues its first descriptor of the step within 24
+  cycles of the step's first accepted sequence beat.
+- When every page of the earlier steps has been issued and the step's first
+  two entries are unshared, each port that gets one of those two pages, has
+  credit and has that page's bank free issues its first descriptor of the
+  step within 15 cycles of the step's first accepted sequence beat.
 
 Step rules
 ----------
@@ -298,6 +304,11 @@ A step is the run of sequence beats from the first beat after a
 - The order in which a port issues is the window's choice above. Pages of one
   port that all have free banks leave in the order in which they reached the
   port, which is stream order when the step has no shared page.
+- Pages of both ports pass the duplicate filter and the stage unit in stream
+  order, and the stage unit takes a pair of pages only when both ports'
+  staging FIFOs have room. A port whose FIFO is full, for example for want of
+  credit, therefore holds back the other port's later pages until it has
+  room again.
 - Issues of one step may overlap the next step's issues. The bitmap that finds
   duplicates is clear at the start of every step.
 
@@ -311,11 +322,25 @@ Stream flow control
 - from the beat that carries ``seq_tlast`` until that step's last page has
   left the duplicate filter and the bitmap has been cleared,
 - while no allocator beat with ``alloc_tlast`` has been applied since the
-  previous step's last block-table lookup (see `Block-table fence`_),
-- while a committed configuration waits to be applied, and while BIST runs.
+  previous step's last block-table lookup, the last BIST run or the core
+  reset (see `Block-table fence`_),
+- while a committed configuration waits to be applied, and while a BIST
+  request waits or BIST runs.
 
-``alloc_tready`` is low while the core is in reset or BIST runs, and from an
-applied ``alloc_tlast`` beat until the next step's last block-table lookup.
+Apart from a core reset, these reasons lower ``seq_tready`` only between
+steps. Within a step it is otherwise low only while the stream input register
+is full. That register holds two beats, which wait there while the intake is
+full. A step whose first beat has been taken is therefore always taken to its
+end, and a configuration or BIST request waits for it.
+
+``alloc_tready`` is low while the core is in reset, while a BIST request
+waits or BIST runs, and from the beat that carries ``alloc_tlast`` until the
+next step's last block-table lookup. It can also fall for a cycle or two
+between writes, while an earlier write to the same block-table macro is
+stored. One macro holds the entries whose index has bit 2 low, the other
+those with bit 2 high. Writes to consecutive entries are taken at two beats
+in three cycles, and writes in any order at one beat in two cycles or
+faster, when the allocator offers a beat in every cycle.
 
 Block-table fence
 -----------------
@@ -371,9 +396,10 @@ Registers
 
 The registers are 32 bits wide on ``pclk``. An access to an address that is
 not listed, or a write to a read-only register, completes with
-``apb_pslverr`` high, writes nothing and reads 0. Every transfer takes the
-minimum two cycles, with ``apb_pready`` high in the access phase, except while
-the APB logic is in reset, when ``apb_pready`` stays low.
+``apb_pslverr`` high, writes nothing and reads 0. Bits outside the listed
+fields read 0 and ignore writes. Every transfer takes the minimum two cycles,
+with ``apb_pready`` high in the access phase, except while the APB logic is
+in reset, when ``apb_pready`` stays low.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +426,8 @@ the APB logic is in reset, when ``apb_pready`` stays low.
      - RO
      - 0
      - [0] SEND_BUSY: a commit or BIST request has not yet been taken by the
-       core. [1] CORE_RESET: the core is in reset. [2] BIST_BUSY.
+       core, or the core fetches the registers after its reset.
+       [1] CORE_RESET: the core is in reset. [2] BIST_BUSY.
        [3] BIST_DONE: a BIST run has ended since the core reset.
        [4] BIST_FAIL: that run found a fault.
    * - 0x010
@@ -432,7 +459,8 @@ the APB logic is in reset, when ``apb_pready`` stays low.
      - STEPS
      - RO
      - 0
-     - Sequence beats with ``seq_tlast`` accepted.
+     - Steps whose last beat the intake has taken from the stream input
+       register (see `Stream flow control`_).
    * - 0x044
      - ISSUED0
      - RO
@@ -462,6 +490,8 @@ the APB logic is in reset, when ``apb_pready`` stays low.
 
 The counters wrap at 2\ :sup:`32` and count from the core's reset. Their APB
 copies are refreshed from the core continuously and lag it by less than 1 us.
+After an APB reset the counters, STATUS bits 4:2 and BIST_FAIL_MASK read 0
+until the next copy arrives from the core, less than 1 us later.
 
 Abandoned transfers
 ~~~~~~~~~~~~~~~~~~~
@@ -507,10 +537,11 @@ Configuration and commit
 
 Writes to POOL_SIZE, PAGE_SHIFT, HASH, BANK_TIME and PORT_ENABLE change only
 the APB registers. Writing CTRL.COMMIT sends all five to the core as one set.
-The core applies the set between steps, once the last page of the current
-step has been mapped, and holds ``seq_tready`` low until it has. A BANK_TIME
-change applies to issues after it; counts that are running finish with the
-old value.
+The core applies the set between steps, once every page of each step whose
+first beat it has taken has been mapped. Those pages are mapped with the
+earlier set and every later step with the new one. A BANK_TIME change
+applies to issues after it; counts that are running finish with the old
+value.
 
 After its own reset the core asks for the current register set and holds
 both ``tready`` outputs low until it has arrived. An APB reset alone returns
@@ -521,13 +552,16 @@ BIST
 ----
 
 CTRL.BIST_START asks the core to run a March C- test of all 14 macros. The
-core starts once the current step has been issued completely, holds both
-``tready`` outputs low while it runs, and reports BIST_DONE, BIST_FAIL and
-BIST_FAIL_MASK. A run takes less than 8,000 core cycles. It enables each
-macro in exactly ten cycles for each of its rows, one for each operation of
-March C-, and in no other cycle: 1,280 cycles for a bitmap macro and 2,560
-for every other macro. Afterwards the table
-contents are undefined (see `Block-table fence`_) and the bitmap is clear.
+core starts once every step whose first beat it has taken has been issued
+completely, and reports BIST_DONE, BIST_FAIL and BIST_FAIL_MASK. While the
+request waits and the run lasts, the streams are held as given in `Stream
+flow control`_. A request that the core takes while another waits is merged
+with it, and one that it takes while BIST runs starts one more run right
+after that run. A run takes less than 8,000 core cycles. It enables each macro in exactly ten cycles for each of
+its rows, one for each operation of March C-, and in no other cycle: 1,280
+cycles for a bitmap macro and 2,560 for every other macro. Afterwards the
+table contents are undefined (see `Block-table fence`_) and the bitmap is
+clear.
 
 Resets
 ------
@@ -546,22 +580,24 @@ while the other is held is allowed in either order.
    * - ``core_rst_n`` alone
      - Empties the windows, lists, FIFOs and timers and drops all work in
        flight. Clears the credit counts, the core counters, the fence and the
-       bitmap. The core logic enters reset at the third rising edge of
+       bitmap. Cancels a commit that the core has not taken and any BIST
+       request or run, and SEND_BUSY falls. Write BIST_START again after the
+       reset. The core logic enters reset at the third rising edge of
        ``core_clk`` after ``core_rst_n`` falls, or the fourth when it falls
        inside an edge's setup window. Both ``tready`` outputs fall one edge
-       earlier, so that no beat is taken by logic about to be reset, and
-       both ``issN_valid`` are low from the edge at which the logic enters
-       reset. While the core logic is in reset, the duplicate filter
-       holds its clearing sweep at row 0 and writes that row of all eight
-       bitmap macros at every ``core_clk`` edge, so each bitmap macro is
-       enabled once a cycle throughout the reset. After release the
+       earlier. A beat taken at the edge at which ``tready`` falls is dropped
+       with the work in flight. Both ``issN_valid`` are low from the edge at
+       which the logic enters reset. While the core logic is in reset, the
+       duplicate filter holds its clearing sweep at row 0 and writes that row
+       of all eight bitmap macros at every ``core_clk`` edge, so each bitmap
+       macro is enabled once a cycle throughout the reset. After release the
        core fetches the configuration, clears the bitmap, and then raises
        ``alloc_tready``. ``seq_tready`` follows once an ``alloc_tlast`` beat has
        been applied. The APB registers are untouched.
    * - ``presetn`` alone
      - Returns the APB registers to their reset values and cancels a commit
-       that the core has not taken. The core keeps its running configuration
-       and its traffic.
+       or BIST request that the core has not taken. The core keeps its
+       running configuration and its traffic.
    * - both
      - Both of the above. The core then runs on the reset values.
 

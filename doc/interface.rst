@@ -557,11 +557,11 @@ completely, and reports BIST_DONE, BIST_FAIL and BIST_FAIL_MASK. While the
 request waits and the run lasts, the streams are held as given in `Stream
 flow control`_. A request that the core takes while another waits is merged
 with it, and one that it takes while BIST runs starts one more run right
-after that run. A run takes less than 8,000 core cycles. It enables each macro in exactly ten cycles for each of
-its rows, one for each operation of March C-, and in no other cycle: 1,280
-cycles for a bitmap macro and 2,560 for every other macro. Afterwards the
-table contents are undefined (see `Block-table fence`_) and the bitmap is
-clear.
+after that run. A run takes less than 8,000 core cycles. It enables each
+macro in exactly ten cycles for each of its rows, one for each operation of
+March C-, and in no other cycle: 1,280 cycles for a bitmap macro and 2,560
+for every other macro. Afterwards the table contents are undefined (see
+`Block-table fence`_) and the bitmap is clear.
 
 Resets
 ------

@@ -60,7 +60,7 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 | Setup, functional mode, SS | WNS >= 0 after routing | frozen RTL: +2.7 ps, routed and extracted, every mode and corner met. **Gating RTL: -454.5 ps** (1,281 endpoints) | signoff full run, eco_split second run, 8489142; signoff full run, stall_gating, 8c369e0 |
 | Hold, SS and FF | >= 0 | frozen RTL: +4.6 ps (FF). **Gating RTL: -31.0 ps at SS, -57.9 ps at TT** | signoff full run, eco_split second run, 8489142; signoff full run, stall_gating, 8c369e0 |
 | Setup and hold, shift mode | closed | met | signoff full run, eco_split second run, 8489142 |
-| Drain of a step of N pages | <= 0.6N + 300 cycles | 650 cycles for N = 908 (limit 845); 696 on the frozen RTL | bench, RTL ee56df8; signoff full run, eco_split second run (RTL b2dc4ab) |
+| Drain of a step of N pages | <= 0.6N + 300 cycles | **Missed** where the two test-and-set lanes (S / 2 cycles) or the intake (one sequence a cycle) are slower: 814 cycles for N = 420 with 1,600 shared references (bound 552), 795 for N = 560 with 1,536 (636), 814 for 800 one-page sequences (780). Met for N = 908 with 1,080 shared references (645 against 844.8) and in the workload's steps (650 for N = 908 on RTL ee56df8) | `make drain`, RTL 24ab716; bench, RTL ee56df8 |
 | Full-load issue rate | >= 1.8 a cycle over both ports in the steady state | 1.983 | bench, RTL ee56df8 (also 853fcdc on the frozen RTL) |
 | Idle standard-cell power | <= 15% of full load | 6.81% (1.637 of 24.045 mW at SS, extracted) on the gating RTL's routed database, which does not close; 6.38% on the signed-off frozen database in the steady-state window (10.59% against the earlier whole-workload window) | stall_gating, 8c369e0 (RTL ee56df8); full_load_window, 853fcdc, on the database of eco_split second run |
 | One port idle | <= 60% of full load | 53.80% (12.936 of 24.045 mW) on the gating RTL's routed database, which misses setup by 454.5 ps, so **not met on a signed-off database**; 63.01% (16.522 of 26.223 mW) on the signed-off frozen database, front gate open 99.96% there | stall_gating, 8c369e0 (RTL ee56df8); full_load_window, 853fcdc, on the database of eco_split second run |

@@ -350,10 +350,11 @@ foreach line [split [read $rpt] "\n"] {
   }
   set net [get_nets -of_objects $pin]
   foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    set driver_cell [get_full_name [get_cells -of_objects $driver]]
-    set inst [$block findInst $driver_cell]
+    # Look the driver up through the timer, because a flip-flop's name
+    # (u_stage.g_port[0].push_data[91]$_DFFE_PP_) is stored escaped
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $driver_cell]]
+      error "eco: no instance for the driver [get_full_name $driver]"
     }
     # A strong buffer already drives the net, or the net is the tree's
     if {[regexp {^BUFx([4-9]|1[0-9]|24)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {

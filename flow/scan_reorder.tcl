@@ -214,14 +214,29 @@ proc chain_head_net {net} {
   return $net
 }
 
+# Sinks of a net: input pins and ports
+proc sink_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # The pin that takes a chain's last output: the first of the buffers in
-# front of the scan_out port, or the port itself
+# front of the scan_out port, or the port itself. Stop at a net with any
+# other sink. The placement repair can leave a buffer's output on the port's
+# net with functional loads (load_slew1950 on scan_out[2] once), and moving
+# that buffer to the new chain end would move those loads with it.
 proc chain_tail_pin {port} {
   set net [$port getNet]
   set pin $port
   while {1} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]
+        || [sink_count $net] != 1} {
       return $pin
     }
     set pin [[$driver getInst] findITerm A]
@@ -262,7 +277,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $si connect $previous
     set previous [scan_output_net $flop]
   }
+  # Rename a port's own net before the port leaves it, because the netlist
+  # would otherwise give the port's name to the functional loads left on it
   set tail [lindex $tails $chain]
+  if {[string match *dbBTerm $tail] && [[$tail getNet] getName] eq [$tail getName]} {
+    [$tail getNet] rename [regsub -all {[][]} "[$tail getName]_loads" _]
+  }
   $tail disconnect
   $tail connect $previous
   puts "scan: chain $chain has [expr {[llength $members] + ($chain == 0 ? $pclk_count : 0)}] flip-flops, ends on [[lindex $members end] getName]"

@@ -431,33 +431,38 @@ Bumps and drop
 
 The grid uses M1 and M2 rails and straps on M5 to M9. ``VDD`` and ``VSS``
 leave the block as M9 straps, 1.6 um wide, that run north to south at a
-pitch of 5.4 um for each net. The block expects bumps over it with 16 um
-pads, each rail on a 50 um grid, ``VSS`` offset from ``VDD`` by half a
-pitch in both directions. The pad centres count from the block's lower-left
-corner.
+pitch of 5.4 um for each net. The block expects one array of 50 um bumps
+over it, with 16 um pads, shared by both rails and alternating between them
+in both directions: 5 columns by 3 rows, 8 ``VDD`` and 7 ``VSS`` pads per
+copy. The pad centres count from the block's lower-left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 30 14
+   :widths: 16 28 28 28
 
-   * - Rail
-     - x (um)
-     - y (um)
+   * - y (um)
+     - x = 22.69, 122.69, 222.69
+     - x = 72.69, 172.69
      - Pads
-   * - ``VDD``
-     - 10.188, 60.188, 110.188, 160.188, 210.188
-     - 14.18, 64.18, 114.18
-     - 15
-   * - ``VSS``
-     - 35.188, 85.188, 135.188, 185.188, 235.188
-     - 39.18, 89.18, 139.18
-     - 15
+   * - 126.68
+     - ``VDD``
+     - ``VSS``
+     - 3 ``VDD``, 2 ``VSS``
+   * - 76.68
+     - ``VSS``
+     - ``VDD``
+     - 3 ``VSS``, 2 ``VDD``
+   * - 26.68
+     - ``VDD``
+     - ``VSS``
+     - 3 ``VDD``, 2 ``VSS``
 
 ``flow/bumps.tcl`` computes these pads in the power grid stage and writes
 the feed points of the drop analysis, which are the centres of the M9 straps
-of the pad's net under each pad, on the pad's centre line. That gives 45
-points for each rail, listed in ``signoff/kvpf.bumps.toml``,
-and the stage fails if the grid gives any other. The analysis holds each
+of the pad's net under each pad, on the pad's centre line. That gives 24
+points for ``VDD`` and 21 for ``VSS``, listed in
+``signoff/kvpf.bumps.toml``, and the stage fails if the grid gives any
+other. The analysis holds each
 feed point at its ideal supply, so the drop below is the block's own grid
 alone.
 
@@ -466,30 +471,26 @@ alone.
    :widths: 12 34 22 32
 
    * - Rail
-     - Static drop at the workload's power (49.91 mW)
+     - Static drop at the workload's power (57.92 mW)
      - At 1.25 times
      - Block's limit at 1.25 times
    * - ``VDD``
-     - 1.45% (9.2 mV)
-     - 1.82%
+     - 1.26% (7.95 mV)
+     - 1.58%
      - 3%
    * - ``VSS``
-     - 1.68% (10.6 mV)
-     - 2.10%
+     - 1.27% (8.01 mV)
+     - 1.59%
      - 3%
 
-The block is signed off against the specification's limit of 2.4% at the
-workload's power, which is the specification's 3% at 1.25 times that power.
-The drops of the bumps, the package and the chip's grid add to the block's,
-so they get what the block leaves of your chip's limit. At the block's
-limit it takes the whole 3%. As measured, it takes 2.10 points on ``VSS``
-and 1.82 on ``VDD``, which leaves 0.90 and 1.18 points for those levels at
-that full load. They are of the frozen RTL's signed-off database with the
-earlier grid. With the present grid and the gating RTL, at the steady-state
-full load of 58.15 mW, the routed database of the run record *Front-end
-stall gating through the flow* drops 1.06% on ``VDD`` and 1.39% on ``VSS``
-at the workload's power, that is 1.32 and 1.73 points of your 3% at 1.25
-times; that database is not signed off, so take these as estimates.
+The block is held to the specification's limit of 2.4% at the workload's
+power, which is the specification's 3% at 1.25 times that power. The drops
+of the bumps, the package and the chip's grid add to the block's, so they
+get what the block leaves of your chip's limit: at 1.25 times the full
+load, 1.42 points on ``VDD`` and 1.41 on ``VSS``. The figures are of the
+current RTL's final database with one connection restored and not
+rerouted (run record *Sequence port hold and the shared bump array*),
+which is not signed off, so take them as estimates.
 
 Eight copies
 ------------
@@ -512,11 +513,11 @@ copy its own ``apb_psel`` and address range.
        the east edge and swaps the halves of the north and south edges
        (``seq_`` with ``alloc_``, ``iss0_`` with ``iss1_``). A flip about
        the horizontal axis puts the issue ports on the north edge, where the
-       controller must then abut. A flipped copy's pads flip with it, so on
-       one chip bump grid its origin lies 25 um (half a pitch, modulo the
-       pitch) off an unflipped copy's in the direction that the flip
-       reverses. No run has checked a flipped copy, and the LEF abstract
-       declares no symmetry.
+       controller must then abut. A flipped copy's pads flip with it. The
+       array is centred on the die with ``VDD`` at its four corners, so a
+       copy flipped about either axis has the same rail on each site as an
+       unflipped one. No run has checked a flipped copy, and the LEF
+       abstract declares no symmetry.
    * - Clocks
      - Each copy takes its own stack's controller clock as ``core_clk``,
        balanced as in `Clocks`_. ``pclk`` can be shared, since every copy

@@ -8,8 +8,8 @@ estimated parasitics unless the row says otherwise. Before the clock tree the
 clocks are ideal, so hold is an estimate. The DRC column gives the detailed
 router's own count; :doc:`tree_leaf_gates` is the first run whose routed
 database went through the full sign-off run. ``runs/signoff.csv`` keeps
-the figures of the latest full sign-off run, that of
-the second run of :doc:`eco_split`, which ended SIGNOFF PASS.
+the figures of the last full sign-off run that ended SIGNOFF PASS, the
+second run of :doc:`eco_split`, so the record check of later runs fails.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +349,32 @@ the second run of :doc:`eco_split`, which ended SIGNOFF PASS.
      - n/a
      - n/a
 
+   * - :doc:`seq_hold`
+     - a61ec04 (RTL 24ab716)
+     - global route with setup repair outside the incremental router, then
+       a new global route
+     - -30.0 (-148.2 before repair)
+     - -381
+     - -32.5
+     - 0
+     - not run
+     - n/a
+
+   * - :doc:`seq_hold`
+     - daa8405 (RTL 24ab716)
+     - final database, full sign-off run: SIGNOFF FAIL (gatesim, equiv,
+       rtl, power, ir, slack, electrical, record); the scan reorder moved a
+       functional load with chain 2's tail
+     - -24.6 (extracted, signoff)
+     - -2,906 (signoff)
+     - +3.5 (signoff, FF)
+     - 0 at global route; none reported by the ECO's route
+     - 0 after the ECO route
+     - 13,984 (with taps)
+
 The layout picture, ``kvpf_layout.png``, is of the final routed database
-of the second run of :doc:`eco_split`, made by ``make layout_image
+of the second run of :doc:`eco_split`, and ``seq_hold_layout.png`` of that
+of :doc:`seq_hold`, each made by ``make layout_image
 LAYOUT_DB=build/kvpf/final/kvpf.odb``, with the
 cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
 purple, block table red, intake yellow, other logic grey, macros black.

@@ -8,36 +8,37 @@ and issues one SECDED-protected descriptor per page to each of the two
 controller halves, earliest deadline first among the banks that are free. It
 is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
-![Routed layout, cells coloured by unit](runs/kvpf_layout.png)
+![Routed layout, cells coloured by unit](runs/seq_hold_layout.png)
 
 Colours: port 0 blue, port 1 teal, filter orange, stage purple, block
 table red, intake yellow, other logic grey, macros black. The picture is
-of the signed-off database of the frozen RTL (second run of
-runs/eco_split.rst); runs/stall_gating_layout.png is the gating RTL's
-routed database.
+of the current RTL's final routed database (runs/seq_hold.rst);
+runs/kvpf_layout.png is the signed-off database of the frozen RTL.
 
 **The block is not signed off on its current RTL.** The last database that
-passed sign-off (SIGNOFF PASS, 28 checks, second run of runs/eco_split.rst,
-flow 8489142) is that of the frozen RTL of commit b2dc4ab. Full load has
-since been redefined as the steady state of the sustained run (1.983 issues
-a cycle, floor 1.8), and in those windows that database draws 63.01% of
-full-load standard-cell power with one port idle, against 60%
-(runs/full_load_window.rst). The RTL was changed for it: each port's lists
-moved into the port's clock region and the front end's gate now closes
-while its pages wait for FIFO room (commits d38d8e5 and ee56df8).
-The RTL of ee56df8 has now been taken to a routed database (flow 8c369e0,
-runs/stall_gating.rst). There, with one port idle, the standard cells draw
-53.80% of full load (12.936 of 24.045 mW), idle 6.81%, the front end's gate
-is open 62.46% of the half-load window, every gate-level run passes and
-the drop is 1.39% on `VSS`. But that database misses setup by 454.5 ps
-and has 330 pins over the slew limit: the global route needed lower
-reserves on M5 and M6 to end without overflow, its setup repair then
-stopped on a router error and was left to the ECO, and the ECO's own
-global route ended congested and laid repaired nets up to ten times their
-span. So the half-load figure is met on a database that does not close.
-The global route stage now repairs setup without the incremental router
-and routes again, which gives -110.0 ps at global route against -199.1 ps;
-no detailed route has run with it yet.
+passed sign-off (SIGNOFF PASS, second run of runs/eco_split.rst, flow
+8489142) is that of the frozen RTL of commit b2dc4ab. In the steady-state
+windows of full load it draws 63.01% of full-load standard-cell power with
+one port idle, against 60% (runs/full_load_window.rst), which the stall
+gating of ee56df8 was made to cure.
+
+The current RTL, 24ab716, adds to that gating the hold of the sequence port
+around BIST and commit. Its layout run (runs/seq_hold.rst, flow daa8405,
+with the shared 50 um bump array) gives SIGNOFF FAIL:
+
+- Setup misses by 24.6 ps at SS on 327 endpoints (2.9 ns in all), and 6
+  pins are over the 320 ps slew limit, the worst at 368 ps. Hold is met at
+  every corner, and so are skew, the clock checks, routing, DRC and LVS.
+- The final netlist differs from the synthesized one in six registers of
+  port 0's staged bank count. The scan reorder moved a functional load
+  with chain 2's last buffer. The gate-level workload therefore fails on the
+  final netlist, and sign-off gives no power or drop figure for this
+  database. On a copy with that one connection restored, not rerouted,
+  the gate-level workload passes, and the drop on the shared 50 um bump
+  array is 1.26% on `VDD` and 1.27% on `VSS` at 57.92 mW, against 2.4%.
+  `flow/scan_reorder.tcl` no longer makes this fault (commit ee79da7), but
+  no full layout run has used the change yet.
+
 What stays open is in [signoff/pending](signoff/pending). Figures below
 name the run and commit that gave them.
 
@@ -57,30 +58,30 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup, functional mode, SS | WNS >= 0 after routing | frozen RTL: +2.7 ps, routed and extracted, every mode and corner met. **Gating RTL: -454.5 ps** (1,281 endpoints) | signoff full run, eco_split second run, 8489142; signoff full run, stall_gating, 8c369e0 |
-| Hold, SS and FF | >= 0 | frozen RTL: +4.6 ps (FF). **Gating RTL: -31.0 ps at SS, -57.9 ps at TT** | signoff full run, eco_split second run, 8489142; signoff full run, stall_gating, 8c369e0 |
-| Setup and hold, shift mode | closed | met | signoff full run, eco_split second run, 8489142 |
-| Drain of a step of N pages | <= 0.6N + 300 cycles | **Missed** where the two test-and-set lanes (S / 2 cycles) or the intake (one sequence a cycle) are slower: 814 cycles for N = 420 with 1,600 shared references (bound 552), 795 for N = 560 with 1,536 (636), 814 for 800 one-page sequences (780). Met for N = 908 with 1,080 shared references (645 against 844.8) and in the workload's steps (650 for N = 908 on RTL ee56df8) | `make drain`, RTL 24ab716; bench, RTL ee56df8 |
-| Full-load issue rate | >= 1.8 a cycle over both ports in the steady state | 1.983 | bench, RTL ee56df8 (also 853fcdc on the frozen RTL) |
+| Setup, functional mode, SS | WNS >= 0 after routing | frozen RTL: +2.7 ps, routed and extracted, every mode and corner met. **Current RTL: -24.6 ps** (327 endpoints, 2.9 ns in all); TT +139.8 ps, FF +200.9 ps | signoff full run, eco_split second run, 8489142; signoff full run, seq_hold, daa8405 |
+| Hold, SS and FF | >= 0 | frozen RTL: +4.6 ps (FF). Current RTL: +27.8 ps SS, +16.3 ps TT, +3.5 ps FF | signoff full run, eco_split second run, 8489142; signoff full run, seq_hold, daa8405 |
+| Setup and hold, shift mode | closed | met; current RTL: setup +572.3 ps at SS, hold as in functional mode | signoff full run, eco_split second run, 8489142; signoff full run, seq_hold, daa8405 |
+| Drain of a step of N pages | <= 0.6N + 300 cycles | **Missed** where the two test-and-set lanes (S / 2 cycles) or the intake (one sequence a cycle) are slower: 814 cycles for N = 420 with 1,600 shared references (bound 552), 795 for N = 560 with 1,536 (636), 814 for 800 one-page sequences (780). Met for N = 908 with 1,080 shared references (645 against 844.8) and in the workload's steps (650 for N = 908) | `make drain`, RTL 24ab716; bench, RTL 24ab716 |
+| Full-load issue rate | >= 1.8 a cycle over both ports in the steady state | 1.983 | bench, RTL 24ab716 (also 853fcdc on the frozen RTL) |
 | Idle standard-cell power | <= 15% of full load | 6.81% (1.637 of 24.045 mW at SS, extracted) on the gating RTL's routed database, which does not close; 6.38% on the signed-off frozen database in the steady-state window (10.59% against the earlier whole-workload window) | stall_gating, 8c369e0 (RTL ee56df8); full_load_window, 853fcdc, on the database of eco_split second run |
 | One port idle | <= 60% of full load | 53.80% (12.936 of 24.045 mW) on the gating RTL's routed database, which misses setup by 454.5 ps, so **not met on a signed-off database**; 63.01% (16.522 of 26.223 mW) on the signed-off frozen database, front gate open 99.96% there | stall_gating, 8c369e0 (RTL ee56df8); full_load_window, 853fcdc, on the database of eco_split second run |
-| Front gate open at half load | near one half (plan: (13 + r) / 24 with at most two refill edges) | 0.625 in the RTL bench; 62.46% from the enable register at gate level on the routed database | bench, RTL ee56df8 (0.707 on d38d8e5); stall_gating, 8c369e0 |
-| Flip-flops behind clock gates | >= 92% | 96.5% (16,712 of 17,318), routed | clock_targets, eco_split second run, 8489142 |
+| Front gate open at half load | near one half (plan: (13 + r) / 24 with at most two refill edges) | 0.625 in the RTL bench; 62.46% from the enable register at gate level on ee56df8's routed database | bench, RTL 24ab716; stall_gating, 8c369e0 |
+| Flip-flops behind clock gates | >= 92% | 96.50% (16,722 of 17,329), routed | clock_targets, seq_hold, daa8405 |
 | SRAM enables in the idle run | none | none in the idle window; the gate-level runs pass with the bench counting the enables before reset entry apart | signoff full run, eco_split second run, 8489142 |
 | Idle port's macros in the half-load run | never enabled | never, on RTL and both netlists | signoff full run, eco_split second run, 8489142 |
-| `core_clk` skew, SRAM clock pins included | <= 80 ps | frozen RTL: 63.2 ps SS, 60.9 ps FF, routed and extracted. **Gating RTL: 265.7 ps SS, 235.5 ps FF** on its detoured clock nets | clock_targets, eco_split second run, 8489142; clock_targets, stall_gating, 8c369e0 |
-| Clock pin slew at TT (sign-off clocks check) | <= 60 ps | 51.40 ps on the worst of 17,319 pins. **Gating RTL: 98.98 ps**, 7 pins over, on port 1's FIFO entries | signoff full run, eco_split second run, 8489142; signoff full run, stall_gating, 8c369e0 |
-| SLVT instances | <= 32% | 2.35% (2,266 of 96,391) | clock_targets, eco_split second run, 8489142 |
-| Static IR drop at 1.25 x the workload's power | <= 3% per rail | VDD 1.06%, VSS 1.39% at the steady-state full load (58.15 mW) with the doubled M8 and M9 straps of 249420b, against 2.4% there, on the gating RTL's routed database; VDD 1.79%, VSS 2.37% on the signed-off frozen database with the earlier grid | signoff full run, stall_gating, 8c369e0; full_load_window, 853fcdc |
-| Routed DRC and LVS | clean | router 0 violations; routing, DRC (80 sampled windows) and LVS pass | signoff full run, eco_split second run, 8489142 |
-| Slew and capacitance | within Liberty's limits, with 5% margin | limits met, **margin missed**: worst slew 319.4 ps against 320 at SS (378 pins above 300 ps on the ECO's parasitics), worst load 18.39 fF against 23.04. **Gating RTL: 330 pins over at SS, worst 1.291 ns** | signoff full run, eco_split second run, 8489142; signoff full run, stall_gating, 8c369e0 |
-| Placed instances | about 50,000 (estimate) | 96,391 cells with taps, routed | clock_targets, eco_split second run, 8489142 |
-| Starting utilization | 54% | 54.0% at the floorplan, 61.7% routed | place_depth24, 8c7f953; clock_targets, eco_split second run, 8489142 |
-| Scan shift through every chain | all 8 chains | 8 of 8, routed | scan_shift_sim, eco_split second run, 8489142 |
-| Bench and coverage | pass | bench 16 of 16 items, coverage passes | `signoff run --only lock,design,bench,coverage,mutants`, RTL ee56df8 |
-| Gate-level bench | pass | 24 of 24 items on the gating RTL's synthesized and final netlists; 24 of 24 on the signed-off frozen database | signoff full run, stall_gating, 8c369e0; signoff full run, eco_split second run, 8489142 |
-| Mutants | 85% of 30 and 70% of 20 caught | pass: 29 of 30 (one proved equivalent) and 20 of 20; the APB setup mutant is caught by `apb`; survivor 24 (`shared_pop != 0` stuck at 0 in the filter's busy term) is not told apart by any run | `signoff run --only ...,mutants`, RTL ee56df8 |
-| No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, RTL b2dc4ab |
+| `core_clk` skew, SRAM clock pins included | <= 80 ps | 63.4 ps SS, 49.0 ps FF, routed and extracted (frozen RTL: 63.2 and 60.9 ps) | clock_targets, seq_hold, daa8405; clock_targets, eco_split second run, 8489142 |
+| Clock pin slew at TT (sign-off clocks check) | <= 60 ps | 54.9 ps, clocks check passes (frozen RTL: 51.40 ps) | signoff full run, seq_hold, daa8405; signoff full run, eco_split second run, 8489142 |
+| SLVT instances | <= 32% | 2.30% (2,181 of 94,863) | clock_targets, seq_hold, daa8405 |
+| Static IR drop at 1.25 x the workload's power | <= 3% per rail | Current RTL on the shared 50 um bump array (8 `VDD` and 7 `VSS` pads, 24 and 21 feed points): VDD 1.26%, VSS 1.27% at the steady-state full load (57.92 mW), against 2.4% there. Measured by `signoff run --only power,ir` on a copy of the final database with the scan fault's one connection restored and not rerouted, because the check errors on the database itself; an estimate, not a sign-off figure. Frozen RTL, signed off, with 15 pads a rail and the earlier grid: VDD 1.79%, VSS 2.37% | seq_hold, daa8405; full_load_window, 853fcdc |
+| Routed DRC and LVS | clean | router 0 violations; routing, DRC (80 sampled windows) and LVS pass | signoff full run, seq_hold, daa8405 |
+| Slew and capacitance | within Liberty's limits, with 5% margin | **Current RTL: 6 pins over at SS, worst 368.1 ps against 320**; capacitance and fanout met. Frozen RTL: limits met, margin missed (worst slew 319.4 ps) | signoff full run, seq_hold, daa8405; signoff full run, eco_split second run, 8489142 |
+| Placed instances | about 50,000 (estimate) | 94,863 cells with taps, routed (85,925 synthesized) | signoff full run, seq_hold, daa8405 |
+| Starting utilization | 54% | 54.0% at the floorplan, 61.2% routed | place_depth24, 8c7f953; signoff full run, seq_hold, daa8405 |
+| Scan shift through every chain | all 8 chains | 8 of 8, routed | scan_shift_sim, seq_hold, daa8405 |
+| Bench and coverage | pass | bench 16 of 16 items, coverage passes | `signoff run --only lock,design,bench,coverage,mutants`, RTL 24ab716 |
+| Gate-level bench | pass | **Current RTL: 21 of 24**: every run passes on the synthesized netlist; `workload`, `half` and `order` fail on the final netlist (scan reorder fault). 24 of 24 on the signed-off frozen database | signoff full run, seq_hold, daa8405; signoff full run, eco_split second run, 8489142 |
+| Mutants | 85% of 30 and 70% of 20 caught | pass: 29 of 30 (one proved equivalent) and 20 of 20; survivor 24 (`shared_pop != 0` stuck at 0 in the filter's busy term) is not told apart by any run | `signoff run --only ...,mutants`, RTL 24ab716 |
+| No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, seq_hold, daa8405 |
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about
 twice the plan's estimate, and 24 is the accepted depth nearest it. The
@@ -123,6 +124,7 @@ command, which is the project's sign-off.
 | `make test` | Model and script tests |
 | `make bench` | signoff's design and bench checks |
 | `make cases` | Regenerates `tests/cases` from the reference model |
+| `make drain` | The bench's `drain` run, outside sign-off: isolated steps against the drain bound, failing while any misses it |
 | `make place_repair` | Synthesis, floorplan, power grid, placement and timing repair into `build/kvpf/` |
 | `make cts_repair`, `make grt` | The clock tree and its repair, then global routing |
 | `make route`, `make eco`, `make eco_route`, `make eco_vt`, `make finish` | Detailed routing, repair on the routed database, its routing, flavor swaps, and the final database |

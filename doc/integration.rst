@@ -386,8 +386,11 @@ Power
 -----
 
 The table gives the power at SS, 0.63 V and 100 C, with extracted
-parasitics, from ``make power_targets`` on the sign-off run's database.
-Each row is the ``signoff`` power run of one testbench run over its window.
+parasitics. Each row is the ``signoff`` power run of one testbench run over
+its window, in the steady state of each load. The figures are of the
+current RTL's final database with one connection restored and not rerouted
+(run record *Sequence port hold and the shared bump array*), which is not
+signed off, so take them as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -400,31 +403,28 @@ Each row is the ``signoff`` power run of one testbench run over its window.
      - Macros, estimate (mW)
      - Total, estimate (mW)
    * - Full
-     - ``workload``, 241 to 22,350 ns
-     - 15.810
-     - 7.535
-     - 34.098
-     - 49.907
+     - ``workload``, 25,288 to 29,418 ns
+     - 23.833
+     - 7.663
+     - 34.087
+     - 57.921
    * - Half (port 1 idle)
-     - ``half``, 16,333 to 25,866 ns
-     - 12.942 (81.86%)
-     - 6.860
-     - 34.046
-     - 46.988
+     - ``half``, 19,654 to 27,868 ns
+     - 12.818 (53.78%)
+     - 4.402
+     - 34.044
+     - 46.862
    * - Idle
      - ``idle``, 808 to 4,808 ns
-     - 1.674 (10.59%)
-     - 0.833
+     - 1.529 (6.42%)
+     - 0.704
      - 34.000
-     - 35.674
+     - 35.529
 
-Full load is today the whole ``workload`` run, with its pipeline fill,
-step ends and drains. It is being changed to the steady state of the
-sustained run, in which the two ports together issue at least 1.8
-descriptors a cycle, and this table and the drop below will be refreshed
-from that run. The macros count at their stated power in every run, which
+In the full-load window the two ports together issue 1.983 descriptors a
+cycle. The macros count at their stated power in every run, which
 overstates the idle total, since no macro is enabled in the idle window.
-At full load a copy draws about 79 mA at 0.63 V.
+At full load a copy draws about 92 mA at 0.63 V.
 
 Bumps and drop
 ~~~~~~~~~~~~~~

@@ -202,6 +202,14 @@ equiv`` on the tree stage's database still found 7 registers that differ.
 With both, the tree stage run again from this run's placement passes it,
 6 of 6 items over 17,332 registers. No full layout run has used the change.
 
+A routed repair of the final database was tried and dropped. A script
+moved ``load_slew1950/A`` back to the timer's output, took the wires off the
+two nets and routed them again with the other wires kept. The detailed
+router stopped twice with DRT-1231 (``u_seq_in.spare_last$_DFFE_PP_/D``
+has no access point), once with the fill in place and once without, the
+second time at 40% of its first pass with 83 violations. The script was not
+kept.
+
 Power and drop
 --------------
 
@@ -222,3 +230,33 @@ figures. The gate-level workload passes on that netlist.
 On the shared bump array the drop is 1.26% on ``VDD`` and 1.27% on
 ``VSS`` at 57.92 mW, within the 2.4% limit. The run of 8c369e0, with 45
 feed points a rail, gave 1.06% and 1.39% at 58.15 mW on another placement.
+
+``scripts/power_targets.py`` with the same scratch configuration ran the
+three windows on the copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Load
+     - Standard cells (mW)
+     - Of full load
+     - Limit
+   * - Full (``workload``, 25,288 to 29,418 ns)
+     - 23.833
+     - 100%
+     - n/a
+   * - Half (``half``, 19,654 to 27,868 ns)
+     - 12.818
+     - 53.78%
+     - 60%
+   * - Idle (``idle``, 808 to 4,808 ns)
+     - 1.529
+     - 6.42%
+     - 15%
+
+The front end's gate is open 62.46% of the half-load window. Both targets
+are met on this copy, which is not a signed-off database.
+
+Not run on this database: ``make power_groups``, and a ``make signoff``
+from a clean checkout.

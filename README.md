@@ -36,6 +36,8 @@ with the shared 50 um bump array) gives SIGNOFF FAIL:
   database. On a copy with that one connection restored, not rerouted,
   the gate-level workload passes, and the drop on the shared 50 um bump
   array is 1.26% on `VDD` and 1.27% on `VSS` at 57.92 mW, against 2.4%.
+  With one port idle the standard cells draw 53.78% of full load, and
+  idle 6.42%.
   `flow/scan_reorder.tcl` no longer makes this fault (commit ee79da7), but
   no full layout run has used the change yet.
 
@@ -63,9 +65,9 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 | Setup and hold, shift mode | closed | met; current RTL: setup +572.3 ps at SS, hold as in functional mode | signoff full run, eco_split second run, 8489142; signoff full run, seq_hold, daa8405 |
 | Drain of a step of N pages | <= 0.6N + 300 cycles | **Missed** where the two test-and-set lanes (S / 2 cycles) or the intake (one sequence a cycle) are slower: 814 cycles for N = 420 with 1,600 shared references (bound 552), 795 for N = 560 with 1,536 (636), 814 for 800 one-page sequences (780). Met for N = 908 with 1,080 shared references (645 against 844.8) and in the workload's steps (650 for N = 908) | `make drain`, RTL 24ab716; bench, RTL 24ab716 |
 | Full-load issue rate | >= 1.8 a cycle over both ports in the steady state | 1.983 | bench, RTL 24ab716 (also 853fcdc on the frozen RTL) |
-| Idle standard-cell power | <= 15% of full load | 6.81% (1.637 of 24.045 mW at SS, extracted) on the gating RTL's routed database, which does not close; 6.38% on the signed-off frozen database in the steady-state window (10.59% against the earlier whole-workload window) | stall_gating, 8c369e0 (RTL ee56df8); full_load_window, 853fcdc, on the database of eco_split second run |
-| One port idle | <= 60% of full load | 53.80% (12.936 of 24.045 mW) on the gating RTL's routed database, which misses setup by 454.5 ps, so **not met on a signed-off database**; 63.01% (16.522 of 26.223 mW) on the signed-off frozen database, front gate open 99.96% there | stall_gating, 8c369e0 (RTL ee56df8); full_load_window, 853fcdc, on the database of eco_split second run |
-| Front gate open at half load | near one half (plan: (13 + r) / 24 with at most two refill edges) | 0.625 in the RTL bench; 62.46% from the enable register at gate level on ee56df8's routed database | bench, RTL 24ab716; stall_gating, 8c369e0 |
+| Idle standard-cell power | <= 15% of full load | 6.42% (1.529 of 23.833 mW at SS, extracted) on the current RTL's final database with the scan fault's one connection restored and not rerouted, an estimate; 6.38% on the signed-off frozen database in the steady-state window | seq_hold, daa8405 (power_targets on the restored copy); full_load_window, 853fcdc, on the database of eco_split second run |
+| One port idle | <= 60% of full load | 53.78% (12.818 of 23.833 mW) on the current RTL's final database with the scan fault's one connection restored and not rerouted, an estimate on a database that misses setup by 24.6 ps, so **not met on a signed-off database**; 63.01% (16.522 of 26.223 mW) on the signed-off frozen database | seq_hold, daa8405 (power_targets on the restored copy); full_load_window, 853fcdc, on the database of eco_split second run |
+| Front gate open at half load | near one half (plan: (13 + r) / 24 with at most two refill edges) | 0.625 in the RTL bench; 62.46% from the enable register at gate level on the restored copy of the current final database | bench, RTL 24ab716; seq_hold, daa8405 |
 | Flip-flops behind clock gates | >= 92% | 96.50% (16,722 of 17,329), routed | clock_targets, seq_hold, daa8405 |
 | SRAM enables in the idle run | none | none in the idle window; the gate-level runs pass with the bench counting the enables before reset entry apart | signoff full run, eco_split second run, 8489142 |
 | Idle port's macros in the half-load run | never enabled | never, on RTL and both netlists | signoff full run, eco_split second run, 8489142 |

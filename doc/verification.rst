@@ -563,8 +563,8 @@ These results come from ``make tb-run`` on commit ee56df8, with
 lock,design,bench`` on the same commit passes all twelve runs and prints the
 same figures. Its bench check takes 100 s with the build, and the runs take
 3.5 s of simulation. The ``apb`` and ``bist`` rows come from the bench with
-the offered beats, on the RTL that follows commit 57810f5, on which the other
-ten runs print the figures of the table. All twelve runs pass there, in 5.8 s
+the offered beats, on the RTL of commit 24ab716, on which the other ten runs
+print the figures of the table. All twelve runs pass there, in 5.8 s
 of simulation together, and so does the sign-off bench check, in 131 s with
 the build.
 

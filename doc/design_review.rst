@@ -341,3 +341,36 @@ requirements, rows 24 to 29 from that review.
      - None needed: lane 1 never holds a reference without lane 0, as the
        plan now states.
      - Not covered by a case of its own.
+
+Faults found in the implementation
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - With the sequence stream open between steps, a BIST request left
+       ``seq_tready`` high through the run and after it, and a beat could be
+       taken at the edge at which the run or a committed set started. The
+       step was then looked up in the next step's table.
+     - high
+     - The port closes between steps while a commit or BIST waits or runs
+       and while the fence is shut. BIST starts and a set is applied only at
+       an edge that samples ``seq_tready`` low.
+     - ``bist``: one-beat steps offered at 13 offsets around a request.
+       ``apb``: 16 offsets around a commit. Both fail on the earlier RTL.
+   * - 31
+     - The scan reorder moved a buffer with functional loads along with a
+       chain's tail, and the final netlist differed from synthesis in six
+       registers.
+     - high
+     - The walk from the port stops at a net with any other sink, and the
+       port's own net is renamed before the port leaves it.
+     - ``signoff run --only equiv`` on the tree stage's database. No full
+       layout run has used the fix yet.

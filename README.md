@@ -87,17 +87,19 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about
 twice the plan's estimate, and 24 is the accepted depth nearest it. The
-drain bound is unchanged at that depth.
+drain bound is unchanged at that depth where it is met (see the table).
 
 The flow synthesizes whatever `rtl/` holds. The signed-off database of
 8489142 was built from the RTL of commit b2dc4ab, which rewrote five selects
 of 33aa42b so that Icarus reads them; `make rtl_equiv` with
 `GOLD_REV=33aa42b` proves every instance equivalent (47 of 47).
 
-**RTL freeze** was declared at commit b2dc4ab and lifted for one reason
-from a report: the missed half-load target. The changes since then
-(d38d8e5, ee56df8) are the stall gating of the front end, reviewed before
-its RTL was written (doc/design_review.rst, rows 20 to 29). Any further RTL
+**RTL freeze** was declared at commit b2dc4ab and lifted for two reasons
+from reports: the missed half-load target, and a sequence beat taken while
+BIST waits or runs. The changes since then are the stall gating of the
+front end (d38d8e5, ee56df8), reviewed before its RTL was written
+(doc/design_review.rst, rows 20 to 29), and the hold of the sequence port
+around BIST and commit (24ab716), with its bench cases. Any further RTL
 change needs a reason from a report, a review or a failing test.
 
 ## Documents

@@ -205,8 +205,12 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 report_worst_slack -max
-set setup_floor [expr {min($::env(ECO_VT_FLOOR_PS), 1e12 * [sta::worst_slack_cmd max])}]
-puts "eco_vt: setup floor $setup_floor"
+# The floor stays at ECO_VT_FLOOR_PS even while some path misses: a floor
+# lowered to the worst slack let the slower flavors below pull every path
+# down to it. Cells on a path that misses were never chosen, since their
+# own slack is below every threshold, so such paths end no round.
+set setup_floor $::env(ECO_VT_FLOOR_PS)
+puts "eco_vt: setup floor $setup_floor ps"
 
 # Slow down the data paths that the earlier clock edges left short of hold,
 # with RVT cells that have setup slack to spare

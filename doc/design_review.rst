@@ -372,5 +372,8 @@ Faults found in the implementation
      - high
      - The walk from the port stops at a net with any other sink, and the
        port's own net is renamed before the port leaves it.
-     - ``signoff run --only equiv`` on the tree stage's database. No full
-       layout run has used the fix yet.
+     - ``signoff run --only equiv`` on the tree stage's database: 6
+       registers differ with the earlier script, none with the fix. The
+       full ``signoff run`` of the layout with the fix: equiv and the 24
+       gate-level runs pass (run record *Scan reorder that leaves
+       functional loads in place*).

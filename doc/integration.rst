@@ -388,9 +388,9 @@ Power
 The table gives the power at SS, 0.63 V and 100 C, with extracted
 parasitics. Each row is the ``signoff`` power run of one testbench run over
 its window, in the steady state of each load. The figures are of the
-current RTL's final database with one connection restored and not rerouted
-(run record *Sequence port hold and the shared bump array*), which is not
-signed off, so take them as estimates.
+current RTL's final database (run record *Scan reorder that leaves
+functional loads in place*), which misses setup by 38.5 ps on one clock
+gate's enables and is not signed off, so take them as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -404,22 +404,22 @@ signed off, so take them as estimates.
      - Total, estimate (mW)
    * - Full
      - ``workload``, 25,288 to 29,418 ns
-     - 23.833
-     - 7.663
-     - 34.087
-     - 57.921
+     - 23.927
+     - 7.658
+     - 34.088
+     - 58.016
    * - Half (port 1 idle)
      - ``half``, 19,654 to 27,868 ns
-     - 12.818 (53.78%)
-     - 4.402
+     - 12.887 (53.86%)
+     - 4.400
      - 34.044
-     - 46.862
+     - 46.931
    * - Idle
      - ``idle``, 808 to 4,808 ns
-     - 1.529 (6.42%)
-     - 0.704
+     - 1.565 (6.54%)
+     - 0.703
      - 34.000
-     - 35.529
+     - 35.565
 
 In the full-load window the two ports together issue 1.983 descriptors a
 cycle. The macros count at their stated power in every run, which
@@ -471,26 +471,27 @@ alone.
    :widths: 12 34 22 32
 
    * - Rail
-     - Static drop at the workload's power (57.92 mW)
+     - Static drop at the workload's power (58.02 mW)
      - At 1.25 times
      - Block's limit at 1.25 times
    * - ``VDD``
-     - 1.26% (7.95 mV)
+     - 1.26% (7.96 mV)
      - 1.58%
      - 3%
    * - ``VSS``
-     - 1.27% (8.01 mV)
-     - 1.59%
+     - 1.27% (7.98 mV)
+     - 1.58%
      - 3%
 
 The block is held to the specification's limit of 2.4% at the workload's
 power, which is the specification's 3% at 1.25 times that power. The drops
 of the bumps, the package and the chip's grid add to the block's, so they
 get what the block leaves of your chip's limit: at 1.25 times the full
-load, 1.42 points on ``VDD`` and 1.41 on ``VSS``. The figures are of the
-current RTL's final database with one connection restored and not
-rerouted (run record *Sequence port hold and the shared bump array*),
-which is not signed off, so take them as estimates.
+load, 1.42 points on each rail. The figures are from the ``ir`` check of
+the full sign-off run on the current RTL's final database (run record
+*Scan reorder that leaves functional loads in place*), which passes there;
+the database as a whole is not signed off (setup and slew), so take them
+as estimates.
 
 Eight copies
 ------------

@@ -372,9 +372,21 @@ second run of :doc:`eco_split`, so the record check of later runs fails.
      - 0 after the ECO route
      - 13,984 (with taps)
 
+   * - :doc:`scan_mend`
+     - b6dded1 (RTL 24ab716)
+     - final database, from the tree stage on the placement of
+       :doc:`seq_hold`, full sign-off run: SIGNOFF FAIL (slack, electrical,
+       record); equiv and the 24 gate-level runs pass
+     - -38.5 (extracted, signoff; -28.1 at global route)
+     - -197 (signoff)
+     - +10.6 (signoff, FF)
+     - 0 at global route; none reported by the ECO's route
+     - 0 after the ECO route
+     - 13,994 (with taps)
+
 The layout picture, ``kvpf_layout.png``, is of the final routed database
-of the second run of :doc:`eco_split`, and ``seq_hold_layout.png`` of that
-of :doc:`seq_hold`, each made by ``make layout_image
+of the second run of :doc:`eco_split`, and ``scan_mend_layout.png`` of that
+of :doc:`scan_mend`, each made by ``make layout_image
 LAYOUT_DB=build/kvpf/final/kvpf.odb``, with the
 cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
 purple, block table red, intake yellow, other logic grey, macros black.

@@ -227,8 +227,8 @@ proc sink_count {net} {
 
 # The pin that takes a chain's last output: the first of the buffers in
 # front of the scan_out port, or the port itself. Stop at a net with any
-# other sink. The placement repair can leave a buffer's output on the port's
-# net with functional loads (load_slew1950 on scan_out[2] once), and moving
+# other sink. The placement repair can leave a buffer whose output feeds
+# functional loads between the chain's last output and the port, and moving
 # that buffer to the new chain end would move those loads with it.
 proc chain_tail_pin {port} {
   set net [$port getNet]

@@ -240,11 +240,21 @@ What is left
 
 - The setup miss is one cone: the lowest-free-entry search of port 0's
   window, whose result enables the clock gate of the entry's word
-  registers. The ECO's repair brought every path to +10.0 ps on the
-  routed parasitics, and its full new route then took the worst back to
-  -83.5 ps; the flavor swaps recover the rest except this cone, where every
-  cell already has the fastest flavor. Port 1's window has the same logic
-  and met timing in this run.
+  registers (``_150806_``) and its seven clones. Port 1's window has the
+  same logic and met timing in this run. Timed on the extracted
+  parasitics of each database, the worst of these enables stood at -8.0 ps
+  after the detailed route and at -81.6 ps after the ECO's route. Of the
+  73.6 ps lost, 28 ps is a later launch clock (443.5 ps at
+  ``entry_valid[1]``, which launched the worst path before, and 471.7 ps at
+  ``entry_valid[6]``, which launched it after) and about 50 ps the ECO's
+  repair of the last net:
+  where ``_082825_`` (BUFx2) drove all 17 loads with 264 ps of slew and
+  reached the enables at 1,310 ps, the repair left a chain of three
+  buffers, the last (``wire6314``, BUFx2) driving the eight enables over
+  22.7 fF, and the enables were reached at 1,389 ps. The repair's own
+  timing, before the new route, had every path at +10.0 ps or more. The
+  flavor swaps then took the cone back to -38.5 ps, where every cell on it
+  has the fastest flavor.
 - The seven slew misses are on the nets of two ECO capacitance buffers,
   BUFx4 SLVT placed beside their drivers, that still drive the whole
   length of their nets.

@@ -81,9 +81,9 @@ figures are kept in [runs/signoff.csv](runs/signoff.csv).
 | Placed instances | about 50,000 (estimate) | 94,997 cells with taps, routed (85,925 synthesized) | signoff full run, scan_mend, b6dded1 |
 | Starting utilization | 54% | 54.0% at the floorplan, 61.2% routed | place_depth24, 8c7f953; signoff full run, scan_mend, b6dded1 |
 | Scan shift through every chain | all 8 chains | 8 of 8, routed | scan_shift_sim, scan_mend, b6dded1 |
-| Bench and coverage | pass | bench 16 of 16 items, coverage passes | `signoff run --only lock,design,bench,coverage,mutants`, RTL 24ab716 |
+| Bench and coverage | pass | bench 16 of 16 items, coverage passes | `signoff run --only lock,design,bench,coverage,mutants`, RTL 24ab716; signoff full run, scan_mend, b6dded1 |
 | Gate-level bench | pass | 24 of 24 on the current RTL's final netlist, which is equivalent to the synthesized one (equiv: 17,332 of 17,332 registers); 24 of 24 on the signed-off frozen database | signoff full run, scan_mend, b6dded1; signoff full run, eco_split second run, 8489142 |
-| Mutants | 85% of 30 and 70% of 20 caught | pass: 29 of 30 (one proved equivalent) and 20 of 20; survivor 24 (`shared_pop != 0` stuck at 0 in the filter's busy term) is not told apart by any run | `signoff run --only ...,mutants`, RTL 24ab716 |
+| Mutants | 85% of 30 and 70% of 20 caught | pass: 29 of 30 (one proved equivalent) and 20 of 20; survivor 24 (`shared_pop != 0` stuck at 0 in the filter's busy term) is not told apart by any run | `signoff run --only ...,mutants`, RTL 24ab716; signoff full run, scan_mend, b6dded1 |
 | No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, scan_mend, b6dded1 |
 
 `WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about

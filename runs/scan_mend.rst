@@ -254,7 +254,13 @@ What is left
   22.7 fF, and the enables were reached at 1,389 ps. The repair's own
   timing, before the new route, had every path at +10.0 ps or more. The
   flavor swaps then took the cone back to -38.5 ps, where every cell on it
-  has the fastest flavor.
+  has the fastest flavor. Timing on the ECO's own global route would not
+  have caught it: the ECO stage run again on this run's detailed route
+  database, with ``estimate_parasitics -global_routing`` after its last
+  global route, gave +131.3 ps on the same enable (launch clock at
+  323.2 ps) and +83.4 ps worst, where the extracted ECO route gave
+  -81.6 ps and -83.5 ps. So a fix has to come from the repair's choice of
+  buffers on that net, a larger setup margin for it, or a shorter search.
 - The seven slew misses are on the nets of two ECO capacitance buffers,
   BUFx4 SLVT placed beside their drivers, that still drive the whole
   length of their nets.

@@ -118,8 +118,10 @@ export ECO_CAP_MARGIN_PCT = 30
 # Slew bound of the last checks and swaps: 300 ps is 6% inside the
 # Liberty's 320 ps, for a signed-off margin of 5% and 1% for the new route
 export ECO_SLEW_TARGET_PS = 300
-# Buffer beside a driver whose changed net runs over its capacitance limit
-export ECO_CAP_BUFFER = BUFx4_ASAP7_75t_R
+# Buffer beside a driver whose changed net runs over its slew or
+# capacitance limit. It drives the whole net: in runs/scan_mend.rst two
+# nets of BUFx4 buffers, already SLVT, ended at 402 ps against 320.
+export ECO_CAP_BUFFER = BUFx12f_ASAP7_75t_R
 export ECO_REPAIR_TNS_PERCENT = 100
 export ECO_CLOCK_PIN_SLEW_PS = 70
 # Rounds of flavor and size changes on the drivers of slow clock pins,

@@ -28,3 +28,31 @@ set_false_path -setup -to [get_pins -quiet */SI]
 # phase at 100 MHz and the latch launches half a cycle after the capturing
 # edge. The shift mode's own SDC times this path at sign-off.
 set_false_path -hold -from [get_cells -quiet scan_lockup] -to [get_clocks core_clk]
+
+# Clock gate enables of core_clk get 60 ps less than the period in the
+# flow's own timing, so that every repair and the flavor swaps keep that
+# much room on them; sign-off times them against the SDC's full period.
+# Gate enables are the paths that the ECO's new route moved most: in
+# runs/scan_mend.rst one gate's enable went from -8.0 ps after the detailed
+# route to -81.6 ps after the ECO's route, of which the ECO's own timing saw
+# none. The bound is tighter than the clock's own check and keeps its
+# latencies, uncertainty and setup time; it covers only paths launched by
+# core_clk into gates clocked by core_clk.
+set icg_enable_margin 60
+set icg_enables {}
+foreach pin [get_pins -quiet -hierarchical */ENA] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  foreach clock_pin [get_pins -of_objects $cell -filter "lib_pin_name==CLK"] {
+    if {[get_full_name [get_property $clock_pin clocks]] eq "core_clk"} {
+      lappend icg_enables $pin
+    }
+  }
+}
+if {[llength $icg_enables]} {
+  set_max_delay [expr {[get_property [get_clocks core_clk] period] - $icg_enable_margin}] \
+    -from [get_clocks core_clk] -to $icg_enables
+}
+puts "flow_constraints: [llength $icg_enables] clock gate enables bounded to $icg_enable_margin ps inside the period"

@@ -240,6 +240,109 @@ for {set round 0} {$round < 10} {incr round} {
 }
 puts "eco_vt: $held cells to RVT for hold"
 
+# A hold miss at a macro input that the data path cannot take up, its cells
+# being RVT already, moves the macro's capture edge earlier instead: the
+# tree buffers that feed the capturing clock pin and nothing else take a
+# faster flavor, one step a round. They change no wire and reach no other
+# sink. A macro whose input setup slack would fall below the floor keeps
+# its old flavors.
+proc macro_clock_branch {inst clock_pin} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ne $clock_pin} {
+      continue
+    }
+    while {[llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+      set driver "NULL"
+      foreach term [$net getITerms] {
+        if {[$term getIoType] eq "OUTPUT"} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^BUFx} [[$driver getMaster] getName]]} {
+        break
+      }
+      lappend cells $driver
+      set net [[$driver findITerm A] getNet]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+  }
+  return $cells
+}
+# Worst setup slack at a macro's data inputs: every input pin but those on
+# clock nets
+proc macro_setup_slack {cell inst} {
+  set clock_pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clock_pins [[$iterm getMTerm] getName]
+    }
+  }
+  set slack 1e30
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] ni $clock_pins} {
+      set slack [expr {min($slack, [get_property $pin slack_max])}]
+    }
+  }
+  return $slack
+}
+set macro_clock_swaps 0
+for {set round 0} {$round < 2} {incr round} {
+  set short [find_timing_paths -path_delay min -slack_max $::env(ECO_VT_FLOOR_PS) -group_path_count 500 -endpoint_path_count 1]
+  set macros {}
+  foreach path $short {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_pin [get_property [get_property $path endpoint_clock_pin] lib_pin_name]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      dict set macros "[$inst getName]/$clock_pin" [list $cell $inst $clock_pin]
+    }
+  }
+  set changed 0
+  dict for {name entry} $macros {
+    lassign $entry macro inst clock_pin
+    set undo {}
+    foreach cell [macro_clock_branch $inst $clock_pin] {
+      if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [[$cell getMaster] getName] -> stem flavor]} {
+        continue
+      }
+      lappend undo $cell [$cell getMaster]
+      set protected [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
+      $cell swapMaster [$db findMaster $stem[expr {$flavor eq "R" ? "L" : "SL"}]]
+      $cell setDoNotTouch $protected
+    }
+    if {![llength $undo]} {
+      puts "eco_vt: round $round, hold short at $name, whose clock branch has no faster flavor"
+      continue
+    }
+    sta::delays_invalid
+    set slack [macro_setup_slack $macro $inst]
+    if {$slack < $setup_floor} {
+      foreach {cell master} $undo {
+        set protected [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
+        $cell swapMaster $master
+        $cell setDoNotTouch $protected
+      }
+      sta::delays_invalid
+      puts "eco_vt: round $round, hold short at $name, kept: its setup slack would be [format %.1f $slack] ps"
+      continue
+    }
+    puts "eco_vt: round $round, hold short at $name, [expr {[llength $undo] / 2}] clock branch cells one flavor faster"
+    incr changed [expr {[llength $undo] / 2}]
+  }
+  incr macro_clock_swaps $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "eco_vt: $macro_clock_swaps macro clock branch cells one flavor faster for hold"
+
 # Move SLVT and LVT cells one flavor slower where the slow corner's setup
 # slack through them exceeds the threshold, then put back the swapped cells
 # on every path that falls below the floor or drives a pin over its slew

@@ -104,10 +104,11 @@ figure is therefore the final database's own, with the derates:
    * - Clock tree path
      - 2 per clock
      - Earliest and latest arrival at the register and SRAM clock pins
-       (``core_clk`` 339.0 to 464.0 ps at SS, 218.7 to 324.0 ps at FF).
+       (``core_clk`` rising, 372.5 to 497.8 ps at SS, 226.0 to 310.9 ps at
+       FF).
    * - Pin capacitance
      - every input
-     - The pin's net, wire and loads (``core_clk`` 10.76 fF at SS).
+     - The pin's net, wire and loads (``core_clk`` 10.02 fF at SS).
 
 The resets have no arc, because the constraints bound only their wire to
 the synchronizers. ``VDD`` and ``VSS`` are power and ground pins, and the
@@ -279,16 +280,15 @@ The block was closed with these figures. Your clock's jitter must fit in
 the uncertainty.
 
 The arrivals below count from the block's clock pin. They come from the
-latest full sign-off run, the second run in the run record *Split clock
-pads and buffered long nets in the ECO* (flow of commit 8489142), which
-ended SIGNOFF PASS. The port-register figures come from the ``signoff``
+full sign-off run on the final database of the run record *Clock gate
+enables bounded inside the period* (flow of commit bb728d3), which ended
+SIGNOFF PASS. The port-register figures come from the ``signoff``
 port-skew items, and the range over every register and SRAM clock pin from
 ``make clock_targets``. Both take each pin midway between its early and late
-arrival, with the constraints' BUFx4 driving the clock pin.
-The Liberty column is from the models as they were written for that run,
-without that driver and without derates. The models are now written with
-the constraints' derates (see the hand-off views above), so the figures of
-the next final database will be those of the new models.
+arrival, with the constraints' BUFx4 driving the clock pin. The Liberty
+column is the rise of the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the SS and FF models written from that
+database, with the constraints' derates and without that driver.
 
 .. list-table::
    :header-rows: 1
@@ -302,40 +302,40 @@ the next final database will be those of the new models.
      - Liberty clock tree path, min to max (ps)
    * - ``core_clk``
      - SS
-     - 427.6
-     - 34.1
-     - 400.2 to 463.3
-     - 372.7 to 445.3
+     - 447.5
+     - 26.1
+     - 419.4 to 492.3
+     - 372.5 to 497.8
    * - ``core_clk``
      - TT
-     - 323.5
-     - 28.5
+     - 336.7
+     - 21.7
      - not measured
      - no model
    * - ``core_clk``
      - FF
-     - 265.5
-     - 26.6
-     - 242.5 to 303.4
-     - 230.7 to 298.6
+     - 274.3
+     - 20.0
+     - 248.4 to 309.4
+     - 226.0 to 310.9
    * - ``pclk``
      - SS
-     - 130.7
-     - 35.1
+     - 140.5
+     - 34.4
      - not measured
-     - 65.8 to 107.9
+     - 70.2 to 121.7
    * - ``pclk``
      - TT
-     - 94.8
-     - 25.7
+     - 102.0
+     - 24.9
      - not measured
      - no model
    * - ``pclk``
      - FF
-     - 75.2
-     - 20.3
+     - 81.5
+     - 19.3
      - not measured
-     - 44.5 to 69.5
+     - 48.7 to 80.3
 
 The spread of the fifth column is the skew of ``core_clk`` inside the
 block, which is within the specification's 80 ps, so your tree treats the
@@ -471,7 +471,7 @@ alone.
    :widths: 12 34 22 32
 
    * - Rail
-     - Static drop at the workload's power (58.02 mW)
+     - Static drop at the workload's power (58.05 mW)
      - At 1.25 times
      - Block's limit at 1.25 times
    * - ``VDD``
@@ -479,7 +479,7 @@ alone.
      - 1.58%
      - 3%
    * - ``VSS``
-     - 1.27% (7.98 mV)
+     - 1.26% (7.96 mV)
      - 1.58%
      - 3%
 
@@ -488,10 +488,8 @@ power, which is the specification's 3% at 1.25 times that power. The drops
 of the bumps, the package and the chip's grid add to the block's, so they
 get what the block leaves of your chip's limit: at 1.25 times the full
 load, 1.42 points on each rail. The figures are from the ``ir`` check of
-the full sign-off run on the current RTL's final database (run record
-*Scan reorder that leaves functional loads in place*), which passes there;
-the database as a whole is not signed off (setup and slew), so take them
-as estimates.
+the full sign-off run on the final database of the run record *Clock gate
+enables bounded inside the period*, which ended SIGNOFF PASS.
 
 Eight copies
 ------------

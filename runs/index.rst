@@ -8,8 +8,8 @@ estimated parasitics unless the row says otherwise. Before the clock tree the
 clocks are ideal, so hold is an estimate. The DRC column gives the detailed
 router's own count; :doc:`tree_leaf_gates` is the first run whose routed
 database went through the full sign-off run. ``runs/signoff.csv`` keeps
-the figures of the last full sign-off run that ended SIGNOFF PASS, the
-second run of :doc:`eco_split`, so the record check of later runs fails.
+the figures of the final database of :doc:`gate_margin`, written by
+``signoff run --record``, which ended SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -384,9 +384,19 @@ second run of :doc:`eco_split`, so the record check of later runs fails.
      - 0 after the ECO route
      - 13,994 (with taps)
 
+   * - :doc:`gate_margin`
+     - 21976b0, then bb728d3 from the flavor swaps on (RTL 24ab716)
+     - final database, from an empty build folder, full sign-off run:
+       SIGNOFF PASS with ``--record`` (28 checks)
+     - +4.6 (extracted, signoff)
+     - 0 (signoff)
+     - +2.4 (signoff, FF)
+     - 0 at global route; none reported by the ECO's route
+     - 0 after the ECO route
+     - 14,005 (with taps)
+
 The layout picture, ``kvpf_layout.png``, is of the final routed database
-of the second run of :doc:`eco_split`, and ``scan_mend_layout.png`` of that
-of :doc:`scan_mend`, each made by ``make layout_image
-LAYOUT_DB=build/kvpf/final/kvpf.odb``, with the
-cells coloured by unit: port 0 blue, port 1 teal, filter orange, stage
-purple, block table red, intake yellow, other logic grey, macros black.
+of :doc:`gate_margin`, made by ``make layout_image
+LAYOUT_DB=build/kvpf/final/kvpf.odb``, with the cells coloured by unit:
+port 0 blue, port 1 teal, filter orange, stage purple, block table red,
+intake yellow, other logic grey, macros black.

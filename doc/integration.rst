@@ -124,7 +124,7 @@ extracts itself (``flow/views_port_timing.tcl``), and each figure must
 agree within 1 ps, or 1 fF for a capacitance. Both sides time the same
 routed database, and the check reads the output tables at 10 fF by the
 timer's linear interpolation, so only rounding remains. The largest
-difference was 0.0008 ps at both corners. ``make check_views_self_test``
+difference on the signed-off database was 0.0006 ps at SS and 0.0008 ps at FF. ``make check_views_self_test``
 runs the check on the views as built, which pass, and on 30 broken copies,
 which it refuses, such as a pin on the wrong edge, a strap moved off the
 grid, a model figure 3 ps off and a missing shift-mode SDC.
@@ -387,10 +387,9 @@ Power
 
 The table gives the power at SS, 0.63 V and 100 C, with extracted
 parasitics. Each row is the ``signoff`` power run of one testbench run over
-its window, in the steady state of each load. The figures are of the
-current RTL's final database (run record *Scan reorder that leaves
-functional loads in place*), which misses setup by 38.5 ps on one clock
-gate's enables and is not signed off, so take them as estimates.
+its window, in the steady state of each load, on the signed-off final
+database of the run record *Clock gate enables bounded inside the period*
+(``make power_targets``).
 
 .. list-table::
    :header-rows: 1
@@ -404,22 +403,22 @@ gate's enables and is not signed off, so take them as estimates.
      - Total, estimate (mW)
    * - Full
      - ``workload``, 25,288 to 29,418 ns
-     - 23.927
-     - 7.658
-     - 34.088
-     - 58.016
+     - 23.960
+     - 7.678
+     - 34.087
+     - 58.047
    * - Half (port 1 idle)
      - ``half``, 19,654 to 27,868 ns
-     - 12.887 (53.86%)
-     - 4.400
-     - 34.044
-     - 46.931
+     - 12.922 (53.93%)
+     - 4.418
+     - 34.043
+     - 46.965
    * - Idle
      - ``idle``, 808 to 4,808 ns
-     - 1.565 (6.54%)
-     - 0.703
+     - 1.596 (6.66%)
+     - 0.714
      - 34.000
-     - 35.565
+     - 35.596
 
 In the full-load window the two ports together issue 1.983 descriptors a
 cycle. The macros count at their stated power in every run, which

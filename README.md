@@ -8,100 +8,81 @@ and issues one SECDED-protected descriptor per page to each of the two
 controller halves, earliest deadline first among the banks that are free. It
 is one flat block in ASAP7 at 1.0 GHz with 14 SRAM macros.
 
-![Routed layout, cells coloured by unit](runs/scan_mend_layout.png)
+![Routed layout, cells coloured by unit](runs/kvpf_layout.png)
 
 Colours: port 0 blue, port 1 teal, filter orange, stage purple, block
 table red, intake yellow, other logic grey, macros black. The picture is
-of the current RTL's final routed database (runs/scan_mend.rst);
-runs/kvpf_layout.png is the signed-off database of the frozen RTL.
+of the final routed database of runs/gate_margin.rst.
 
-**The block is not signed off on its current RTL.** The last database that
-passed sign-off (SIGNOFF PASS, second run of runs/eco_split.rst, flow
-8489142) is that of the frozen RTL of commit b2dc4ab. In the steady-state
-windows of full load it draws 63.01% of full-load standard-cell power with
-one port idle, against 60% (runs/full_load_window.rst), which the stall
-gating of ee56df8 was made to cure.
+**Sign-off:** the final database of the RTL of commit 24ab716 (flow of
+bb728d3, runs/gate_margin.rst) is signed off. `make signoff` at commit
+9dbae5c ends `signoff run signoff/kvpf.toml` with SIGNOFF PASS, 29 checks,
+among them slack at every mode and corner, slew and capacitance, the
+record against [runs/signoff.csv](runs/signoff.csv), equivalence of the
+final netlist with the synthesized one, the 24 gate-level runs, IR drop,
+DRC, LVS and routing. That build began in an empty folder of a clean clone
+at 21976b0; the clone was then moved to bb728d3, where the stages from the
+flavor swaps on were redone, and to 9dbae5c, which changes only the record.
+The same `make signoff` runs the project's own checks, and all pass:
+clock_targets, power_targets (half load 53.93% and idle 6.66% of full
+load), scan shift through all 8 chains, the four-state reset run (27 of 27)
+and check_views; it exits 0.
 
-The current RTL, 24ab716, adds to that gating the hold of the sequence port
-around BIST and commit. Its layout run (runs/scan_mend.rst, flow b6dded1,
-with the shared 50 um bump array) gives SIGNOFF FAIL, on three checks:
+What stays open is in [signoff/pending](signoff/pending): the drain bound,
+which steps with many shared references or many one-page sequences miss
+(see the table). Figures below name the run and commit that gave them.
 
-- slack: setup misses by 38.5 ps at SS on 8 endpoints (197 ps in all).
-  They are the enables of one clock gate of port 0's window words and its
-  seven clones, behind the search for the lowest free window entry, and
-  no cell on them can take a faster flavor. TT is +137.7 ps and FF +190.9
-  ps.
-- electrical: 7 pins are over the 320 ps slew limit, the worst at 402 ps,
-  on the nets of two capacitance buffers that the ECO put beside their
-  drivers.
-- record: `runs/signoff.csv` keeps the last passing run's figures.
-
-Everything else passes on that database, among it: the final netlist is
-equivalent to the synthesized one (17,332 of 17,332 registers), all 24
-gate-level runs pass, hold is met at every corner, and the drop on the
-shared 50 um bump array is 1.26% on `VDD` and 1.27% on `VSS` at 58.02 mW,
-against 2.4%.
-
-What stays open is in [signoff/pending](signoff/pending). Figures below
-name the run and commit that gave them.
-
-The ECO stage repairs the extracted routed database, splits slow clock
-pads, buffers every net that its new global route takes over a slew bound
-of 300 ps or a capacitance limit, the router lays every wire again, and a
-last stage changes only threshold-voltage flavors.
+The flow bounds every `core_clk` clock gate's enable 60 ps inside the
+period in its own timing, from placement to the flavor swaps; sign-off
+times the SDC alone. The ECO stage repairs the extracted routed database,
+buffers every net that its new global route takes over a slew bound of 300
+ps or a capacitance limit with a BUFx12f beside the driver, and the router
+lays every wire again. The last stage changes only threshold-voltage
+flavors, of data-path cells and, for a hold miss at a macro input that the
+data path cannot take up, of the tree buffers that feed that macro's clock
+pin alone.
 
 ## Targets
 
-Figures are from the run and commit named in each row. Rows that name the
-second run of eco_split are of the last signed-off database, that of the
-frozen RTL. Runs are described in
-[runs/](runs/index.rst). "signoff full run" is `signoff run
-signoff/kvpf.toml` in full on the final database of that run, whose
-figures are kept in [runs/signoff.csv](runs/signoff.csv).
+"signoff full run" is `signoff run signoff/kvpf.toml` in full on the final
+database of the named run and flow commit; for gate_margin it is the run of
+`make signoff` at 9dbae5c, whose figures [runs/signoff.csv](runs/signoff.csv)
+keeps. Runs are described in
+[runs/](runs/index.rst).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup, functional mode, SS | WNS >= 0 after routing | frozen RTL: +2.7 ps, routed and extracted, every mode and corner met. **Current RTL: -38.5 ps** (8 endpoints, 197 ps in all, one clock gate's enables); TT +137.7 ps, FF +190.9 ps | signoff full run, eco_split second run, 8489142; signoff full run, scan_mend, b6dded1 |
-| Hold, SS and FF | >= 0 | frozen RTL: +4.6 ps (FF). Current RTL: +28.0 ps SS, +15.9 ps TT, +10.6 ps FF | signoff full run, eco_split second run, 8489142; signoff full run, scan_mend, b6dded1 |
-| Setup and hold, shift mode | closed | met; current RTL: setup +574.9 ps at SS, hold as in functional mode | signoff full run, eco_split second run, 8489142; signoff full run, scan_mend, b6dded1 |
-| Drain of a step of N pages | <= 0.6N + 300 cycles | **Missed** where the two test-and-set lanes (S / 2 cycles) or the intake (one sequence a cycle) are slower: 814 cycles for N = 420 with 1,600 shared references (bound 552), 795 for N = 560 with 1,536 (636), 814 for 800 one-page sequences (780). Met for N = 908 with 1,080 shared references (645 against 844.8) and in the workload's steps (650 for N = 908) | `make drain`, RTL 24ab716; bench, RTL 24ab716 |
-| Full-load issue rate | >= 1.8 a cycle over both ports in the steady state | 1.983 | bench, RTL 24ab716 (also 853fcdc on the frozen RTL) |
-| Idle standard-cell power | <= 15% of full load | 6.54% (1.565 of 23.927 mW at SS, extracted) on the current RTL's final database, which misses setup by 38.5 ps; 6.38% on the signed-off frozen database in the steady-state window | power_targets, scan_mend, b6dded1; full_load_window, 853fcdc, on the database of eco_split second run |
-| One port idle | <= 60% of full load | 53.86% (12.887 of 23.927 mW) on the current RTL's final database, which misses setup by 38.5 ps, so **not met on a signed-off database**; 63.01% (16.522 of 26.223 mW) on the signed-off frozen database | power_targets, scan_mend, b6dded1; full_load_window, 853fcdc, on the database of eco_split second run |
-| Front gate open at half load | near one half (plan: (13 + r) / 24 with at most two refill edges) | 0.625 in the RTL bench; 62.46% from the enable register at gate level on the current final database | bench, RTL 24ab716; power_targets, scan_mend, b6dded1 |
-| Flip-flops behind clock gates | >= 92% | 96.50% (16,722 of 17,329), routed | clock_targets, scan_mend, b6dded1 |
-| SRAM enables in the idle run | none | none in the idle window, on the RTL and on the current RTL's synthesized and final netlists (the `idle` run fails on any); the gate-level runs pass with the bench counting the enables before reset entry apart | signoff full run, scan_mend, b6dded1 (also eco_split second run, 8489142) |
-| Idle port's macros in the half-load run | never enabled | never, on the RTL and on the current RTL's synthesized and final netlists (the `half` run fails on any) | signoff full run, scan_mend, b6dded1 (also eco_split second run, 8489142) |
-| `core_clk` skew, SRAM clock pins included | <= 80 ps | 71.2 ps SS, 56.1 ps FF, routed and extracted (frozen RTL: 63.2 and 60.9 ps) | clock_targets, scan_mend, b6dded1; clock_targets, eco_split second run, 8489142 |
-| Clock pin slew at TT (sign-off clocks check) | <= 60 ps | 50.2 ps, clocks check passes (frozen RTL: 51.40 ps) | signoff full run, scan_mend, b6dded1; signoff full run, eco_split second run, 8489142 |
-| SLVT instances | <= 32% | 2.53% (2,399 of 94,997) | clock_targets, scan_mend, b6dded1 |
-| Static IR drop at 1.25 x the workload's power | <= 3% per rail | Current RTL on the shared 50 um bump array (8 `VDD` and 7 `VSS` pads, 24 and 21 feed points): VDD 1.26% (7.96 mV), VSS 1.27% (7.98 mV) at the steady-state full load (58.02 mW), against 2.4% there; 1.58% on each rail at 1.25 times. Frozen RTL, signed off, with 15 pads a rail and the earlier grid: VDD 1.79%, VSS 2.37% | signoff full run, scan_mend, b6dded1; full_load_window, 853fcdc |
-| Routed DRC and LVS | clean | router 0 violations; routing, DRC (80 sampled windows) and LVS pass | signoff full run, scan_mend, b6dded1 |
-| Slew and capacitance | within Liberty's limits, with 5% margin | **Current RTL: 7 pins over at SS, worst 402.4 ps against 320**, on the nets of two ECO capacitance buffers; capacitance and fanout met. Frozen RTL: limits met, margin missed (worst slew 319.4 ps) | signoff full run, scan_mend, b6dded1; signoff full run, eco_split second run, 8489142 |
-| Placed instances | about 50,000 (estimate) | 94,997 cells with taps, routed (85,925 synthesized) | signoff full run, scan_mend, b6dded1 |
-| Starting utilization | 54% | 54.0% at the floorplan, 61.2% routed | place_depth24, 8c7f953; signoff full run, scan_mend, b6dded1 |
-| Scan shift through every chain | all 8 chains | 8 of 8, routed | scan_shift_sim, scan_mend, b6dded1 |
-| Bench and coverage | pass | bench 16 of 16 items, coverage passes | `signoff run --only lock,design,bench,coverage,mutants`, RTL 24ab716; signoff full run, scan_mend, b6dded1 |
-| Gate-level bench | pass | 24 of 24 on the current RTL's final netlist, which is equivalent to the synthesized one (equiv: 17,332 of 17,332 registers); 24 of 24 on the signed-off frozen database | signoff full run, scan_mend, b6dded1; signoff full run, eco_split second run, 8489142 |
-| Mutants | 85% of 30 and 70% of 20 caught | pass: 29 of 30 (one proved equivalent) and 20 of 20; survivor 24 (`shared_pop != 0` stuck at 0 in the filter's busy term) is not told apart by any run | `signoff run --only ...,mutants`, RTL 24ab716; signoff full run, scan_mend, b6dded1 |
-| No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, scan_mend, b6dded1 |
+| Setup, functional mode | WNS >= 0 after routing | +4.6 ps SS, +153.1 ps TT, +198.3 ps FF, routed and extracted | signoff full run, gate_margin, bb728d3 |
+| Hold, functional mode | >= 0 | +27.8 ps SS, +16.1 ps TT, +2.4 ps FF | signoff full run, gate_margin, bb728d3 |
+| Setup and hold, shift mode | closed | setup +571.0 ps SS, +717.8 ps TT, +795.6 ps FF; hold as in functional mode | signoff full run, gate_margin, bb728d3 |
+| Drain of a step of N pages | <= 0.6N + 300 cycles | **Missed** where the two test-and-set lanes (S / 2 cycles) or the intake (one sequence a cycle) are slower: 814 cycles for N = 420 with 1,600 shared references (bound 552), 795 for N = 560 with 1,536 (636), 814 for 800 one-page sequences (780). Met for N = 908 with 1,080 shared references (645 against 844.8) and in the workload's steps (650 for N = 908, 194.8 cycles inside the bound) | `make drain`, RTL 24ab716; signoff full run, gate_margin, bb728d3 |
+| Full-load issue rate | >= 1.8 a cycle over both ports in the steady state | 1.983 | signoff full run (bench), gate_margin, bb728d3 |
+| Idle standard-cell power | <= 15% of full load | 6.66% (1.596 of 23.960 mW standard-cell power at SS, extracted) | power_targets, gate_margin, bb728d3 |
+| One port idle | <= 60% of full load | 53.93% (12.922 of 23.960 mW) | power_targets, gate_margin, bb728d3 |
+| Front gate open at half load | near one half (plan: (13 + r) / 24 with at most two refill edges) | 0.625 in the RTL bench; 62.46% from the enable register at gate level | signoff full run (bench), gate_margin, bb728d3; power_targets, gate_margin, bb728d3 |
+| Flip-flops behind clock gates | >= 92% | 96.50% (16,722 of 17,329), routed | clock_targets, gate_margin, bb728d3 |
+| SRAM enables in the idle run | none | none in the idle window, on the RTL and on the synthesized and final netlists (the `idle` run fails on any); the gate-level runs pass with the bench counting the enables before reset entry apart | signoff full run, gate_margin, bb728d3 |
+| Idle port's macros in the half-load run | never enabled | never, on the RTL and on the synthesized and final netlists (the `half` run fails on any) | signoff full run, gate_margin, bb728d3 |
+| `core_clk` skew, SRAM clock pins included | <= 80 ps | 72.9 ps SS, 61.1 ps FF, routed and extracted; 55.7 ps at signoff's own count | clock_targets, gate_margin, bb728d3; signoff full run, gate_margin, bb728d3 |
+| Clock pin slew at TT (sign-off clocks check) | <= 60 ps | 48.8 ps | signoff full run, gate_margin, bb728d3 |
+| SLVT instances | <= 32% | 2.71% (2,571 of 95,029) | clock_targets, gate_margin, bb728d3 |
+| Static IR drop at 1.25 x the workload's power | <= 3% per rail | On the shared 50 um bump array (8 `VDD` and 7 `VSS` pads, 24 and 21 feed points): VDD 1.263% (7.96 mV), VSS 1.264% (7.96 mV) at the steady-state full load (58.05 mW), against 2.4% there, which is 3% at 1.25 times | signoff full run, gate_margin, bb728d3 |
+| Routed DRC and LVS | clean | router 0 violations; routing, DRC and LVS pass | signoff full run, gate_margin, bb728d3 |
+| Slew and capacitance | within Liberty's limits, with 5% margin | worst slew 299.3 ps at SS against 320 (6.5% inside), worst capacitance 16.58 fF against 23.04 | signoff full run, gate_margin, bb728d3 |
+| Placed instances | about 50,000 (estimate) | 95,029 cells with taps, routed (85,925 synthesized) | signoff full run, gate_margin, bb728d3 |
+| Starting utilization | 54% | 54.0% at the floorplan, 61.2% routed | place_depth24, 8c7f953; signoff full run, gate_margin, bb728d3 |
+| Scan shift through every chain | all 8 chains | 8 of 8 chains (17,321 scan flip-flops, 2,165 to 2,166 long), routed | scan_shift_sim, gate_margin, bb728d3 |
+| Bench and coverage | pass | bench 16 of 16 items, coverage passes | signoff full run, gate_margin, bb728d3; `bash .ci/run`, bb728d3 |
+| Gate-level bench | pass | 24 of 24 on the synthesized and final netlists; the final netlist is equivalent to the synthesized one (17,332 of 17,332 registers) | signoff full run, gate_margin, bb728d3 |
+| Mutants | 85% of 30 and 70% of 20 caught | pass: 29 of 30 (one proved equivalent) and 20 of 20; survivor 24 (`shared_pop != 0` stuck at 0 in the filter's busy term) is not told apart by any run | signoff full run, gate_margin, bb728d3 |
+| No unknown control output after reset | none | 27 of 27 checks pass (Icarus, four-state) | xprop, gate_margin, bb728d3 |
+| Hand-off views | consistent with the final database | passes: 75 of 75 comparisons, the models within 0.0006 ps (SS) and 0.0008 ps (FF) of the final database | check_views, gate_margin, bb728d3 |
 
-`WINDOW_DEPTH` is 24. The first synthesis at 32 gave 98,249 cells, about
-twice the plan's estimate, and 24 is the accepted depth nearest it. The
-drain bound is unchanged at that depth where it is met (see the table).
+`WINDOW_DEPTH` is 24: synthesis at 32 gave 98,249 cells, about twice the
+plan's estimate, and 24 is the accepted depth nearest it.
 
-The flow synthesizes whatever `rtl/` holds. The signed-off database of
-8489142 was built from the RTL of commit b2dc4ab, which rewrote five selects
-of 33aa42b so that Icarus reads them; `make rtl_equiv` with
-`GOLD_REV=33aa42b` proves every instance equivalent (47 of 47).
-
-**RTL freeze** was declared at commit b2dc4ab and lifted for two reasons
-from reports: the missed half-load target, and a sequence beat taken while
-BIST waits or runs. The changes since then are the stall gating of the
-front end (d38d8e5, ee56df8), reviewed before its RTL was written
-(doc/design_review.rst, rows 20 to 29), and the hold of the sequence port
-around BIST and commit (24ab716), with its bench cases. Any further RTL
-change needs a reason from a report, a review or a failing test.
+Any change to the RTL needs a reason from a report, a review or a failing
+test.
 
 ## Documents
 
